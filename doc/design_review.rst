@@ -1,0 +1,137 @@
+========================
+Jabiru-SCS Design Review
+========================
+
+1 Method
+========
+
+The plan of Jabiru-SCS was reviewed against the statement of work before any
+design work. The design review of the plan worked concrete cases through it by
+reading and arithmetic: area and pin counts against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans, and the
+hazards of the design itself. It recomputed the budgets of the plan and kept
+only faults that it could show with a failing case. The plan was then fixed,
+and no requirement was eased.
+
+The specification settled from the plan was reviewed again in the same way
+before the RTL, and five further cases were found. Both reviews were made by
+reading only, and no tool was run for them.
+
+In the tables, the last column names the bench run, assertion or flow run that
+covers each case. A bench run is named by its ``test=`` argument, and an
+assertion marked "every run" is checked in all bench runs. Entries marked
+"first full pass" are planned for the first whole sign-off run. The results of
+the runs are recorded in runs/.
+
+2 Design review of the plan
+===========================
+
+The findings of the design review of the plan are listed below.
+
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
+| No.  | Failing case                                 | Severity   | Fix                                      | Covered by                     |
++======+==============================================+============+==========================================+================================+
+| 1    | A link reset during an aligned close at      | high       | The FIFO address of each cell-0 word     | ``test=link_errors``,          |
+|      | H = 6 flushes 340 queued subsums while the   |            | passes through a two-entry frame-start   | ``test=resets``                |
+|      | cell index of the core stays at 172. Cell 0  |            | queue and sets the cell index to 0. The  |                                |
+|      | of each later frame is then stored as cell   |            | index is reset with the core side of the |                                |
+|      | 172. A 511-subsum frame or a core reset      |            | FIFO, and after a FIFO reset the link    |                                |
+|      | alone shifts the cells in the same way.      |            | writes nothing until ``lnk_frame``.      |                                |
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
+| 2    | With a synchronizer on ``spi_sclk``,         | high       | No synchronizer on ``spi_sclk``. The     | ``test=spi``, ``test=resets``  |
+|      | ``rst_n`` rising while that clock is idle    |            | shifter is reset while ``rst_n`` is low  |                                |
+|      | keeps the shifter in reset through the first |            | or ``spi_cs_n`` is high, and the shadow  |                                |
+|      | two edges of the first transaction, and the  |            | registers by ``rst_n``. The wait after   |                                |
+|      | command is decoded two bits short.           |            | ``rst_n`` is specified.                  |                                |
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
+| 3    | In an L5 aligned close the result queue is   | high       | Credits and reservations are reset with  | ``test=resets``                |
+|      | full and all credits are reserved. A link    |            | the core side of the result queue.       |                                |
+|      | reset empties the queue without returning    |            | Results in flight are dropped and        |                                |
+|      | the credits. The sequencer then stalls for   |            | counted.                                 |                                |
+|      | good and the FIFO overflows in each frame.   |            |                                          |                                |
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
+| 4    | March BIST on all twelve macros at once      | high       | BIST runs in four groups of three        | first full pass: BIST power    |
+|      | draws about 95 mW of SRAM power against 28   |            | macros, about 26 mW.                     | run                            |
+|      | to 30 mW in the aligned close. A grid signed |            |                                          |                                |
+|      | off at the aligned close would drop about    |            |                                          |                                |
+|      | 2.7% during BIST.                            |            |                                          |                                |
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
+| 5    | A checkerboard background leaves record      | medium     | Leaving BIST resets the FIFO and         | ``test=bist``                  |
+|      | words of 0x5555_5555. After BIST a cell then |            | restarts all cells, as a core reset      |                                |
+|      | starts at slot 21 with a window count of 42, |            | does.                                    |                                |
+|      | closes on stale history, adds to stale sums  |            |                                          |                                |
+|      | and can raise a false detection.             |            |                                          |                                |
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
+| 6    | The locked limits named no corner for power  | high,      | Power and drop are taken at the slow     | first full pass: power, drop   |
+|      | and drop, which left drop to be judged at    | partly     | corner, and the port budgets hold in     | and port budgets in all modes  |
+|      | the typical corner, and the link and result  | accepted   | func and bist. The cell ceiling stays at |                                |
+|      | budgets held in func only although bist      |            | twice the estimate, because all counts   |                                |
+|      | clocks the same ports. A cell ceiling of     |            | are estimates and synthesis settings     |                                |
+|      | 30,000 was also asked for.                   |            | alone move it by about half. H sets the  |                                |
+|      |                                              |            | size at the first synthesis.             |                                |
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
+| 7    | A core sized from 0.5 mm² of synthesized     | medium     | The outline is fixed at RTL freeze from  | utilization script in CI       |
+|      | cells at 53% grows to 56.5 to 57% once scan, |            | the cell area of the first routed pass.  |                                |
+|      | the clock tree, repair and hold buffers at   |            |                                          |                                |
+|      | about 1,400 macro inputs are added.          |            |                                          |                                |
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
+| 8    | Bit 0 of ``u_hist0`` is captured 774 um from | medium     | A transport register where each channel  | placed slow-corner timing,     |
+|      | the spine, and its channel is 483 um from    |            | meets the spine, counted in the 20-cycle | runs/, and latency assertion   |
+|      | the combiner along the spine. About 0.8 ns   |            | latency.                                 | (every run)                    |
+|      | of wire would fall into the first adder      |            |                                          |                                |
+|      | stage.                                       |            |                                          |                                |
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
+| 9    | At H = 8 in L1 cells start 5 cycles apart,   | medium     | Each accumulator macro is read and       | macro-port assertion (every    |
+|      | and each reads all five accumulator macros   |            | written with its own pass. Writes take   | run), ``test=aligned_close``,  |
+|      | at once, while the writes of its passes      |            | priority, and a read that meets a write  | ``test=aligned_close_l5``      |
+|      | cover all remainders modulo 5. One macro     |            | waits one cycle.                         |                                |
+|      | therefore meets the next read. A bubble      |            |                                          |                                |
+|      | would cost about 4 us of margin.             |            |                                          |                                |
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
+| 10   | sg13g2_IOPadOut16mA allows 2.1 pF and 2.5 ns | medium     | The outside pins of the result pads are  | first full pass: result pad    |
+|      | of transition at the slow corner, while the  |            | listed as a board load with that reason  | electrical check               |
+|      | 10 pF board load gives about 3.75 ns. The    |            | and held to the range of the pad tables. |                                |
+|      | electrical check fails on all result pins.   |            | The load is not relaxed.                 |                                |
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
+| 11   | The data and mask inputs of the 512x64       | medium     | The clock pins of the macros are taken   | first full pass: macro input   |
+|      | macros need up to about 1 ns of hold at the  |            | from the tree about 0.5 ns ahead of      | hold at slow and fast corners  |
+|      | slow corner, while a register beside the     |            | their registers, and the functional mask |                                |
+|      | pins gives about 0.4 ns. About 1,400 pins    |            | is tied high where whole words are       |                                |
+|      | would each need a delay cell.                |            | written.                                 |                                |
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
+
+3 Review of the specification
+=============================
+
+The cases of the second review are listed below.
+
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
+| No.  | Failing case                                 | Severity   | Fix                                      | Covered by                     |
++======+==============================================+============+==========================================+================================+
+| 12   | The frame-start entry and the FIFO write     | high       | The entry is published one ``lnk_clk``   | ``test=link_errors`` with      |
+|      | pointer cross through separate               |            | cycle before the write pointer that      | short frames. The order holds  |
+|      | synchronizers. With a 511-subsum frame the   |            | covers its word.                         | by construction, because RTL   |
+|      | cell-0 word of the next frame can be read    |            |                                          | simulation cannot vary the     |
+|      | before its entry is seen, and it is stored   |            |                                          | delay of a synchronizer.       |
+|      | as cell 511.                                 |            |                                          |                                |
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
+| 13   | After a short frame or a link reset, the     | high       | A restart stays pending for each group   | ``test=link_errors``,          |
+|      | cells that missed a subsum would close one   |            | until one whole frame has restarted all  | ``test=resets``                |
+|      | window late with a wrong phase. After        |            | its cells.                               |                                |
+|      | power-up no cell would ever restart.         |            |                                          |                                |
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
+| 14   | The power workload measured a first window,  | medium     | A two-window dwell over 40 frames. The   | ``test=aligned_close``         |
+|      | whose close reads no accumulators, and the   |            | power window is the second close, at     |                                |
+|      | peak current was understated.                |            | frame 39.                                |                                |
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
+| 15   | In mixed traffic the single-port record      | high       | A start at ``t`` is made only if no      | macro-port assertion (every    |
+|      | macro has no free cycle for the late write   |            | write is reserved at ``t`` or ``t + 3``, | run), ``test=staggered``       |
+|      | of a closing cell, because starts and the    |            | and a closing cell reserves its write    |                                |
+|      | writes of non-closing cells fill all cycles. |            | cycle.                                   |                                |
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
+| 16   | A core reset alone can reset the result      | medium     | The output stage is reset only by the    | ``test=resets``                |
+|      | output stage after the first beat of a       |            | link reset, ``res_valid`` stays low for  |                                |
+|      | result, and the receiver pairs the lone low  |            | a cycle after each queue reset, and the  |                                |
+|      | byte with the next result.                   |            | receiver restarts its beat count on a    |                                |
+|      |                                              |            | low cycle.                               |                                |
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+

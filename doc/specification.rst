@@ -1,0 +1,736 @@
+========================
+Jabiru-SCS Specification
+========================
+
+1 Design
+========
+
+Jabiru-SCS is a GNSS secondary-code synchronizer and long-coherence combiner for
+IHP SG13G2. It sits beside an L1/L5 correlator chip, which sends one 1 ms
+coherent subsum (8-bit I, 8-bit Q) for each of 512 search cells once a
+millisecond over a DDR link. The chip keeps the last subsums of each cell as a
+history row. When the 20 ms window of a cell closes, all sign hypotheses of that
+window are formed from the row, the magnitudes are added to per-phase
+accumulators over up to 64 windows, and the best phase is sent back to the
+correlator on the result port. The overlay patterns, the modes and the test
+controls are held in registers behind an SPI port.
+
+For the L5 pilot the hypotheses are the 20 phases of the overlay code. For L1
+C/A they are the 20 positions of a data-bit edge, each with both relative signs
+of the bits on either side of the edge. An L1 cell thus has 40 hypotheses.
+
+The 512 cells form eight groups of 64 (the group of cell ``c`` is ``c[8:6]``).
+Each group is set to L1 or L5, and each L5 group uses one of two overlay
+patterns.
+
+The chip is one flat level, ``scs_chip``, which holds the pad ring, the 12 SRAM
+macros and the core logic ``scs_core``. A hardened partition was rejected,
+because about 30,000 cells route flat in one run and a partition would add
+abstracts, boundary antennas and a split of the IR-drop limit between levels.
+The core clock is 117.5 MHz (8.51 ns).
+
+The sign-combining adder forms ``HYPOTHESES`` (H) hypothesis sums per cycle. H
+is set in ``scs_pkg`` to 8 and may be set anywhere from 6 to 10 after the first
+synthesis to bring the design nearest its planned size. H must be even, so that
+both relative signs of an L1 edge fall in one pass.
+
+The core contains the units below, one module per file.
+
+====================  ==========================================================
+Module                Function
+====================  ==========================================================
+``scs_link_rx``       DDR capture, frame and valid check, cell count, FIFO write
+``scs_subsum_fifo``   two-clock 512x16 FIFO with Gray pointers, frame-start queue
+``scs_sequencer``     FIFO read, cell index, pass schedule, result credits
+``scs_history``       history writer over five 512x64 macros
+``scs_sign_gen``      sign vectors of the hypotheses of each pass
+``scs_combiner``      H sign-combining trees for I and Q, magnitudes
+``scs_accumulator``   five 512x64 accumulator macros, per-phase sums, best phase
+``scs_record``        512x32 record of each cell
+``scs_result_port``   result queue (8 entries) and the two-beat output
+``scs_spi``           SPI slave, register file, shadow and active configuration
+``scs_bist``          March controller for all twelve macros, fail flags
+====================  ==========================================================
+
+The kit cells that the RTL names sit behind wrappers: ``scs_sram_1p`` and
+``scs_sram_2p`` (each with its local BIST data expander and comparator),
+``scs_clock_gate``, ``scs_sync``, ``scs_reset_sync`` and ``scs_clock_mux``.
+
+2 Cell processing
+=================
+
+The rules of this section are bit-exact. The reference model and the RTL both
+follow them.
+
+2.1 Subsums and history
+-----------------------
+
+A subsum is one 16-bit word with I in bits 15:8 and Q in bits 7:0, both in two's
+complement. The subsums of a frame arrive in cell order, cell 0 first.
+
+Each cell has a record with four fields: the best phase (5 bits), the metric (16
+bits), the number of windows completed in the current dwell (6 bits) and the
+slot of the next subsum in the current window (5 bits). A received subsum of
+cell ``c`` is handled as follows.
+
+* If the group of the cell restarts in this frame (section 3.6), the subsum is
+  written to history slot 0 and the record becomes phase 0, metric 0, windows 0,
+  slot 1. No result is sent.
+* Otherwise, if the slot is below 19, the subsum is written to history slot
+  ``slot`` and the slot is incremented. No result is sent.
+* Otherwise the cell closes (section 2.4). A slot above 19 cannot occur after a
+  restart and is treated as 19.
+
+Slots 0 to 18 are stored. Slot 19 of the history is never written, because the
+closing subsum goes straight to the adder.
+
+2.2 Hypotheses
+--------------
+
+Each hypothesis is a sign vector ``s[k]`` over the slots ``k = 0..19`` of the
+window, where ``s[k] = 1`` negates slot ``k``. The mode of the cell comes from
+bit ``g`` of GROUP_MODE and the overlay from bit ``g`` of GROUP_OVERLAY, where
+``g`` is the group.
+
+* L5: hypothesis ``h = f`` for phase ``f = 0..19``, with ``s[k] = overlay[(k +
+  f) mod 20]``.
+* L1: hypothesis ``h = 2e + r`` for edge ``e = 0..19`` and relative sign ``r =
+  0, 1``, with ``s[k] = r`` for ``k >= e`` and ``s[k] = 0`` below the edge.
+
+Chip ``j`` of an overlay pattern is bit ``j`` of its 20-bit register pair, and a
+1 negates that chip.
+
+2.3 Sums, magnitudes and the accumulator bound
+----------------------------------------------
+
+For each hypothesis the I sum is the sum over ``k`` of ``I_k``, negated where
+``s[k] = 1``, and the Q sum likewise. Each term lies in -128 to 128 after
+negation. The sums therefore lie in -2,560 to 2,560 and fit in 13 bits without
+loss.
+
+The magnitude is ``max(|I|,|Q|) + (min(|I|,|Q|) >> 1)``, at most 2,560 + 1,280 =
+3,840. The phase value ``v[f]`` is the magnitude shifted right by two, at most
+960. For L5, ``v[f]`` comes from hypothesis ``f``. For L1 it comes from the
+larger magnitude of hypotheses ``2f`` and ``2f+1``, the two signs of edge ``f``.
+
+With at most 64 windows in a dwell, an accumulator reaches at most 64 x 960 =
+61,440, which is below 65,535. A 16-bit unsigned accumulator therefore cannot
+overflow, with a headroom of about 6.7%. Without the shift by two the same dwell
+would need 18 bits.
+
+2.4 Closing a cell
+------------------
+
+When a cell closes, its row is history slots 0 to 18 followed by the closing
+subsum as slot 19. The phase values of section 2.3 are formed, and for each
+phase ``f``:
+
+* ``acc_new[f] = v[f]`` if the windows field is 0, and ``acc_old[f] + v[f]``
+  otherwise. The accumulator macros are not read when the windows field is 0.
+* The best phase is the smallest ``f`` with the largest ``acc_new[f]``, and the
+  metric is ``acc_new`` of that phase.
+* The dwell is complete when the windows field equals DWELL (DWELL holds the
+  windows per dwell minus one).
+
+The accumulators are written with ``acc_new``. The record becomes the best
+phase, the metric, a windows field of 0 if the dwell is complete and the old
+value plus one otherwise, and slot 0. The result word carries the dwell-complete
+flag, the detection flag (metric at or above THRESHOLD), the best phase and the
+cell index. Its layout is given in the interface specification, section 3.
+
+2.5 Passes
+----------
+
+The hypotheses of a closing cell are formed H per cycle in index order, and pass
+``p`` holds hypotheses ``pH`` to ``pH + H - 1``. A cell therefore runs ``ceil(40
+/ H)`` passes in L1 and ``ceil(20 / H)`` in L5. The pass counts over the allowed
+range of H are listed below.
+
+=====  ==============  ==============
+H      L1 passes       L5 passes
+=====  ==============  ==============
+6      7               4
+8      5               3
+10     4               2
+=====  ==============  ==============
+
+At H = 8 pass ``p`` of an L1 cell covers edges ``4p`` to ``4p + 3``, which are
+exactly the phases held in accumulator macro ``u_acc[p]``. An L5 pass covers
+eight phases, which fill two accumulator macros (the last pass covers the four
+phases of ``u_acc4``).
+
+3 Pipeline and schedule
+=======================
+
+3.1 Frames
+----------
+
+A frame is the set of 512 subsums of one millisecond, and ``lnk_frame`` marks
+its cell 0. Because the FIFO word has no room for a frame mark, the link side
+passes the FIFO address of each cell-0 word to the core through a two-entry
+frame-start queue. The FIFO returns each word with a ``frame`` flag, set when
+the head entry of the queue holds the address of that word, and with the
+``error`` flag of that entry.
+
+The sequencer holds a cell index. A word with ``frame`` sets it to 0, and any
+other word increments it. The value 512 means that the frame is complete or that
+no frame has started. It is the reset value, and words read while the index is
+512 are discarded.
+
+3.2 Cell starts
+---------------
+
+The sequencer starts at most one cell in two cycles. A non-closing cell is
+finished in that time, which keeps pace with a full-rate burst (one subsum per
+20 ns, that is per 2.35 cycles). After a closing cell the next start waits until
+the passes of that cell have been issued, P cycles after its start (5 in L1 and
+3 in L5 at H = 8).
+
+Each start reserves one entry of the result queue (a credit), and a start is
+made only when a credit is free. A full result queue thus stalls the sequencer
+before the FIFO read and never inside a cell. A cell that turns out not to close
+returns its credit.
+
+3.3 Schedule
+------------
+
+The schedule gives each macro fixed read and write slots relative to the start
+cycle ``t`` of a cell, at which the record of the cell is read. The subsum has
+been read from the FIFO no later than ``t``. The accesses of one cell are listed
+below. ``u(p)`` is the cycle at which the magnitudes of pass ``p`` reach the
+channel of the accumulator macro that the pass serves, one cycle later for each
+pass, and ``L`` is the fixed result time of a closing cell in its mode.
+
+============  ==================================  ==========================
+Cycle         Access                              Macro
+============  ==================================  ==========================
+t             record read                         ``u_rec``
+t + 2         non-closing cell: lane write        ``u_hist(slot / 4)``
+t + 2         closing cell: row read              ``u_hist0`` to ``u_hist4``
+t + 3         non-closing cell: record write      ``u_rec``
+u(p) - 2      accumulator read of pass ``p``      ``u_acc`` of the pass
+u(p) + 1      accumulator write of pass ``p``     ``u_acc`` of the pass
+t + L         closing cell: record write and      ``u_rec``
+              result into the result queue
+============  ==================================  ==========================
+
+3.4 Record port
+---------------
+
+The record macro has one port, which serves the record read and write of each
+cell and the record reads requested over SPI. A start at ``t`` is made only if
+no write is reserved at ``t`` or at ``t + 3``, so the write of a non-closing
+cell always finds the port free, and a closing cell reserves ``t + L``. An SPI
+record read takes the first cycle with no reserved write and no start, and it
+holds back at most one start.
+
+The deadline of section 4 assumes that closing cells start without bubbles. With
+L1 starts P cycles apart, a write at ``t + L`` meets a later start, or the cycle
+three after it, when ``L mod P`` is 0 or 3. The L1 result time must therefore
+leave ``L mod 5`` at 1, 2 or 4 at H = 8. No such rule is needed in L5, where the
+result port sets the rate (section 4).
+
+3.5 Accumulator ports
+---------------------
+
+Each accumulator macro is read and written with the pass that carries its
+phases. The read is made two cycles before the magnitudes reach the channel (``u
+- 2``) and the write one cycle after (``u + 1``). Writes take priority, and a
+read that meets a write waits one cycle (``u - 1``), with hold registers keeping
+the data aligned. Where the phases of one macro fall in two passes (at H = 6 and
+10), the macro is read ahead of the first of them and written after the second.
+An assertion at each macro port, active in all bench runs, holds that no two
+requests meet on one macro in one cycle.
+
+The history macros are written by non-closing cells one lane at a time with the
+bit mask of that lane. All other writes to a 512x64 or 512x32 macro write the
+whole word, and the functional mask is tied high there.
+
+3.6 Configuration and restart
+-----------------------------
+
+The configuration written over SPI is held in shadow registers. The APPLY
+command copies them into a staged set, which becomes active at the next frame
+start. At each frame start the sequencer first waits until no closing cell is in
+flight. It then takes a pending APPLY and latches the groups that restart in
+this frame. A cell in flight always finishes with the configuration it started
+with.
+
+The sequencer keeps one restart-pending bit per group. All eight are set by each
+queue reset (so at power-up, after a core or link reset and when BIST ends), by
+a frame start whose entry carries ``error``, and by a frame start that finds the
+cell index below 512 (the previous frame was short). The RESTART command sets
+the bits of its group mask. At each frame start the pending bits are copied into
+the restart set of that frame, after any setting by the same frame start. When a
+frame completes with all 512 cells, the bits of its restart set are cleared. A
+short frame therefore leaves the restart pending until one whole frame has
+restarted all affected cells. This matters because macro contents are undefined
+at power-up, and because a cell that missed a subsum would otherwise close one
+window late with a wrong phase.
+
+3.7 Latency
+-----------
+
+The statement of work, section Targets, bounds the time from the FIFO read of a
+closing subsum to its result at 20 core cycles. The bound is taken at the write
+of the result into the result queue and is checked by an RTL assertion for each
+closing cell in all bench runs.
+
+The latency is a fixed depth plus one cycle per pass after the first. The depth
+contains the record read, the history read with its pin register, the transport
+register where each channel meets the spine, the adder and magnitude stages, the
+accumulate and the best-phase search. The result is written near cycle 15 at H =
+8 in L1, and near cycle 17 at H = 6, which leaves three cycles of margin at the
+smallest allowed H.
+
+4 Deadline
+==========
+
+The statement of work, section Function, requires that the last result of an
+aligned close leaves the chip within 25 us of the last subsum. In an aligned
+close all 512 cells close in one frame, and the frame arrives as a full-rate
+burst of 512 subsums, one per 20 ns. The last subsum thus comes 10.22 us after
+the first.
+
+The cells then start P cycles apart, and 512 cells take ``512 x P x 8.51 ns``.
+The result port sends one result per 40 ns (two beats at 50 MHz), which takes
+20.48 us for 512 results, and the slower of the two sets the rate. About 0.3 us
+is added for the link capture and FIFO crossing, the pipeline latency, the
+result-queue crossing and the two beats of the last result. The table below
+gives the time from the last subsum to the end of the last result.
+
+=====  ==========  ===================  ============================================
+H      L1 cycles   Processing of 512    Last result after last subsum
+       per cell    cells
+=====  ==========  ===================  ============================================
+10     4           17.4 us              10.5 us (the result port sets the rate)
+8      5           21.8 us              11.8 us
+6      7           30.5 us              20.5 us
+=====  ==========  ===================  ============================================
+
+The table is computed from the schedule and is not a measurement. The measured
+figure is ``last_result_ns`` of the bench run described below, recorded in
+runs/. At H = 8 the deadline is met with 13.2 us of margin, and at H = 6 with
+4.5 us. At H = 4 a cell would take ten cycles and the last result would leave
+about 33.6 us after the last subsum, so H cannot go below 6. For L5 the result
+port sets the rate at all allowed values of H, and the last result leaves about
+10.5 us after the last subsum.
+
+While the close is processed the FIFO fills. At H = 6 in L1 the core takes 172
+subsums during the 10.24 us of the burst, which leaves at most about 340 subsums
+in the 512-word FIFO. At H = 8 the peak is about 270.
+
+The aligned close is also the peak power workload. The bench run
+``test=aligned_close`` restarts all cells, sets a two-window dwell and runs 40
+frames, in which all 512 cells close at frames 19 and 39 (counted from 0). The
+second close is the one measured, because the first close of a dwell does not
+read the accumulators. The run prints these figures.
+
+==================  ============================================================
+Figure              Meaning
+==================  ============================================================
+``last_result_ns``  from the last subsum of the frame-39 close at the pins to the
+                    last beat of its last result at the pins
+``close_start_ns``  time of the first subsum of the frame-39 close
+``close_end_ns``    time of the last beat of the last result of that close
+==================  ============================================================
+
+Power and static drop are taken over the window from ``close_start_ns`` to
+``close_end_ns``. The run ``test=aligned_close_l5`` repeats the case with all
+groups in L5 and both overlays. The bench runs frames faster than one per
+millisecond, because the chip only counts frames.
+
+5 Clocking
+==========
+
+The chip has three clock domains and one generated clock. The names below are
+the SDC names.
+
+=============  ============  ================  =========================================
+Clock          Source        Frequency         Domain
+=============  ============  ================  =========================================
+``clk``        pad ``clk``   117.5 MHz         core pipeline, macros, BIST, command
+                                               handler
+``lnk_clk``    pad           50 MHz            DDR capture, FIFO write port, result
+               ``lnk_clk``                     queue read side and output stage
+``spi_sclk``   pad           20 MHz at most    SPI shifter, CTRL, shadow registers
+               ``spi_sclk``
+``res_clk``    port          50 MHz            generated from ``lnk_clk``, forwarded
+               ``res_clk``                     with the result port
+=============  ============  ================  =========================================
+
+The three sources are asynchronous to each other. ``res_clk`` is the clock of
+the link domain after its test-mode mux, driven out through the same pad type as
+the result data, and the pad delays of clock and data therefore track each
+other. The SPI clock runs only during a transaction, so the SPI shifter is
+released by ``spi_cs_n`` and not by a synchronizer on that clock (section 6).
+
+Signals cross between domains only through the crossings below.
+
+==================================  ===============  =====================================
+Signals                             Direction        Crossing
+==================================  ===============  =====================================
+FIFO write pointer                  lnk to clk       Gray code, two-flop synchronizer
+FIFO read pointer                   clk to lnk       Gray code, two-flop synchronizer
+frame-start queue pointers          both             Gray code, two-flop synchronizers
+result queue pointers               both             Gray code, two-flop synchronizers
+link error events                   lnk to clk       synchronized events into the
+                                                     counters
+SPI requests and acknowledgements   spi to clk and   toggle pair, two-flop synchronizers,
+                                    back             data held stable from request to
+                                                     acknowledgement
+shadow configuration                spi to clk       copied when APPLY executes, at least
+                                                     24 ``spi_sclk`` periods before the
+                                                     next possible shadow write
+CTRL reset bits and ``rst_n``       any              asynchronous assertion, release
+                                                     through a reset synchronizer
+==================================  ===============  =====================================
+
+Because the frame-start queue and the FIFO write pointer cross through separate
+synchronizers, the crossing alone does not order them at the core. An entry is
+therefore published (its Gray pointer toggled) at least one full ``lnk_clk``
+cycle before the FIFO write pointer that covers its word, and the write pointer
+is published one ``lnk_clk`` cycle after the word is written. One ``lnk_clk``
+cycle (20 ns) is more than the one-``clk``-cycle spread (8.51 ns) between two
+synchronizers, and the core therefore sees the entry no later than the word.
+
+In ``test_mode`` a clock mux (``scs_clock_mux``) in each of the link and SPI
+domains selects ``clk``, and all scan flops are then clocked from the ``clk``
+pad. The reset synchronizers are bypassed in ``test_mode``, and ``rst_n`` then
+reaches all flops directly.
+
+6 Resets
+========
+
+6.1 Reset sources
+-----------------
+
+All resets assert asynchronously. The core and link domains release it through
+their own synchronizers. The resets are listed below.
+
+===============  =========================================  ==========================================
+Reset            Asserted while                             Clears
+===============  =========================================  ==========================================
+``rst_n`` pad    ``rst_n`` low                              everything, including the shadow
+                                                            registers, CTRL and the status counters
+core reset       ``rst_n`` low or CTRL.core_reset set       the ``clk`` domain (active and staged
+                                                            configuration, BIST, command handler,
+                                                            ``irq``)
+link reset       ``rst_n`` low or CTRL.link_reset set       the ``lnk_clk`` domain (capture, frame
+                                                            counter, result output stage)
+queue reset      core reset, link reset or BIST running     both sides of the subsum FIFO, the
+                                                            frame-start queue and the result queue,
+                                                            and the cell pipeline (sequencer, cell
+                                                            index, credits, restart bits)
+SPI reset        ``rst_n`` low or ``spi_cs_n`` high         SPI shifter
+===============  =========================================  ==========================================
+
+The queue reset has one synchronizer in each of the two domains. The status
+counters are cleared only by ``rst_n`` (or the CNT_CLEAR command). The shadow
+registers, CTRL and REC_ADDR are reset by ``rst_n`` directly, with no
+synchronizer, and are kept by all other resets.
+
+6.2 Outcome in mid-traffic
+--------------------------
+
+The outcome of each reset, applied alone while frames and results are moving, is
+given below.
+
+==============  ==============================  =============================  ===========================
+Reset           Dropped and counted             First frame start accepted     First SPI transaction
+==============  ==============================  =============================  ===========================
+``rst_n`` pad   everything, and the counters    from the 4th rising edge of    first rising edge of
+                are cleared                     ``lnk_clk`` after ``rst_n``    ``spi_sclk`` at least
+                                                rises                          100 ns after ``rst_n``
+                                                                               rises
+core reset      subsums in the FIFO, queued     from the 4th rising edge of    the next transaction
+                results and closing cells in    ``lnk_clk`` after the write
+                flight, counted once in         that clears CTRL.core_reset
+                CNT_DROPPED if a result or a
+                closing cell was lost. A
+                result whose first beat has
+                left is finished
+link reset      as the core reset, but a        from the 4th rising edge of    not affected
+                result whose first beat has     ``lnk_clk`` after the write
+                left is cut                     that clears CTRL.link_reset
+BIST            as the core reset               from the 4th rising edge of    not affected
+                                                ``lnk_clk`` after BIST ends
+SPI reset       the transaction in progress     not affected                   the next fall of
+                                                                               ``spi_cs_n``
+==============  ==============================  =============================  ===========================
+
+A domain released from CTRL leaves reset within four of its own clock cycles
+after the releasing write (the 24th rising edge of ``spi_sclk`` of that
+transaction).
+
+After any queue reset the link side writes nothing until a subsum with
+``lnk_frame`` set, all cells restart in the first complete frame (section 3.6),
+and ``res_valid`` stays low for at least one ``lnk_clk`` cycle before the next
+result. The output stage that holds a started result is reset only by the link
+reset, so a core reset or BIST never cuts a result after its first beat. A core
+reset also returns the active configuration to its reset values, while the
+shadow registers keep theirs, so the host must send APPLY again.
+
+The link port and the result port accept and send nothing while the logic behind
+them is in reset. The port-level view of each case is given in the interface
+specification, section 6.
+
+7 Error behaviour
+=================
+
+A frame must hold exactly 512 valid subsums. The link receiver counts the
+subsums of each frame and applies the rules below to each valid subsum.
+"Waiting" is the state after a queue reset or an overflow, which ends at the
+next subsum with ``lnk_frame`` set.
+
+=================================  ===============================================
+Subsum                             Action
+=================================  ===============================================
+``lnk_frame`` set                  If not waiting and the count is not 512, a
+                                   short frame is counted. A frame-start entry is
+                                   pushed with ``error`` set if the previous frame
+                                   was damaged or this is the first frame after a
+                                   queue reset. The count becomes 1
+``lnk_frame`` clear, waiting       discarded
+``lnk_frame`` clear, count 512     discarded, and the frame is damaged. A long
+                                   frame is counted once per frame
+``lnk_frame`` clear, otherwise     written, and the count is incremented
+FIFO or frame-start queue full     discarded with the rest of its frame (the
+                                   receiver waits), the frame is damaged, and an
+                                   overflow is counted
+=================================  ===============================================
+
+A frame start with ``error`` and a frame start that finds the cell index below
+512 both set all restart-pending bits. Each of these errors therefore restarts
+all cells at the next complete frame. The cells of a short frame that received
+their subsum are processed normally, and those that closed send their results. A
+long frame is processed for its first 512 subsums. No subsum is ever processed
+as that of another cell, because the cell index is set only from a frame-start
+entry and the entry is never seen after its word (section 5).
+
+Short frames, long frames and overflows are counted in CNT_SHORT, CNT_LONG and
+CNT_OVERFLOW, and queue resets that drop results in CNT_DROPPED (interface
+specification, section 5).
+
+8 Memories
+==========
+
+All 12 macros are SRAMs of the kit with BIST ports. The cell index is the
+address of all of them.
+
+==========================  ===============================  ==============  ===================
+Instances                   Macro                            Use             Clocks
+==========================  ===============================  ==============  ===================
+``u_fifo``                  RM_IHPSG13_2P_512x16_c2_bm_bist  subsum FIFO     A writes on
+                                                                             ``lnk_clk``, B
+                                                                             reads on ``clk``
+``u_hist0`` to ``u_hist4``  RM_IHPSG13_1P_512x64_c2_bm_bist  history, four   ``clk``
+                                                             slots each
+``u_acc0`` to ``u_acc4``    RM_IHPSG13_1P_512x64_c2_bm_bist  accumulators,   ``clk``
+                                                             four phases
+                                                             each
+``u_rec``                   RM_IHPSG13_1P_512x32_c2_bm_bist  record          ``clk``
+==========================  ===============================  ==============  ===================
+
+Slot ``k`` of the history of a cell is held in ``u_hist(k / 4)``, lane ``k mod
+4``, bits ``16 (k mod 4) + 15`` down to ``16 (k mod 4)``. Phase ``f`` of the
+accumulators is held in ``u_acc(f / 4)``, lane ``f mod 4``, as a 16-bit unsigned
+value. The record word is packed as below.
+
+=========  ============  ==========================================
+Bits       Field         Content
+=========  ============  ==========================================
+31:27      best_phase    best phase of the last close
+26:11      metric        accumulated value of the best phase
+10:5       windows       windows completed in the current dwell
+4:0        slot          slot of the next subsum in the window
+=========  ============  ==========================================
+
+Both BIST clock pins of each macro are tied to ``clk``, and ``A_DLY`` and
+``B_DLY`` are tied to 1. The read data of a 512x64 macro appears 6.4 to 6.6 ns
+after its clock at the slow corner (kit Liberty), and each output bus is
+therefore captured in a register placed at the macro pins, with no logic in
+between. The data and mask inputs need up to about 1 ns of hold at the slow
+corner. The clock pins of the macros are therefore taken from the tree about 0.5
+ns ahead of the registers around them, which helps both the read path and that
+hold.
+
+SRAM accesses dominate the current. A 512x64 macro takes 70 to 90 pJ per access
+(typical Liberty), and the enable of each macro is therefore asserted only on a
+real access.
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+The north edge carries the 25 pads of the link, the result port and their I/O
+supply, in the order given in the integration notes, section 1, and it sets the
+die width. The kit's pad cells are 80 um wide and 180 um deep, and its corner
+cells are 180 um square. The 25 pads with the I/O fillers between them take
+about 2,040 um (an average pitch of about 81.6 um), the two corners add 360 um,
+and the bond pads (70 um) and the seal-ring offset (70 um) add 140 um on each
+side. The die is therefore about 2,680 um wide. A 40 um band on each side
+between the pad ring and the core holds the core supply ring, which leaves a
+core width of about 1,960 um. This equals two 512x64 macros (784.48 um each) and
+a spine of about 390 um between them.
+
+Utilization is counted as standard-cell plus macro area over core area and must
+be 53%. The macros take 1.669 mm² (ten 512x64 macros at 0.150 mm², the 512x32
+record at 0.080 mm² and the two-port FIFO at 0.088 mm², from the kit LEF). With
+about 0.5 mm² of standard cells (an estimate before synthesis) the core area is
+2.17 / 0.53 = 4.10 mm², and the core is about 2,090 um high. The pad ring, the
+bond pads, the seal ring and the 40 um band add 360 um above and below, which
+gives a die of about 2,680 by 2,810 um.
+
+These figures are estimates. Scan, the clock tree and repair buffers add about
+25% to the synthesized area, and utilization is that of the finished layout. The
+outline is therefore fixed at RTL freeze from the cell area of the first routed
+pass, and the run that fixed it is recorded in runs/.
+
+9.2 Placement
+-------------
+
+The macros stand in two columns flush with the west and east core edges. All
+pins of a macro are on one long edge, and the macros are therefore paired with
+their pin edges facing across a shared channel. The columns are listed below
+from north to south.
+
+======  =========================================================================
+Column  Macros from north to south
+======  =========================================================================
+West    ``u_fifo`` (pins north), ``u_hist0`` (pins south), channel, ``u_hist1``
+        (pins north), ``u_hist2`` (pins south), channel, ``u_hist3`` (pins
+        north), ``u_hist4`` (pins south), channel
+East    ``u_rec`` (pins north), ``u_acc0`` (pins south), channel, ``u_acc1``
+        (pins north), ``u_acc2`` (pins south), channel, ``u_acc3`` (pins
+        north), ``u_acc4`` (pins south), channel
+======  =========================================================================
+
+Each channel is about 100 um high and holds the capture and write registers of
+its macros. A north band of about 120 um under the north pads holds the DDR
+capture flops beside the link pads, the FIFO ports, the sequencer and, on the
+east, the result queue and the output flops beside the result pads. With these
+heights the west column reaches about 1,600 um below the core top edge and the
+east column about 1,570 um, which leaves a south band of about 490 um for BIST,
+test and the clock root.
+
+The combiner sits in the spine at the height of the middle channels. A bit from
+the far end of an outer channel travels about 780 um along the channel and 480
+um along the spine, about 0.8 ns at the slow corner, so each channel meets the
+spine through a transport register and the first adder stage starts from those
+registers. The new subsum is merged into the row in each history channel, so
+only the subsum and its slot travel back from the spine. The accumulate and
+best-phase logic sit in the east half of the spine, and the SPI logic at the
+east edge. Metal5 over the macros is left to the macro grid, because no signal
+route crosses a macro. Signals use Metal1 to Metal5.
+
+10 Power grid
+=============
+
+The core grid uses TopMetal2 (horizontal) and TopMetal1 (vertical) straps over
+the whole core, tied to a core ring on both layers that reaches the twelve core
+supply pads. Metal5 straps (horizontal) are placed only over the macros, where
+they cross the Metal4 supply pins of the macros and are joined to TopMetal1.
+Both supply pins of each macro (``VDD`` and ``VDDARRAY``) go to the core
+``VDD``. The standard-cell rails on Metal1 reach TopMetal1 through via stacks.
+The spine keeps Metal5 for signals.
+
+With no core pad on the north edge, the supply reaches the spine from three
+sides. The east and west core pads are placed at the height of the combiner,
+which draws most of the aligned-close current, and the south pads stand on both
+sides of the spine with ``clk`` between them.
+
+The statement of work, section Targets, limits the static drop to 2% per rail at
+1.25 times the aligned-close power. Static drop scales with the load current, so
+at the measured power the limit is 2% / 1.25 = 1.6% of the slow corner supply,
+1.6% of 1.08 V = 17.3 mV. The power is taken at the slow corner over the
+aligned-close window of section 4. As the chip is one flat level, the whole 17.3
+mV belongs to this level and is not shared out.
+
+Each supply wire and via must carry less than 70% of the DC current limit of the
+technology LEF at 1.25 times the same power. The LEF allows 15 and 16 mA/um on
+TopMetal1 and TopMetal2 but only 1 to 2 mA/um on Metal1 to Metal5 and 0.4 mA per
+cut on the lower vias. The rule therefore binds at the standard-cell rails and
+the via stacks under the combiner.
+
+The aligned close is estimated at 28 to 30 mW from the typical-Liberty access
+energy of the macros. At 1.08 V and 1.25 times that power the core draws about
+35 mA, about 6 mA for each of the six VDD pads. These figures are estimates
+until the power run of the first full pass.
+
+11 Test
+=======
+
+11.1 Scan
+---------
+
+The scan flops form eight chains of equal length, about 500 flops each. Chain
+``i`` enters at ``lnk_d[i]`` and leaves at ``res_d[i]``, where a mux in the RTL
+selects the chain output in ``test_mode``. Shift runs at 25 MHz on ``clk``,
+which the test-mode muxes of section 5 bring to all scan flops. A full load
+takes about 20 us.
+
+The DDR capture flops of the link run on the falling edge. They are placed at
+the head of their chain, ahead of all rising-edge flops, or separated from the
+rest of the chain by a lockup latch, so that each element of the chain takes
+exactly one shift cycle. Each clock gate (``scs_clock_gate``) takes ``scan_en``
+on its test pin, which keeps gated flops shifting. A chain never ends on the
+first stage of a synchronizer.
+
+11.2 Memory BIST
+----------------
+
+Memory BIST runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up
+r0) with a solid and a checkerboard background on all twelve macros through
+their BIST ports at 117.5 MHz. The macros are tested in four groups of three,
+one group after another.
+
+=====  ==========================================
+Group  Macros
+=====  ==========================================
+0      ``u_fifo``, ``u_hist0``, ``u_hist1``
+1      ``u_hist2``, ``u_hist3``, ``u_hist4``
+2      ``u_rec``, ``u_acc0``, ``u_acc1``
+3      ``u_acc2``, ``u_acc3``, ``u_acc4``
+=====  ==========================================
+
+The groups keep the aligned close the peak load. All twelve macros at once would
+take about 805 pJ a cycle, about 95 mW of SRAM power, three times the aligned
+close, while three 512x64 macros take about 26 mW (estimates from typical
+Liberty). The power of the BIST run is measured in the first full pass and
+recorded beside the aligned-close power in runs/.
+
+The controller broadcasts the enable, read, write, address, background code and
+invert bit. Each SRAM wrapper expands the background (code 0 sets all bits to
+the invert bit, and code 1 sets bit ``j`` to ``j[0] ^ addr[0] ^ invert``),
+compares its own read data one cycle after the read and keeps a sticky fail
+flag. Only that flag returns from each macro. March C- takes ten operations per
+word. With two backgrounds a group takes 10,240 operations, about 87 us at one
+operation per cycle, and the four groups about 0.35 ms.
+
+While BIST runs the queue reset is held. Leaving BIST therefore resets the FIFO
+and restarts all cells, as a core reset does, because the March data is left in
+the macros. The register that drives the ``BIST_EN`` pins of the macros is
+``bist_enable`` in ``scs_bist``.
+
+12 Timing modes
+===============
+
+Three timing modes are signed off at the slow and fast corners. The modes are
+set as below.
+
+========  =============  ===========  =================================================
+Mode      ``test_mode``  ``scan_en``  Clocks and settings
+========  =============  ===========  =================================================
+func      0              0            ``clk`` 117.5 MHz, ``lnk_clk`` and ``res_clk``
+                                      50 MHz, ``spi_sclk`` 20 MHz
+shift     1              1            ``clk`` 25 MHz drives all scan flops
+bist      0              0            as func, with ``bist_enable`` held at 1 by case
+                                      analysis
+========  =============  ===========  =================================================
+
+The clock uncertainty is 0.25 ns for setup and 50 ps for hold in all modes. The
+link and result port budgets of the interface specification, section 1, hold in
+func and bist, because BIST clocks the same ports.
