@@ -1,0 +1,47 @@
+{
+  "top": "scs_chip",
+  "files": [
+    "rtl/scs_pkg.sv",
+    "rtl/scs_sync.sv",
+    "rtl/scs_reset_sync.sv",
+    "rtl/scs_clock_gate.sv",
+    "rtl/scs_clock_mux.sv",
+    "rtl/scs_sram_1p.sv",
+    "rtl/scs_sram_2p.sv",
+    "rtl/scs_link_rx.sv",
+    "rtl/scs_subsum_fifo.sv",
+    "rtl/scs_sequencer.sv",
+    "rtl/scs_history.sv",
+    "rtl/scs_sign_gen.sv",
+    "rtl/scs_combiner.sv",
+    "rtl/scs_accumulator.sv",
+    "rtl/scs_record.sv",
+    "rtl/scs_result_port.sv",
+    "rtl/scs_spi.sv",
+    "rtl/scs_bist.sv",
+    "rtl/scs_core.sv",
+    "rtl/scs_chip.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk",      "period_ns": 8.51, "target_ns": 8.51},
+    {"port": "lnk_clk",  "period_ns": 20.0, "target_ns": 20.0},
+    {"port": "spi_sclk", "period_ns": 50.0, "target_ns": 50.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "scs_chip_tb",
+    "files": ["tb/scs_chip_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=aligned_close"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/scs_model.py",
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_2P_512x16_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["flow/sdc/scs_chip.sdc"]},
+  "goal": {"figure": "bench_last_result_ns", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
