@@ -5,7 +5,7 @@
 package scs_pkg;
 
   // Sizing
-  localparam int HYPOTHESES    = 8;
+  localparam int HYPOTHESES    = 6;
   localparam int CELLS         = 512;
   localparam int SLOTS         = 20;
   localparam int PHASES        = 20;
