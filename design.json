@@ -24,24 +24,67 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk",      "period_ns": 8.51, "target_ns": 8.51},
-    {"port": "lnk_clk",  "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "spi_sclk", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "clk",
+      "period_ns": 8.51,
+      "target_ns": 8.51
+    },
+    {
+      "port": "lnk_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "spi_sclk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "scs_chip_tb",
-    "files": ["tb/scs_chip_tb.sv"],
+    "files": [
+      "tb/scs_chip_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=aligned_close"]
+    "plusargs": [
+      "+test=aligned_close",
+      "+test=aligned_close_l5",
+      "+test=staggered",
+      "+test=link_errors +seed=4",
+      "+test=resets +seed=5",
+      "+test=spi +seed=6",
+      "+test=bist +seed=7"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/scs_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_2P_512x16_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_2P_512x16_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/sdc/scs_chip.sdc"]},
-  "goal": {"figure": "bench_last_result_ns", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/sdc/scs_chip.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_last_result_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
