@@ -63,7 +63,8 @@
       "+test=resets +seed=5",
       "+test=spi +seed=6",
       "+test=bist +seed=7"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/scs_model.py",

@@ -185,7 +185,7 @@ Address  Name             Access  Domain   Reset     Content
 0x10     BIST_CTRL        W       command  none      [0] start, [1] clear done and ``irq``
 0x11     BIST_STATUS      R       core     0x0000    [0] busy, [1] done, [2] fail (any macro)
 0x12     BIST_FAIL        R       core     0x0000    [11:0] fail flag of each macro
-0x14     STATUS           R       core     0x0000    [0] APPLY pending, [1] spi_busy_error,
+0x14     STATUS           R       core     0xFF00    [0] APPLY pending, [1] spi_busy_error,
                                                      [15:8] restart pending of groups 7 to 0
 0x15     REC_STATE        R       core     none      record of cell REC_ADDR: [15:11] best phase,
                                                      [10:5] windows, [4:0] slot
