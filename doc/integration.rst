@@ -8,41 +8,36 @@ Jabiru-SCS Integration Notes
 Jabiru-SCS replaces a previous part on the same board, and the north edge keeps
 the link and result pin order of that part. The part has 48 pads: 30 signal
 pads, six VDD and six VSS pads for the core, and three IOVDD and three IOVSS
-pads for the I/O ring. Supply pads that are neighbours in the order are
-separated by an I/O filler cell. The signal pad cells are given in the interface
-specification, section 1, and the supply pads are sg13g2_IOPadVdd,
+pads for the I/O ring. The gaps between pads are closed with I/O filler cells.
+
+All signal inputs use sg13g2_IOPadIn. The result pads (``res_clk``,
+``res_valid`` and ``res_d``) use sg13g2_IOPadOut16mA, and ``spi_miso`` and
+``irq`` use sg13g2_IOPadOut4mA. The supply pads are sg13g2_IOPadVdd,
 sg13g2_IOPadVss, sg13g2_IOPadIOVdd and sg13g2_IOPadIOVss.
 
-The north edge carries only the link, the result port and their I/O supply. Its
-pads are listed below from west to east.
+The north edge carries only the link, the result port and their I/O supply, with
+the link data west of ``lnk_clk`` and the result port east of ``res_clk``. The
+other edges carry the core supply and the slow signals. The pad instances of
+``scs_chip`` are listed below edge by edge in clockwise order. Each signal pad
+is named after its port (``u_pad_lnk_d0`` for ``lnk_d[0]``), and each supply
+pad after its supply and edge.
 
-========  ==============================  ========================================
-Position  Pad                             Note
-========  ==============================  ========================================
-1         IOVSS                           I/O filler follows
-2         IOVDD
-3 to 10   ``lnk_d[0]`` to ``lnk_d[7]``
-11        ``lnk_valid``
-12        ``lnk_frame``
-13        ``lnk_clk``                     link data lies west of it
-14        ``res_clk``                     result port lies east of it
-15        ``res_valid``
-16 to 23  ``res_d[0]`` to ``res_d[7]``
-24        IOVDD                           I/O filler follows
-25        IOVSS
-========  ==============================  ========================================
-
-The other edges carry the core supply and the slow signals. Their pads are
-listed below in clockwise order.
-
-=========================  ========================================================================
-Edge                       Pads in clockwise order
-=========================  ========================================================================
-East, north to south       ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, VDD, VSS, VDD,
-                           VSS
-South, east to west        IOVDD, IOVSS, VDD, VSS, ``clk``, VDD, VSS, ``rst_n``
-West, south to north       ``scan_en``, ``test_mode``, VDD, VSS, VDD, VSS, ``irq``
-=========================  ========================================================================
+=======================  ==========================================================================
+Edge                     Pad instances in clockwise order
+=======================  ==========================================================================
+North, west to east      ``u_pad_iovss_n0``, ``u_pad_iovdd_n0``, ``u_pad_lnk_d0`` to
+                         ``u_pad_lnk_d7``, ``u_pad_lnk_valid``, ``u_pad_lnk_frame``,
+                         ``u_pad_lnk_clk``, ``u_pad_res_clk``, ``u_pad_res_valid``,
+                         ``u_pad_res_d0`` to ``u_pad_res_d7``, ``u_pad_iovdd_n1``,
+                         ``u_pad_iovss_n1``
+East, north to south     ``u_pad_spi_sclk``, ``u_pad_spi_cs_n``, ``u_pad_spi_mosi``,
+                         ``u_pad_spi_miso``, ``u_pad_vdd_e0``, ``u_pad_vss_e0``, ``u_pad_vdd_e1``,
+                         ``u_pad_vss_e1``
+South, east to west      ``u_pad_iovdd_s0``, ``u_pad_iovss_s0``, ``u_pad_vdd_s0``, ``u_pad_vss_s0``,
+                         ``u_pad_clk``, ``u_pad_vdd_s1``, ``u_pad_vss_s1``, ``u_pad_rst_n``
+West, south to north     ``u_pad_scan_en``, ``u_pad_test_mode``, ``u_pad_vdd_w0``, ``u_pad_vss_w0``,
+                         ``u_pad_vdd_w1``, ``u_pad_vss_w1``, ``u_pad_irq``
+=======================  ==========================================================================
 
 The core supply pads of the east and west edges are placed at the height of the
 combiner, and the south ones on both sides of the logic spine with ``clk``
@@ -112,7 +107,8 @@ The host then sets up the chip over SPI in this order:
    start.
 3. Write RESTART with 0xFF. The reset has already marked all groups for a
    restart, and the command keeps the sequence the same as for a later change.
-4. Read STATUS to confirm that APPLY is pending, and start the link.
+4. Read STATUS, which reads 0xFF01 (APPLY pending and all groups restarting),
+   and start the link.
 
 All cells restart in the first complete frame, and their first result comes 19
 frames later, when their first window closes. Steps 2 and 3 should be sent while
@@ -160,8 +156,9 @@ counters CNT_SHORT, CNT_LONG and CNT_OVERFLOW show which error occurred.
 8 Hand-off views
 ================
 
-The Makefile builds the views below from the final routed database of
-``scs_chip``. They are planned deliverables and are not kept in the repository.
+The views below are to be built from the final routed database of ``scs_chip``
+and are not kept in the repository. They are planned Makefile targets, and the
+Makefile does not build them yet.
 
 ==========  ==========================================================
 View        Content

@@ -8,10 +8,10 @@ Jabiru-SCS Interface Specification
 Jabiru-SCS connects to the correlator through a DDR link input and a result
 output, both on the link clock, and to a host through an SPI port. All signal
 pads are 3.3 V CMOS pads of the kit on IOVDD. The budgets below are those of the
-statement of work, section Targets. An input delay is the time from the named
-clock edge at its pin to the new value at the data pin. An output delay is the
-time before the capturing clock edge at its pin by which the data must be valid
-at the data pin.
+statement of work, section Targets, except that of ``irq``, which the
+constraints set. An input delay is the time from the named clock edge at its pin
+to the new value at the data pin. An output delay is the time before the
+capturing clock edge at its pin by which the data must be valid at the data pin.
 
 =================  ===  ======================  ======================  ============================
 Port               Dir  Pad cell                Clock                   Budget
@@ -34,12 +34,31 @@ Port               Dir  Pad cell                Clock                   Budget
 ``rst_n``          in   sg13g2_IOPadIn          asynchronous            none
 ``scan_en``        in   sg13g2_IOPadIn          static in func          none
 ``test_mode``      in   sg13g2_IOPadIn          static                  none
-``irq``            out  sg13g2_IOPadOut4mA      ``clk`` register        none (asynchronous to the
-                                                                        host)
+``irq``            out  sg13g2_IOPadOut4mA      ``clk`` register        valid within 50 ns of its
+                                                                        ``clk`` edge (read as a level)
 =================  ===  ======================  ======================  ============================
 
 The remaining 18 pads are supplies. Their positions are given in the integration
 notes, section 1.
+
+The statement of work gives a board load of 10 pF for the result port only. The
+slow outputs (``spi_miso`` and ``irq``) are timed into the same 10 pF as an
+assumption, and every input is assumed to be driven by a sg13g2_buf_8-class
+driver.
+
+In scan shift (``clk`` at 25 MHz) the tester budgets below replace those of the
+table above. The tester drives the
+inputs from the falling edge of ``clk`` and strobes the outputs ahead of the
+rising edge, which leaves the scan inputs half a shift period of hold.
+
+===  ===================================  ======================================================
+Dir  Budget in shift                      Ports
+===  ===================================  ======================================================
+in   input delay 0 to 10 ns from the      ``lnk_d[7:0]``, ``lnk_valid``, ``lnk_frame``,
+     falling edge of ``clk``              ``spi_mosi``, ``spi_cs_n``
+out  output delay 0 to 10 ns at the       ``res_d[7:0]``, ``res_valid``, ``spi_miso``
+     rising edge of ``clk``
+===  ===================================  ======================================================
 
 2 Link input
 ============
@@ -53,6 +72,12 @@ cycle. For a subsum it drives ``lnk_valid``, ``lnk_frame`` and the I byte on
 falling edge. The chip captures I, ``lnk_valid`` and ``lnk_frame`` on that
 falling edge and Q on the next rising edge. In a cycle with ``lnk_valid`` low,
 ``lnk_d`` and ``lnk_frame`` are ignored. The link has no flow control.
+
+The core takes the words from the FIFO through a three-word read-ahead buffer,
+which pops at most three words in four ``clk`` cycles, and the sequencer starts
+at most one cell in two cycles. Both rates exceed that of the link (one subsum
+per 2.35 ``clk`` cycles), so the FIFO fills only while closing cells are
+processed (specification, section 4).
 
 2.2 Frames
 ----------
@@ -199,8 +224,11 @@ Address  Name             Access  Domain   Reset     Content
                                                      ignored)
 =======  ===============  ======  =======  ========  ===================================================
 
-Bits not named in the table read as 0. The four counters saturate at 0xFFFF and
-are cleared only by ``rst_n`` and CNT_CLEAR. A shadow register reads back the
+Bits not named in the table read as 0. STATUS reads 0xFF00 after ``rst_n``,
+because every queue reset sets all eight restart-pending bits, and they stay set
+until a complete frame has restarted the cells (specification, section 3.6). The
+four
+counters saturate at 0xFFFF and are cleared only by ``rst_n`` and CNT_CLEAR. A shadow register reads back the
 value last written, not the active configuration.
 
 The bits of BIST_FAIL are assigned to the macros as below.

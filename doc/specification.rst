@@ -30,8 +30,11 @@ abstracts, boundary antennas and a split of the IR-drop limit between levels.
 The core clock is 117.5 MHz (8.51 ns).
 
 The sign-combining adder forms ``HYPOTHESES`` (H) hypothesis sums per cycle. H
-is set in ``scs_pkg`` to 8 and may be set anywhere from 6 to 10 after the first
-synthesis to bring the design nearest its planned size. H must be even, so that
+is set in ``scs_pkg`` to 6, the value that brought the first synthesis nearest
+the planned size of about 30,000 cells. That synthesis counted 29,624 logic
+cells at H = 6, 34,668 at H = 8 and 39,859 at H = 10 (flow synthesis at commit
+c1adbde with only H changed, recorded in "Cell count at the first synthesis
+against H"). The design also supports H = 8 and H = 10. H must be even, so that
 both relative signs of an L1 edge fall in one pass.
 
 The core contains the units below, one module per file.
@@ -154,10 +157,10 @@ H      L1 passes       L5 passes
 10     4               2
 =====  ==============  ==============
 
-At H = 8 pass ``p`` of an L1 cell covers edges ``4p`` to ``4p + 3``, which are
-exactly the phases held in accumulator macro ``u_acc[p]``. An L5 pass covers
-eight phases, which fill two accumulator macros (the last pass covers the four
-phases of ``u_acc4``).
+At H = 6 an L1 pass covers three edges (pass ``p`` holds edges ``3p`` to ``3p +
+2``, and the last pass edges 18 and 19), and an L5 pass covers six phases (the
+last pass phases 18 and 19). The four phases of one accumulator macro can
+therefore fall in two passes, which section 3.5 deals with.
 
 3 Pipeline and schedule
 =======================
@@ -183,8 +186,8 @@ no frame has started. It is the reset value, and words read while the index is
 The sequencer starts at most one cell in two cycles. A non-closing cell is
 finished in that time, which keeps pace with a full-rate burst (one subsum per
 20 ns, that is per 2.35 cycles). After a closing cell the next start waits until
-the passes of that cell have been issued, P cycles after its start (5 in L1 and
-3 in L5 at H = 8).
+the passes of that cell have been issued, P cycles after its start (7 in L1 and
+4 in L5 at H = 6).
 
 Each start reserves one entry of the result queue (a credit), and a start is
 made only when a credit is free. A full result queue thus stalls the sequencer
@@ -194,25 +197,51 @@ returns its credit.
 3.3 Schedule
 ------------
 
-The schedule gives each macro fixed read and write slots relative to the start
-cycle ``t`` of a cell, at which the record of the cell is read. The subsum has
-been read from the FIFO no later than ``t``. The accesses of one cell are listed
-below. ``u(p)`` is the cycle at which the magnitudes of pass ``p`` reach the
-channel of the accumulator macro that the pass serves, one cycle later for each
-pass, and ``L`` is the fixed result time of a closing cell in its mode.
+Each cell follows a fixed schedule from its start cycle ``t``, in which the
+record of the expected cell is read. The FIFO word is read at ``t + 1``. The
+word, its flags and the record are valid at ``t + 2``, where the sequencer
+decides whether the cell restarts, advances or closes. A cell that does not
+close writes its history lane at ``t + 2`` and its record at ``t + 3``. A
+closing cell reads all five history macros at ``t + 2`` and reserves its result
+time at ``t + 3``.
 
-============  ==================================  ==========================
-Cycle         Access                              Macro
-============  ==================================  ==========================
-t             record read                         ``u_rec``
-t + 2         non-closing cell: lane write        ``u_hist(slot / 4)``
-t + 2         closing cell: row read              ``u_hist0`` to ``u_hist4``
-t + 3         non-closing cell: record write      ``u_rec``
-u(p) - 2      accumulator read of pass ``p``      ``u_acc`` of the pass
-u(p) + 1      accumulator write of pass ``p``     ``u_acc`` of the pass
-t + L         closing cell: record write and      ``u_rec``
-              result into the result queue
-============  ==================================  ==========================
+A closing cell then runs P passes. Pass ``p`` is issued at ``t + 4 + p`` (the
+row is captured at ``t + 4``) and passes the three combiner stages at ``t + 5 +
+p``, ``t + 6 + p`` and ``t + 7 + p``. Its phase values, with the pair maximum
+taken in L1, are loaded into the accumulator lanes at ``t + 8 + p``. An
+accumulator channel served by pass ``c`` (section 3.5) is read at ``t + 7 +
+c``, accumulated at ``t + 9 + c`` and written at ``t + 10 + c``, when its best
+of four is also taken. The channel bests are merged at ``t + 10 + P``, the final
+best, the threshold compare and the done flag are formed at ``t + 11 + P``, and
+the result and the record are written at ``t + 12 + P + x``, where ``x`` is the
+extra cycle of section 3.4.
+
+The cycles at H = 6 are listed below. Where a row gives five cycles, they belong
+to accumulator channels 0 to 4 in that order.
+
+==========================================  ======================  ======================  ==========================
+Step                                        L1 (P = 7)              L5 (P = 4)              Macro
+==========================================  ======================  ======================  ==========================
+record read                                 t                       t                       ``u_rec``
+FIFO read                                   t + 1                   t + 1                   ``u_fifo``
+decision, history lane write or row read    t + 2                   t + 2                   ``u_hist(slot / 4)``, or
+                                                                                            ``u_hist0`` to ``u_hist4``
+record write of a cell that does not close  t + 3                   t + 3                   ``u_rec``
+pass issue                                  t + 4 to t + 10         t + 4 to t + 7
+combiner stage 1 (XOR, carry-save trees)    t + 5 to t + 11         t + 5 to t + 8
+combiner stage 2 (adders, absolute values)  t + 6 to t + 12         t + 6 to t + 9
+combiner stage 3 (magnitudes)               t + 7 to t + 13         t + 7 to t + 10
+lane load                                   t + 8 to t + 14         t + 8 to t + 11
+accumulator read                            t + 8, 9, 10, 12, 13    t + 7, 8, 8, 9, 10      ``u_acc0`` to ``u_acc4``
+accumulate                                  t + 10, 11, 12, 14, 15  t + 9, 10, 10, 11, 12
+accumulator write and best of four          t + 11, 12, 13, 15, 16  t + 10, 11, 11, 12, 13  ``u_acc0`` to ``u_acc4``
+merge of the channel bests                  t + 17                  t + 14
+final best, threshold and done flag         t + 18                  t + 15
+result and record write                     t + 19                  t + 17                  ``u_rec``
+==========================================  ======================  ======================  ==========================
+
+The accumulators are not read when the windows field is 0, and a read that
+would meet a write is made one cycle earlier (section 3.5).
 
 3.4 Record port
 ---------------
@@ -224,23 +253,43 @@ cell always finds the port free, and a closing cell reserves ``t + L``. An SPI
 record read takes the first cycle with no reserved write and no start, and it
 holds back at most one start.
 
-The deadline of section 4 assumes that closing cells start without bubbles. With
-L1 starts P cycles apart, a write at ``t + L`` meets a later start, or the cycle
-three after it, when ``L mod P`` is 0 or 3. The L1 result time must therefore
-leave ``L mod 5`` at 1, 2 or 4 at H = 8. No such rule is needed in L5, where the
-result port sets the rate (section 4).
+The deadline of section 4 assumes that closing cells of one mode start without
+bubbles, P cycles apart. A result write at ``t + L`` meets a later start, or
+the cycle three after one, when ``L mod P`` is 0 or 3. The result time is
+therefore ``L = 12 + P + x``, where ``x`` is 1 if ``(12 + P) mod P`` is 0 or 3
+and 0 otherwise. At H = 6 this gives L = 19 in L1 (x = 0) and L = 17 in L5 (x =
+1). At P = 2 (L5 at H = 10) no result time avoids both, and ``x`` is 0, because
+the result port sets the rate there in any case (section 4).
 
 3.5 Accumulator ports
 ---------------------
 
-Each accumulator macro is read and written with the pass that carries its
-phases. The read is made two cycles before the magnitudes reach the channel (``u
-- 2``) and the write one cycle after (``u + 1``). Writes take priority, and a
-read that meets a write waits one cycle (``u - 1``), with hold registers keeping
-the data aligned. Where the phases of one macro fall in two passes (at H = 6 and
-10), the macro is read ahead of the first of them and written after the second.
-An assertion at each macro port, active in all bench runs, holds that no two
-requests meet on one macro in one cycle.
+Accumulator macro ``u_acc(j)`` is channel ``j`` and holds phases ``4j`` to
+``4j + 3``. It is served by the pass that carries its last phase ``4j + 3``,
+which is pass ``(4j + 3) / H`` in L5 and ``(4j + 3) / (H / 2)`` in L1 (integer
+division). Where the phases of a channel fall in two passes (at H = 6 and 10),
+the lanes loaded by the earlier pass wait in their lane registers until the
+serving pass. The serving passes at H = 6 are listed below.
+
+=======  ==========  ============  ============
+Channel  Macro       L1 pass       L5 pass
+=======  ==========  ============  ============
+0        ``u_acc0``  1             0
+1        ``u_acc1``  2             1
+2        ``u_acc2``  3             1
+3        ``u_acc3``  5             2
+4        ``u_acc4``  6             3
+=======  ==========  ============  ============
+
+The write of a channel always keeps its slot at ``t + 10 + c``. A read that
+would meet the write of an earlier cell in the same cycle is made one cycle
+earlier, at ``t + 6 + c`` instead of ``t + 7 + c``. The capture register at the
+macro pins loads only after a read and holds its data otherwise, so in both
+cases the data is there for the accumulate at ``t + 9 + c`` and no hold register
+is needed. No other read of the channel falls in between, because the cells of
+one channel are at least two cycles apart. An assertion at each macro port,
+active in all bench runs, holds that no two requests meet on one macro in one
+cycle.
 
 The history macros are written by non-closing cells one lane at a time with the
 bit mask of that lane. All other writes to a 512x64 or 512x32 macro write the
@@ -276,12 +325,10 @@ closing subsum to its result at 20 core cycles. The bound is taken at the write
 of the result into the result queue and is checked by an RTL assertion for each
 closing cell in all bench runs.
 
-The latency is a fixed depth plus one cycle per pass after the first. The depth
-contains the record read, the history read with its pin register, the transport
-register where each channel meets the spine, the adder and magnitude stages, the
-accumulate and the best-phase search. The result is written near cycle 15 at H =
-8 in L1, and near cycle 17 at H = 6, which leaves three cycles of margin at the
-smallest allowed H.
+The FIFO read comes at ``t + 1`` and the result write at ``t + 12 + P + x``
+(section 3.3), so the latency is ``11 + P + x`` cycles. This gives 18 cycles in
+L1 and 16 in L5 at H = 6, 16 and 15 at H = 8, and 16 and 13 at H = 10. At the
+built H = 6 the bound leaves two cycles of margin in L1.
 
 4 Deadline
 ==========
@@ -297,24 +344,34 @@ The result port sends one result per 40 ns (two beats at 50 MHz), which takes
 20.48 us for 512 results, and the slower of the two sets the rate. About 0.3 us
 is added for the link capture and FIFO crossing, the pipeline latency, the
 result-queue crossing and the two beats of the last result. The table below
-gives the time from the last subsum to the end of the last result.
+gives the estimated time from the last subsum to the end of the last result.
 
-=====  ==========  ===================  ============================================
-H      L1 cycles   Processing of 512    Last result after last subsum
-       per cell    cells
-=====  ==========  ===================  ============================================
-10     4           17.4 us              10.5 us (the result port sets the rate)
-8      5           21.8 us              11.8 us
-6      7           30.5 us              20.5 us
-=====  ==========  ===================  ============================================
+=====  ==========  ================  ======================  ======================
+H      L1 cycles   Processing of     Last result after last  Last result after last
+       per cell    512 L1 cells      subsum, L1              subsum, L5
+=====  ==========  ================  ======================  ======================
+6      7           30.5 us           20.6 us                 10.6 us
+8      5           21.8 us           11.9 us                 10.6 us
+10     4           17.4 us           10.6 us                 10.6 us
+=====  ==========  ================  ======================  ======================
 
-The table is computed from the schedule and is not a measurement. The measured
-figure is ``last_result_ns`` of the bench run described below, recorded in
-runs/. At H = 8 the deadline is met with 13.2 us of margin, and at H = 6 with
-4.5 us. At H = 4 a cell would take ten cycles and the last result would leave
-about 33.6 us after the last subsum, so H cannot go below 6. For L5 the result
-port sets the rate at all allowed values of H, and the last result leaves about
-10.5 us after the last subsum.
+All values in the table are estimates computed from the schedule. The result
+port sets the rate in L5 at every supported H, and in L1 at H = 10. At H = 4 a
+cell would take ten cycles and the last result would leave about 33.6 us after
+the last subsum, so H cannot go below 6.
+
+The aligned close was measured at H = 6 in the two bench runs described at the
+end of this section, with the results below.
+
+==============================  =======  ====  ===================  ===============
+Bench run                       Commit   Mode  Last result after    Margin to 25 us
+                                               last subsum
+==============================  =======  ====  ===================  ===============
+``test=aligned_close``          c78d062  L1    20,578 ns            4,422 ns
+``test=aligned_close_l5``       c78d062  L5    10,579 ns            14,421 ns
+==============================  =======  ====  ===================  ===============
+
+Both agree with the estimates to within 0.1 us.
 
 While the close is processed the FIFO fills. At H = 6 in L1 the core takes 172
 subsums during the 10.24 us of the burst, which leaves at most about 340 subsums
@@ -337,8 +394,9 @@ Figure              Meaning
 
 Power and static drop are taken over the window from ``close_start_ns`` to
 ``close_end_ns``. The run ``test=aligned_close_l5`` repeats the case with all
-groups in L5 and both overlays. The bench runs frames faster than one per
-millisecond, because the chip only counts frames.
+groups in L5 and both overlays, and prints the same figures with the prefix
+``l5_``. The bench runs frames faster than one per millisecond, because the chip
+only counts frames.
 
 5 Clocking
 ==========
