@@ -29,10 +29,10 @@ step model python3 -m unittest discover -s model
 step function signoff run signoff/scs_chip.toml --only lock,design,bench,coverage,mutants -j 8 \
   --out build/signoff/ci_function
 
-# Flow through global placement, then its constraints and floorplan
+# Flow through global placement with its guard and floorplan check, then the
+# constraints of the placed database
 step flow make ci-flow NUM_CORES=8
 step early signoff run signoff/scs_chip.toml --early "$placed" -j 8 --out build/signoff/ci_early
-step floorplan make check-floorplan
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,104 @@
+# ==============================================================================
+# config.mk  OpenROAD flow settings for scs_chip
+# ==============================================================================
+
+FLOW_DIR    := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+# ==============================================================================
+# Design and kit
+# ==============================================================================
+
+export PLATFORM             = ihp-sg13g2
+export DESIGN_NAME          = scs_chip
+export DESIGN_NICKNAME      = scs_chip
+
+# The package goes first because every other module imports it
+RTL_MODULES                 = $(sort $(filter-out %/scs_pkg.sv,$(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export VERILOG_FILES       ?= $(PROJECT_DIR)/rtl/scs_pkg.sv $(RTL_MODULES)
+
+# SDC_FILE is dropped from the environment after synthesis, so the later
+# steps read the constraints under a name of their own
+export SDC_FILE            ?= $(FLOW_DIR)/sdc/scs_chip.sdc
+export SCS_SDC_FILE         = $(SDC_FILE)
+
+export PLATFORM_TCL         = $(FLOW_DIR)/tcl/setup.tcl
+
+SRAM_DIR                    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS                       = RM_IHPSG13_1P_512x64_c2_bm_bist \
+                              RM_IHPSG13_1P_512x32_c2_bm_bist \
+                              RM_IHPSG13_2P_512x16_c2_bm_bist
+
+export ADDITIONAL_LEFS      = $(SRAMS:%=$(SRAM_DIR)/lef/%.lef)
+export ADDITIONAL_GDS       = $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)
+export ADDITIONAL_SLOW_LIBS = $(SRAMS:%=$(SRAM_DIR)/lib/%_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(SRAMS:%=$(SRAM_DIR)/lib/%_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(SRAMS:%=$(SRAM_DIR)/lib/%_typ_1p20V_25C.lib)
+
+# Every step after synthesis times both corners, macros and pads included
+export CORNERS              = slow fast
+
+# ==============================================================================
+# Synthesis
+# ==============================================================================
+
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# A non-empty list makes the slang front end take every Liberty cell,
+# macros and pads included, as a black box
+export ADDITIONAL_LIBS         = $(ADDITIONAL_SLOW_LIBS)
+
+# Mapped at the slow corner, where every target holds
+export LIB_FILES               = $(SLOW_LIB_FILES)
+export ABC_CLOCK_PERIOD_IN_PS  = 8510
+
+# The speed script of ABC gives slower logic on this kit than the area one
+export ABC_AREA                = 1
+
+# ABC would otherwise use input pads as buffers
+export DONT_USE_CELLS          = sg13g2_IOPad*
+
+# ==============================================================================
+# Floorplan
+# ==============================================================================
+
+# Outline derived in floorplan.tcl
+export DIE_AREA             = 0 0 2680 2846.34
+export CORE_AREA            = 360 362.88 2319.84 2483.46
+
+export FOOTPRINT_TCL        = $(FLOW_DIR)/tcl/floorplan.tcl
+export MAKE_TRACKS          = $(FLOW_DIR)/tcl/tracks.tcl
+export FASTROUTE_TCL        = $(FLOW_DIR)/tcl/routing.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/tcl/scan.tcl
+
+export IO_LENGTH            = 180
+export IO_BONDPAD_NAME      = bondpad_70x70
+export IO_BONDPAD_SIZE      = 70
+export IO_SEALRING_OFFSET   = 70
+
+export REMOVE_ABC_BUFFERS   = 1
+export TIE_SEPARATION       = 5
+
+export MIN_ROUTING_LAYER    = Metal2
+export MAX_ROUTING_LAYER    = Metal5
+
+# ==============================================================================
+# Power grid
+# ==============================================================================
+
+export PDN_TCL              = $(FLOW_DIR)/tcl/pdn.tcl
+
+# ==============================================================================
+# Placement
+# ==============================================================================
+
+export DONT_BUFFER_PORTS      = 1
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/tcl/place_setup.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/tcl/supply.tcl
+export POST_RESIZE_TCL        = $(FLOW_DIR)/tcl/supply.tcl
