@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) \
        NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth floorplan place place-guard ci-flow check-floorplan clean FORCE
+.PHONY: all synth floorplan place cts groute route place-guard ci-flow check-floorplan clean FORCE
 all: place
 
 # ==============================================================================
@@ -65,10 +65,16 @@ $(eval $(call stage,floorplan,synth,$(FLOORPLAN_FILES),Design_and_kit Floorplan,
   do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell))
 $(eval $(call stage,pdn,floorplan,$(PROJECT)/flow/tcl/pdn.tcl,Power_grid,2_floorplan.odb,\
   do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
-$(eval $(call stage,global_place,pdn,$(addprefix $(PROJECT)/flow/tcl/,place_setup.tcl supply.tcl),Placement,3_3_place_gp.odb,\
+$(eval $(call stage,global_place,pdn,$(addprefix $(PROJECT)/flow/tcl/,place_setup.tcl scan_stitch.tcl),Placement,3_3_place_gp.odb,\
   do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
-$(eval $(call stage,place,global_place,,Placement,3_place.odb,\
+$(eval $(call stage,place,global_place,$(PROJECT)/flow/tcl/supply.tcl,Placement,3_place.odb,\
   do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
+$(eval $(call stage,cts,place,$(addprefix $(PROJECT)/flow/tcl/,clock_prepare.tcl clock_finish.tcl),Clock_tree,4_cts.odb,\
+  do-4_1_cts do-4_cts))
+$(eval $(call stage,groute,cts,$(addprefix $(PROJECT)/flow/tcl/,route_setup.tcl antennas.tcl),Global_route,5_1_grt.odb,\
+  do-5_1_grt))
+$(eval $(call stage,route,groute,,Detailed_route,5_route.odb,\
+  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 
 # ==============================================================================
 # Targets
@@ -83,6 +89,12 @@ floorplan: $(STAMPS)/pdn
 place: $(STAMPS)/place
 	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/tcl/place_report.tcl \
 	  RUN_LOG_NAME_STEM=3_place_report
+
+cts: $(STAMPS)/cts
+
+groute: $(STAMPS)/groute
+
+route: $(STAMPS)/route
 
 # Stops on what CI must reject: a constraint that matches nothing, an
 # unconstrained endpoint, an illegal macro or an unconnected supply
@@ -110,3 +122,9 @@ clean:
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# Four-state reset check on the RTL and the synthesized netlist
+.PHONY: xcheck
+xcheck: $(STAMPS)/synth
+	scripts/xcheck.sh rtl
+	scripts/xcheck.sh $(RESULTS)/1_2_yosys.v

@@ -135,3 +135,20 @@ The cases of the second review are listed below.
 |      | byte with the next result.                   |            | receiver restarts its beat count on a    |                                |
 |      |                                              |            | low cycle.                               |                                |
 +------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
+
+4 Changes after the reviews
+===========================
+
+The change below was made to the plan after the first global route, and is
+listed with the same columns.
+
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
+| No.  | Failing case                                 | Severity   | Fix                                      | Covered by                     |
++======+==============================================+============+==========================================+================================+
+| 17   | With channels of about 100 um, global        | high       | The channels are 220 um high. The two    | run records "First global      |
+|      | routing never converged at the mouths of the |            | lower macro pairs move south into the    | routes and the channel height" |
+|      | two accumulator channels (overflow 1,576     |            | band below the columns, which stood      | and "Scan chains stitched by   |
+|      | after 20 iterations), where every wire       |            | nearly empty. The outline is unchanged.  | place"; floorplan check in CI  |
+|      | between a channel and the spine runs east to |            |                                          |                                |
+|      | west.                                        |            |                                          |                                |
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+

@@ -666,13 +666,15 @@ East    ``u_rec`` (pins north), ``u_acc0`` (pins south), channel, ``u_acc1``
         north), ``u_acc4`` (pins south), channel
 ======  =========================================================================
 
-Each channel is about 100 um high and holds the capture and write registers of
-its macros. A north band of about 120 um under the north pads holds the DDR
-capture flops beside the link pads, the FIFO ports, the sequencer and, on the
-east, the result queue and the output flops beside the result pads. With these
-heights the west column reaches about 1,600 um below the core top edge and the
-east column about 1,570 um, which leaves a south band of about 490 um for BIST,
-test and the clock root.
+Each channel is 220 um high and holds the capture and write registers of its
+macros. The plan gave about 100 um, but at that height global routing did not
+converge at the mouths of the accumulator channels (Jabiru-SCS Design Review,
+section 4). A north band of about 120 um under the north pads holds the DDR capture
+flops beside the link pads, the FIFO ports, the sequencer and, on the east, the
+result queue and the output flops beside the result pads. With these heights
+both columns reach about 1,770 um below the core top edge, which leaves a south
+band of about 350 um (the last channel included) for BIST, test and the clock
+root.
 
 The combiner sits in the spine at the height of the middle channels. A bit from
 the far end of an outer channel travels about 780 um along the channel and 480

@@ -49,8 +49,8 @@ set macro_plan {
   east {u_rec  N u_acc0  S u_acc1  N u_acc2  S u_acc3  N u_acc4  S}
 }
 
-set channel_min      80.0
-set channel_max      140.0
+set channel_min      180.0
+set channel_max      260.0
 set north_band_min   100.0
 set halo             10.0
 set utilization_max  53.0

@@ -100,5 +100,47 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/tcl/place_setup.tcl
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/tcl/supply.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/tcl/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(FLOW_DIR)/tcl/supply.tcl
+
+# ==============================================================================
+# Clock tree
+# ==============================================================================
+
+# The fanout limit of 8 in Liberty binds the clock nets too. CTS_ARGS takes
+# the place of the separate settings, so they are repeated there as flags.
+# A buffer every 150 um takes two levels off the register tree against
+# 100 um, while at 200 um the roots of the gated trees drove 16 to 32
+# buffers.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 150
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                                -distance_between_buffers $(CTS_BUF_DISTANCE)
+
+export PRE_CTS_TCL            = $(FLOW_DIR)/tcl/clock_prepare.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/tcl/clock_finish.tcl
+
+# Timing is repaired in clock_finish.tcl once the constraints have been read
+# again on the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 0.03
+
+# ==============================================================================
+# Global route
+# ==============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/tcl/route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/tcl/antennas.tcl
+
+# The stock antenna repair runs without a ratio margin, so antennas.tcl
+# takes its place
+export SKIP_ANTENNA_REPAIR    = 1
+
+# ==============================================================================
+# Detailed route
+# ==============================================================================
+
+# Plain fillers only, no decap cells. They go in after the router, whose
+# antenna repair needs free sites for its diodes.
+export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2

@@ -23,10 +23,23 @@ synth_h10            synthesis               \-          \-        \-           
 mouths_open          placement, trial GRT    +1.065      0         \-             0         \-     die 2,680 x 2,925.72  66a685a
 mouths_blocked       placement, trial GRT    +1.037      0         \-             89        \-     die 2,680 x 2,925.72  66a685a
 place_first          detailed placement      +1.073      0         -0.286         5         \-     die 2,680 x 2,846.34  e3ca67f
+stitched_place       detailed placement      +1.065      0         -0.249         7         \-     die 2,680 x 2,846.34  6120ff4
+cts_100              clock tree              +0.36       0         +0.03          \-        \-     cells 601,354 um2     6120ff4
+groute_100           global route, stopped   \-          \-        \-             1,576     \-     \-                    6120ff4
+cts_220              clock tree              +0.47       0         +0.03          \-        \-     cells 594,044 um2     6120ff4
+groute_220           global route            -0.017      -0.017    -0.07          0         0 ant  cells 602,657 um2     6120ff4
+route_220            detailed route, fill    \-          \-        \-             0         0      55% with macros       6120ff4
 ===================  ======================  ==========  ========  =============  ========  =====  ====================  ========
 
-The area column gives the synthesized logic area for synthesis runs and the die
-for placed runs. The placed runs had a core utilization of 52.9% (cells and
+The area column gives the synthesized logic area for synthesis runs, the die
+for placed runs and the standard-cell area after the clock tree. Runs ending in
+``_100`` used the channels of about 100 um of the plan, those ending in
+``_220`` a scratch copy of the floorplan with 220 um channels, which the
+committed floorplan has since taken over. The ``route_220`` database carries a
+clock tree built with a 200 um buffer distance, whose root nets broke the
+fanout limit of 8, and its timing was not extracted, so it is no candidate for
+sign-off. The DRC column of ``groute_220`` counts antenna violations after
+repair, and that of ``route_220`` the router's own violations. The placed runs had a core utilization of 52.9% (cells and
 macros over the core). The synthesis runs differ only in H and are recorded in
 "Cell count at the first synthesis against H". The two ``mouths_`` runs are
 recorded in "Soft blockages at the channel mouths", and ``place_first`` in
@@ -37,14 +50,17 @@ recorded in "Soft blockages at the channel mouths", and ``place_first`` in
 
 The records beside this file are listed below.
 
-======================  ==============================================
-File                    Title
-======================  ==============================================
-``cell_count.rst``      Cell count at the first synthesis against H
-``channel_mouths.rst``  Soft blockages at the channel mouths
-``place_first.rst``     First placed run of the chip
-``bench_quality.rst``   Testbench coverage and surviving mutants
-======================  ==============================================
+==========================  ===========================================
+File                        Title
+==========================  ===========================================
+``cell_count.rst``          Cell count at the first synthesis against H
+``channel_mouths.rst``      Soft blockages at the channel mouths
+``place_first.rst``         First placed run of the chip
+``bench_quality.rst``       Testbench coverage and surviving mutants
+``scan_chains.rst``         Scan chains stitched by place
+``clock_tree_first.rst``    First clock trees and SRAM clock taps
+``global_route_first.rst``  First global routes and the channel height
+==========================  ===========================================
 
 The layout pictures ``place_first.png`` and ``place_first_small.png`` are
 written by ``flow/tcl/place_report.tcl`` in ``make place``; the small one is

@@ -38,7 +38,11 @@ set die_x1     [scs::um [[$block getDieArea] xMax]]
 set die_y1     [scs::um [[$block getDieArea] yMax]]
 
 set north_band 120.0
-set channel    100.0
+# The channels are 220 um high, not 100. At 100 um global routing never
+# converged at the accumulator channel mouths, while the band south of the
+# macros stood nearly empty (run record "First global routes and the channel
+# height").
+set channel    220.0
 set pair_gap   10.0
 set halo       10.0
 

@@ -49,11 +49,22 @@ synthesis count), the self-checking testbench with seven runs (all pass), the
 constraints of the three modes, and the flow through placement with setup met at
 the slow corner.
 
-Open: scan chain stitching, the clock tree (which must also clear the macro
-input hold misses), routing, GDS with seal ring and fill, the whole sign-off run
-in every mode and corner, IR drop and electromigration, the BIST power run, the
-scan shift and four-state simulations, and the outline fixed from the routed
-area. Three mutants survive because no behaviour at the pins can show them; the
+Under way: the eight scan chains are stitched by location in the placement
+stage (seven of 457 flops, one of 456), and the flow has clock-tree, global-route
+and detailed-route stages. With the plan's 100 um channels global routing did not
+converge, so the channels are now 220 um high; a scratch run on that floorplan
+routed to 0 DRC and 0 antenna violations (run table in `runs/README.rst`), but
+its clock tree broke the fanout limit and its timing was not extracted. The
+four-state reset check (`make xcheck`, Icarus) passes on the RTL and the
+synthesized netlist.
+
+Open: a clean routed run on the committed floorplan with extracted timing in
+every mode and corner, GDS with seal ring and fill, the whole sign-off run, IR
+drop and electromigration, the BIST power run, the scan shift simulation, the
+shift-mode hold at the chain heads (the shift constraints launch the link pads on
+the edge that the falling-edge capture flops use), the electrical limits seen on
+the global routes (slew of `spi_miso` and `irq` into 10 pF, SRAM input slew,
+fanout above 8 on some nets), and the outline fixed from the routed area. Three mutants survive because no behaviour at the pins can show them; the
 reasons are in the run record "Testbench coverage and surviving mutants".
 
 ## Using the repository
@@ -67,8 +78,9 @@ lock,design,bench,coverage,mutants`, the flow through global placement with its
 guard and floorplan check (`make ci-flow`), and `signoff run --early` on the
 placed database. It ends with a line `N passed, N failed`.
 
-Other targets: `make synth`, `make floorplan`, `make place` (the flow stages,
-each redone only when the content of its inputs changes) and `make clean`.
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
+`make groute`, `make route` (the flow stages, each redone only when the content
+of its inputs changes), `make xcheck` (four-state reset check) and `make clean`.
 Results go to `build/`, which is never committed.
 
 Tools the project needs: the machine's `signoff` command (the project's
