@@ -110,11 +110,13 @@ input_ns = [0.0, 10.0]
 name      = "res_d*"
 modes     = ["shift"]
 output_ns = [0.0, 10.0]
+load_ff   = 10000
 
 [[timing.port]]
 name      = "res_valid"
 modes     = ["shift"]
 output_ns = [0.0, 10.0]
+load_ff   = 10000
 
 [[timing.port]]
 name      = "spi_miso"
