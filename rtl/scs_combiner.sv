@@ -142,17 +142,24 @@ module scs_combiner
     end
   end
 
-  sum_t i_sum   [H];
-  sum_t i_carry [H];
-  sum_t q_sum   [H];
-  sum_t q_carry [H];
+  // Bit 12 of every final sum is 1 and bits 1 and 0 of every final carry
+  // are 0, whatever the operands: the carries of each level are shifted up
+  // one place, the three last operands of the final compressor all have a
+  // clear bit 0, and no carry reaches bit 12 of the sum. The registers hold
+  // only the bits that vary (12 of the sum, 11 of the carry), and stage 2
+  // puts the constant bits back. The bench asserts the three constant bits
+  // on every value that stage 1 loads.
+  logic [11:0] i_sum   [H];
+  logic [12:2] i_carry [H];
+  logic [11:0] q_sum   [H];
+  logic [12:2] q_carry [H];
 
   always_ff @(posedge stage_clk[0]) begin
     for (int h = 0; h < H; h++) begin
-      i_sum[h]   <= sum_next[h][1];
-      i_carry[h] <= carry_next[h][1];
-      q_sum[h]   <= sum_next[h][0];
-      q_carry[h] <= carry_next[h][0];
+      i_sum[h]   <= sum_next[h][1][11:0];
+      i_carry[h] <= carry_next[h][1][12:2];
+      q_sum[h]   <= sum_next[h][0][11:0];
+      q_carry[h] <= carry_next[h][0][12:2];
     end
   end
 
@@ -168,8 +175,8 @@ module scs_combiner
     sum_t q_total;
 
     for (int h = 0; h < H; h++) begin
-      i_total = i_sum[h] + i_carry[h];
-      q_total = q_sum[h] + q_carry[h];
+      i_total = {1'b1, i_sum[h]} + {i_carry[h], 2'b00};
+      q_total = {1'b1, q_sum[h]} + {q_carry[h], 2'b00};
 
       i_abs_next[h] = i_total[12] ? 12'(-i_total) : i_total[11:0];
       q_abs_next[h] = q_total[12] ? 12'(-q_total) : q_total[11:0];

@@ -612,14 +612,36 @@ module scs_sequencer
     .gated_clk   (merge_clk)
   );
 
+  // The merge registers hold only the phase bits that vary: the first pair
+  // of channels has phases 0 to 7, the second 8 to 15 and channel 4 has 16
+  // to 19. The constant bits are put back below.
+  best_t       low_pick;
+  best_t       mid_pick;
+  logic [15:0] merge_low_value;
+  logic [15:0] merge_mid_value;
+  logic [15:0] merge_high_value;
+  logic [2:0]  merge_low_phase;
+  logic [2:0]  merge_mid_phase;
+  logic [1:0]  merge_high_phase;
+
+  assign low_pick = pick(channel_best[0], channel_best[1]);
+  assign mid_pick = pick(channel_best[2], channel_best[3]);
+
   always_ff @(posedge merge_clk) begin
-    merge_low       <= pick(channel_best[0], channel_best[1]);
-    merge_mid       <= pick(channel_best[2], channel_best[3]);
-    merge_high      <= channel_best[4];
+    merge_low_value  <= low_pick.value;
+    merge_low_phase  <= low_pick.phase[2:0];
+    merge_mid_value  <= mid_pick.value;
+    merge_mid_phase  <= mid_pick.phase[2:0];
+    merge_high_value <= channel_best[4].value;
+    merge_high_phase <= channel_best[4].phase[1:0];
     merge_detect[0] <= channel_best[0].value >= cfg_threshold || channel_best[1].value >= cfg_threshold;
     merge_detect[1] <= channel_best[2].value >= cfg_threshold || channel_best[3].value >= cfg_threshold;
     merge_detect[2] <= channel_best[4].value >= cfg_threshold;
   end
+
+  assign merge_low  = {merge_low_value, 2'b00, merge_low_phase};
+  assign merge_mid  = {merge_mid_value, 2'b01, merge_mid_phase};
+  assign merge_high = {merge_high_value, 3'b100, merge_high_phase};
 
   // ==========================================================================
   // Result and closing record
@@ -644,7 +666,6 @@ module scs_sequencer
 
   always_ff @(posedge result_clk) begin
     result_word          <= {final_done, |merge_detect, final_best.phase, token[7].address};
-    record_close_phase   <= final_best.phase;
     record_close_metric  <= final_best.value;
     record_close_windows <= final_done ? 6'd0 : token[7].windows + 6'd1;
   end
@@ -660,6 +681,10 @@ module scs_sequencer
       close_cell  = token[9].address;
     end
   end
+
+  // The closing record takes its phase from the result word, which already
+  // holds it, rather than from a second register of the same value
+  assign record_close_phase = result_word[13:9];
 
   assign res_wr_en   = close_write;
   assign res_wr_data = result_word;

@@ -191,11 +191,13 @@ u_core.u_record.u_rec.rdata              macro read data
 u_core.u_record.update_word              record word of a non-closing cell
 u_core.u_result_port.entry               result queue entries, read behind the pointers
 u_core.u_sequencer.merge_detect          result of a closing cell
-u_core.u_sequencer.merge_high            result of a closing cell
-u_core.u_sequencer.merge_low             result of a closing cell
-u_core.u_sequencer.merge_mid             result of a closing cell
+u_core.u_sequencer.merge_high_phase      result of a closing cell
+u_core.u_sequencer.merge_high_value      result of a closing cell
+u_core.u_sequencer.merge_low_phase       result of a closing cell
+u_core.u_sequencer.merge_low_value       result of a closing cell
+u_core.u_sequencer.merge_mid_phase       result of a closing cell
+u_core.u_sequencer.merge_mid_value       result of a closing cell
 u_core.u_sequencer.record_close_metric   record of a closing cell
-u_core.u_sequencer.record_close_phase    record of a closing cell
 u_core.u_sequencer.record_close_windows  record of a closing cell
 u_core.u_sequencer.res_wr_data           result of a closing cell
 u_core.u_subsum_fifo.buffer_data         read-ahead buffer, read behind its count
