@@ -48,14 +48,14 @@ driver.
 
 In scan shift (``clk`` at 25 MHz) the tester budgets below replace those of the
 table above. The tester drives the
-inputs after the rising edge of ``clk`` and strobes the outputs ahead of it.
-Every scan chain starts on a flop that captures on the falling edge, so the
-scan inputs have half a shift period of hold.
+inputs 5 to 10 ns after the rising edge of ``clk`` and strobes the outputs
+ahead of it. Every scan chain starts on a flop that captures on the falling
+edge, so the scan inputs have half a shift period of hold.
 
 ===  ===================================  ======================================================
 Dir  Budget in shift                      Ports
 ===  ===================================  ======================================================
-in   input delay 0 to 10 ns from the      ``lnk_d[7:0]``, ``lnk_valid``, ``lnk_frame``,
+in   input delay 5 to 10 ns from the      ``lnk_d[7:0]``, ``lnk_valid``, ``lnk_frame``,
      rising edge of ``clk``               ``spi_mosi``, ``spi_cs_n``
 out  output delay 0 to 10 ns at the       ``res_d[7:0]``, ``res_valid``, ``spi_miso``
      rising edge of ``clk``

@@ -79,32 +79,32 @@ name    = "res_clk"
 modes   = ["shift"]
 load_ff = 10000
 
-# Scan shift: the tester drives inputs within 10 ns of the rising edge of clk and
+# Scan shift: the tester drives inputs 5 to 10 ns after the rising edge of clk and
 # strobes outputs 10 ns ahead of the rising edge
 [[timing.port]]
 name     = "lnk_d*"
 modes    = ["shift"]
-input_ns = [0.0, 10.0]
+input_ns = [5.0, 10.0]
 
 [[timing.port]]
 name     = "lnk_valid"
 modes    = ["shift"]
-input_ns = [0.0, 10.0]
+input_ns = [5.0, 10.0]
 
 [[timing.port]]
 name     = "lnk_frame"
 modes    = ["shift"]
-input_ns = [0.0, 10.0]
+input_ns = [5.0, 10.0]
 
 [[timing.port]]
 name     = "spi_mosi"
 modes    = ["shift"]
-input_ns = [0.0, 10.0]
+input_ns = [5.0, 10.0]
 
 [[timing.port]]
 name     = "spi_cs_n"
 modes    = ["shift"]
-input_ns = [0.0, 10.0]
+input_ns = [5.0, 10.0]
 
 [[timing.port]]
 name      = "res_d*"

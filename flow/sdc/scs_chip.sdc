@@ -133,15 +133,17 @@ if {$mode ne "shift"} {
 # Scan shift (clk)
 # ============================================================================
 
-# The tester drives inputs within 10 ns of the rising edge of clk and strobes
+# The tester drives inputs 5 to 10 ns after the rising edge of clk and strobes
 # outputs 10 ns ahead of it. Every chain starts on a falling-edge link flop,
-# so the scan inputs get half a shift period of hold.
+# so the scan inputs get half a shift period of hold, and the 5 ns keep the
+# functional link inputs, which rising-edge flops also see, clear of the
+# shift edge.
 if {$mode eq "shift"} {
   set tester_inputs  [get_ports {lnk_d[*] lnk_valid lnk_frame spi_mosi spi_cs_n}]
   set tester_outputs [get_ports {res_d[*] res_valid spi_miso}]
 
   set_input_delay  -clock clk -max 10.0 $tester_inputs
-  set_input_delay  -clock clk -min  0.0 $tester_inputs
+  set_input_delay  -clock clk -min  5.0 $tester_inputs
   set_output_delay -clock clk -max 10.0 $tester_outputs
   set_output_delay -clock clk -min  0.0 $tester_outputs
 }
