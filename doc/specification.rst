@@ -59,6 +59,24 @@ The kit cells that the RTL names sit behind wrappers: ``scs_sram_1p`` and
 ``scs_sram_2p`` (each with its local BIST data expander and comparator),
 ``scs_clock_gate``, ``scs_sync``, ``scs_reset_sync`` and ``scs_clock_mux``.
 
+The RTL is frozen as of commit 79b3b4c, where it was last changed in 66a685a.
+After the freeze an RTL change is made only for a sign-off report item, a design
+review finding or a failing test, and its commit message names that reason. The
+changes made since the freeze are listed in the table below.
+
+============================  ======================================================
+Change                        Reason
+============================  ======================================================
+Combiner stage 1 holds 12     Sign-off ``rtl`` item: bit 12 of the sum is always 1
+sum and 11 carry bits         and bits 1 and 0 of the carry are always 0, so
+                              synthesis removed those registers and the netlist
+                              no longer matched the RTL register by register
+Closing-record phase taken    Sign-off ``rtl`` item: the record phase was a second
+from the result word; merge   register of the result word's phase, and the merge
+registers hold only the       registers held constant phase bits, so synthesis
+varying phase bits            merged and removed registers that the RTL kept
+============================  ======================================================
+
 2 Cell processing
 =================
 
@@ -645,7 +663,24 @@ gives a die of about 2,680 by 2,810 um.
 These figures are estimates. Scan, the clock tree and repair buffers add about
 25% to the synthesized area, and utilization is that of the finished layout. The
 outline is therefore fixed at RTL freeze from the cell area of the first routed
-pass, and the run that fixed it is recorded in runs/.
+pass (run ``eco_first``): 619,962 um² of standard cells and 1,669,226 um² of
+macros at 53% need a core of 4.32 mm², which is 584 rows (2,207.52 um) over the
+1,959.84 um core width.
+
+The frozen outline is given in the table below. The utilization of the final
+layout moves with closure while the outline does not, and it must stay between
+51% and 55%.
+
+==========  ===============================  ==============================
+Item        Lower left (um)                  Upper right (um)
+==========  ===============================  ==============================
+Die         0, 0                             2,680, 2,933.28
+Core        360, 362.88                      2,319.84, 2,570.40
+==========  ===============================  ==============================
+
+The two channels between the macro pairs serve two macros on each side and
+are 330 um high. The band south of the columns serves one macro on each side
+and is about 221 um high, and the north band is 120 um high.
 
 9.2 Placement
 -------------

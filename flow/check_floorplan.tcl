@@ -53,10 +53,12 @@ set macro_plan {
 }
 
 set channel_min      180.0
-set channel_max      260.0
+set channel_max      360.0
 set north_band_min   100.0
 set halo             10.0
-set utilization_max  53.0
+set utilization_target 53.0
+set utilization_min  51.0
+set utilization_max  55.0
 set signal_layers    {Metal1 Metal2 Metal3 Metal4 Metal5}
 set grid_layers      {Metal1 Metal5 TopMetal1 TopMetal2}
 
@@ -289,10 +291,16 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set line [format "core utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
   $utilization [expr {$cell_area / $unit / $unit}] [expr {$macro_area / $unit / $unit}] \
   [expr {$core_area / $unit / $unit}]]
+# The outline is frozen at 53%. Closure moves the final figure, which must
+# stay within 2 points of it. Before the tree and repairs only the upper
+# bound applies.
+set final_layout [info exists floorplan_failures_returned]
 if {$utilization > $utilization_max} {
   fail "$line, above $utilization_max%"
+} elseif {$final_layout && $utilization < $utilization_min} {
+  fail "$line, below $utilization_min%"
 } else {
-  pass $line
+  pass "$line, outline at $utilization_target%"
 }
 
 # ------------------------------------------------------------------------------

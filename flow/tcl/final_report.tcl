@@ -118,9 +118,9 @@ set row_height  [[[lindex [$block getRows] 0] getSite] getHeight]
 set south       [expr {[$core yMin] - [$die yMin]}]
 set north_side  [expr {[$die yMax] - [$core yMax]}]
 
-# The core takes whole rows until cells and macros fill no more than the
-# utilization of the floorplan check
-set target      [expr {$utilization_max / 100.0}]
+# Outline that the target utilization would give, for comparison with the
+# frozen one
+set target      [expr {$utilization_target / 100.0}]
 set rows        [expr {int(ceil(($cell_area + $macro_area) / $target / $core_width / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 set die_height  [expr {$core_height + $south + $north_side}]
@@ -147,7 +147,7 @@ lappend report \
     [scs::um [expr {$south + $north_side}]] [scs::um $south] [scs::um $north_side]] \
   [format "  %-36s %12.2f x %.2f, utilization %.1f%%" "current core" [scs::um $core_width] \
     [scs::um [$core dy]] $utilization] \
-  [format "  %-36s %12.2f x %.2f, %d rows of %.2f" "core at $utilization_max%" \
+  [format "  %-36s %12.2f x %.2f, %d rows of %.2f" "core at $utilization_target%" \
     [scs::um $core_width] [scs::um $core_height] $rows [scs::um $row_height]] \
   [format "  %-36s %12.2f x %.2f, utilization %.1f%%" "proposed die" [scs::um $die_width] \
     [scs::um $die_height] $proposed] \

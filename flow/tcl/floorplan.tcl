@@ -14,15 +14,16 @@
 # macros leave a spine of 390.88 um. Rows are counted from the die origin,
 # so the core starts at row 96 (362.88 um) in y.
 #
-# Height. Core utilization is 53% of (standard cells + macros) over the core.
+# Height. The outline is frozen at 53% core utilization, (standard cells +
+# macros) over the core, from the areas of the first routed database after
+# its ECO (run record "ECO on the first routed database"):
 #   macros     10 x 784.48 x 191.34 + 416.64 x 191.34 + 402.61 x 219.77
 #              = 1,669,226 um2
-#   cells      425,684 um2 synthesized at H = 6 (ABC buffers and ties
-#              apart), times 1.25 for scan, clock tree and repair buffers
-#              = 532,105 um2
-#   core area  (1,669,226 + 532,105) / 0.53 = 4,153,454 um2
-#   height     4,153,454 / 1,959.84 = 2,119.28 um, 561 rows of 3.78 um = 2,120.58 um
-# With the same margin above, the die is 2,120.58 + 2 x 362.88 = 2,846.34 um
+#   cells      619,962 um2, scan, clock tree and repair buffers included
+#   core area  (1,669,226 + 619,962) / 0.53 = 4,319,223 um2
+#   height     4,319,223 / 1,959.84 = 2,203.87 um, 584 rows of 3.78 um
+#              = 2,207.52 um
+# With the same margin above, the die is 2,207.52 + 2 x 362.88 = 2,933.28 um
 # high.
 #
 # Columns, from the north core edge down: a 120 um band, a back-to-back
@@ -38,11 +39,15 @@ set die_x1     [scs::um [[$block getDieArea] xMax]]
 set die_y1     [scs::um [[$block getDieArea] yMax]]
 
 set north_band 120.0
-# The channels are 220 um high, not 100. At 100 um global routing never
-# converged at the accumulator channel mouths, while the band south of the
-# macros stood nearly empty (run record "First global routes and the channel
-# height").
-set channel    220.0
+# The channels between the macro pairs are 330 um high. Each serves two
+# macros a side, and at 220 um (first routed run) they carried the red of
+# the congestion map, while the south band, which serves one macro a side,
+# stood nearly empty at 354 um. The 87 um that the frozen outline adds and
+# 133 um of the south band go to the two channels, which leaves the south
+# band 221 um (run record "Channels on the frozen outline"). At 100 um
+# global routing never converged at the accumulator channel mouths (run
+# record "First global routes and the channel height").
+set channel    330.0
 set pair_gap   10.0
 set halo       10.0
 
