@@ -38,6 +38,9 @@ export ADDITIONAL_TYP_LIBS  = $(SRAMS:%=$(SRAM_DIR)/lib/%_typ_1p20V_25C.lib)
 # Every step after synthesis times both corners, macros and pads included
 export CORNERS              = slow fast
 
+# Estimated parasitics of each corner as sign-off extracts them (rc.tcl)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/tcl/rc.tcl
+
 # ==============================================================================
 # Synthesis
 # ==============================================================================
@@ -64,9 +67,9 @@ export DONT_USE_CELLS          = sg13g2_IOPad*
 # Floorplan
 # ==============================================================================
 
-# Outline derived in floorplan.tcl
-export DIE_AREA             = 0 0 2680 2846.34
-export CORE_AREA            = 360 362.88 2319.84 2483.46
+# Outline derived in floorplan.tcl, frozen at 53% core utilization
+export DIE_AREA             = 0 0 2680 2933.28
+export CORE_AREA            = 360 362.88 2319.84 2570.40
 
 export FOOTPRINT_TCL        = $(FLOW_DIR)/tcl/floorplan.tcl
 export MAKE_TRACKS          = $(FLOW_DIR)/tcl/tracks.tcl
@@ -155,4 +158,9 @@ export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2
 # Metal fill from the platform's rules goes into the database, so the router's
 # checker sees it. Active and poly fill and the seal ring are added to the GDS.
 export USE_FILL               = 1
+
+# Denser than the platform's rules on Metal1 and Metal2, with shorter bars
+# and less space to the cells, so that the fill between the rails over the
+# filler cells reaches the kit's density bars (M1 and M2 at 35% at least)
+export FILL_CONFIG            = $(FLOW_DIR)/fill.json
 export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/tcl/final_names.tcl

@@ -47,7 +47,7 @@ proc scs::tree_root {net} {
     }
     set inst   [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+    if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
       set net [[$inst findITerm A] getNet]
     } elseif {[string match sg13g2_*lgcp* $master]} {
       set net [[$inst findITerm CLK] getNet]
@@ -73,6 +73,8 @@ proc scs::buffered_from {net} {
     set net [[[$driver getInst] findITerm A] getNet]
   }
 }
+
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 # Flops of each tree root, with their clock pins
 set flops [dict create]
@@ -296,6 +298,12 @@ foreach {interface ports} {
     }
   }
   puts $report [format "%-34s %s" $interface [scs::spread $pins]]
+}
+
+puts $report "\nGated branches against the ungated registers of their clock (ns)"
+puts $report [format "%-58s %5s %8s %8s %8s" gate pins target before after]
+foreach line $balance_report {
+  puts $report $line
 }
 
 puts $report "\nSRAM clock taps (ns)"

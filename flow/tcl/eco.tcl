@@ -6,7 +6,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 source [file join [file dirname [info script]] final_names.tcl]
 
 set block [ord::get_db_block]
@@ -15,10 +15,10 @@ set block [ord::get_db_block]
 # Extracted parasitics
 # ------------------------------------------------------------------------------
 
-# The repair works on the parasitics extracted by eco_extract.tcl, read for
-# both corners
+# The repair works on the parasitics extracted by eco_extract.tcl, scaled
+# for each corner as sign-off scales them
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_$corner.spef
 }
 
 set ::env(SIGNOFF_MODE) func
@@ -126,15 +126,15 @@ puts "eco: $upsized clock buffers upsized"
 
 repair_design -verbose
 
-# The extraction here uses nominal wires, and sign-off the slow corner's. On
-# the worst path of the routed database the two differed by 0.63 ns, so
-# setup aims that far above zero.
-repair_timing -setup -setup_margin 0.65 -repair_tns 100 -verbose
+# The parasitics are extracted and scaled as sign-off's. Setup aims 0.1 ns
+# above zero for the nets that this round routes anew, which it times on
+# estimates; the next round times them extracted.
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 
 # The forwarded res_clk brings its slow latency into the fast hold check
 # while both corners are loaded, so the result port keeps out of this repair
 set_false_path -hold -to [get_ports {res_d[*] res_valid}]
-repair_timing -hold -hold_margin 0.15 -verbose
+repair_timing -hold -hold_margin 0.08 -verbose
 
 detailed_placement
 check_placement -verbose
@@ -179,4 +179,4 @@ while {[check_antennas] && $round < 5} {
   incr round
 }
 
-write_db $::env(RESULTS_DIR)/5_2_route.odb
+write_db $::env(ECO_OUTPUT)

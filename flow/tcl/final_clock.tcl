@@ -12,7 +12,7 @@ read_db $::env(FINAL_DB_PATH)
 
 set ::env(SIGNOFF_MODE) func
 read_sdc $::env(SCS_SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 
 set lines    [list]

@@ -10,7 +10,7 @@ if {[file pathtype $db_file] ne "absolute"} {
   set db_file $::env(RESULTS_DIR)/$db_file
 }
 read_db $db_file
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 
 set block    [ord::get_db_block]
 set failures [list]
