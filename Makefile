@@ -57,7 +57,7 @@ endef
 # Sources as the flow resolves them, and every file beside the SDC
 SYNTH_FILES     = $$$$($(ORFS) -s print-VERILOG_FILES print-SDC_FILE | cut -d' ' -f2-) \
                   $(sort $(wildcard $(PROJECT)/flow/sdc/*))
-FLOORPLAN_FILES = $(addprefix $(PROJECT)/flow/tcl/,setup.tcl tracks.tcl routing.tcl floorplan.tcl scan.tcl)
+FLOORPLAN_FILES = $(addprefix $(PROJECT)/flow/tcl/,setup.tcl tracks.tcl routing.tcl floorplan.tcl scan.tcl rc.tcl)
 
 $(eval $(call stage,synth,,$(SYNTH_FILES),Design_and_kit Synthesis,1_synth.odb,\
   do-yosys-canonicalize do-yosys do-1_synth))
@@ -69,13 +69,13 @@ $(eval $(call stage,global_place,pdn,$(addprefix $(PROJECT)/flow/tcl/,place_setu
   do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
 $(eval $(call stage,place,global_place,$(PROJECT)/flow/tcl/supply.tcl,Placement,3_place.odb,\
   do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
-$(eval $(call stage,cts,place,$(addprefix $(PROJECT)/flow/tcl/,clock_prepare.tcl clock_finish.tcl),Clock_tree,4_cts.odb,\
+$(eval $(call stage,cts,place,$(addprefix $(PROJECT)/flow/tcl/,clock_prepare.tcl clock_balance.tcl clock_finish.tcl),Clock_tree,4_cts.odb,\
   do-4_1_cts do-4_cts))
 $(eval $(call stage,groute,cts,$(addprefix $(PROJECT)/flow/tcl/,route_setup.tcl antennas.tcl),Global_route,5_1_grt.odb,\
   do-5_1_grt))
 $(eval $(call stage,route,groute,,Detailed_route,5_route.odb,\
   do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
-$(eval $(call stage,final,route,$(PROJECT)/flow/tcl/final_names.tcl,Final,6_final.odb,\
+$(eval $(call stage,final,route,$(PROJECT)/flow/tcl/final_names.tcl $(PROJECT)/flow/fill.json,Final,6_final.odb,\
   do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds))
 
 # Engineering change on the routed database, in a variant of its own: timing
@@ -83,15 +83,18 @@ $(eval $(call stage,final,route,$(PROJECT)/flow/tcl/final_names.tcl,Final,6_fina
 # metal fill, final report and GDS
 ECO_WORK    := $(WORK)/results/ihp-sg13g2/scs_chip/eco
 ECO_STAMP   := $(WORK)/stamps/eco/eco
-ECO_FILES   := $(addprefix $(PROJECT)/flow/tcl/,eco_extract.tcl eco.tcl final_names.tcl route_setup.tcl) \
+ECO_FILES   := $(addprefix $(PROJECT)/flow/tcl/,eco_extract.tcl eco.tcl final_names.tcl route_setup.tcl rc.tcl) \
                $(PROJECT)/flow/sdc/scs_chip.sdc
+# Each round extracts the routed database afresh and repairs it, so that the
+# cells that one round adds are sized on their own extracted wires in the next
+ECO_ROUNDS  := 1 2
 ORFS_ECO     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(WORK) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES)
 
 $(ECO_STAMP): $(STAMPS)/final FORCE
 	@mkdir -p $(dir $@)
 	@{ cat $(STAMPS)/final; for file in $(ECO_FILES); do echo "$$file"; cat "$$file"; done; \
-	   echo '$(MAKEOVERRIDES)'; } | sha1sum > $@.new
+	   echo '$(ECO_ROUNDS) $(MAKEOVERRIDES)'; } | sha1sum > $@.new
 	@if cmp -s $@.new $@ && [ -f $(ECO_WORK)/6_final.odb ]; then \
 	   rm $@.new; echo "eco: inputs unchanged, 6_final.odb kept"; \
 	 else \
@@ -101,10 +104,15 @@ $(ECO_STAMP): $(STAMPS)/final FORCE
 	     mkdir -p $(WORK)/$$kind/ihp-sg13g2/scs_chip/eco; \
 	   done; \
 	   cp $(RESULTS)/*.sdc $(ECO_WORK)/; \
-	   ECO_SOURCE=$(RESULTS)/5_2_route.odb $(ORFS_ECO) run \
-	     RUN_SCRIPT=$(PROJECT)/flow/tcl/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract; \
-	   ECO_SOURCE=$(RESULTS)/5_2_route.odb $(ORFS_ECO) run RUN_SCRIPT=$(PROJECT)/flow/tcl/eco.tcl \
-	     RUN_LOG_NAME_STEM=5_4_eco; \
+	   source=$(RESULTS)/5_2_route.odb; \
+	   for round in $(ECO_ROUNDS); do \
+	     ECO_SOURCE=$$source $(ORFS_ECO) run \
+	       RUN_SCRIPT=$(PROJECT)/flow/tcl/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_$$round; \
+	     ECO_SOURCE=$$source ECO_OUTPUT=$(ECO_WORK)/5_4_eco_$$round.odb $(ORFS_ECO) run \
+	       RUN_SCRIPT=$(PROJECT)/flow/tcl/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round; \
+	     source=$(ECO_WORK)/5_4_eco_$$round.odb; \
+	   done; \
+	   cp $$source $(ECO_WORK)/5_2_route.odb; \
 	   $(ORFS_ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
 	     do-6_final.sdc do-6_report do-gds; \
 	   mv $@.new $@; \
@@ -133,8 +141,17 @@ $(GDS_STAMP): $(ECO_STAMP) FORCE
 .PHONY: gds signoff
 gds: $(GDS_STAMP)
 
-# The sign-off command and the project's own checks on the final layout
+# ==============================================================================
+# Hand-off views
+# ==============================================================================
+
+include $(PROJECT)/flow/views.mk
+
+# The sign-off command and the project's own checks on the final layout. The
+# views are built first, so that sign-off compares them with the committed
+# ones.
 signoff: $(GDS_STAMP)
+	$(MAKE) --no-print-directory views-build
 	scripts/signoff.sh
 
 # Picture of the routed design for runs/

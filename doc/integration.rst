@@ -2,140 +2,229 @@
 Jabiru-SCS Integration Notes
 ============================
 
+Jabiru-SCS is a GNSS secondary-code synchronizer in IHP SG13G2, delivered as
+one flat chip, ``scs_chip``, with 48 pads. It sits beside the L1/L5 correlator
+on the board of the part that it replaces, receives the correlator's subsums on
+a DDR link and returns one result per closing cell on the result port. A host
+sets it up over SPI.
+
 1 Pad order
 ===========
 
-Jabiru-SCS replaces a previous part on the same board, and the north edge keeps
-the link and result pin order of that part. The part has 48 pads: 30 signal
-pads, six VDD and six VSS pads for the core, and three IOVDD and three IOVSS
-pads for the I/O ring. The gaps between pads are closed with I/O filler cells.
+The north edge carries only the link, the result port and their I/O supply, in
+the order of the previous part. The I/O supply pads sit at both ends, the link
+data west of ``lnk_clk`` and the result port east of ``res_clk``. The other
+edges carry the core supply and the slow signals. The order of every edge is
+given below, clockwise, with each supply pad named by its supply.
 
-All signal inputs use sg13g2_IOPadIn. The result pads (``res_clk``,
-``res_valid`` and ``res_d``) use sg13g2_IOPadOut16mA, and ``spi_miso`` and
-``irq`` use sg13g2_IOPadOut4mA. The supply pads are sg13g2_IOPadVdd,
-sg13g2_IOPadVss, sg13g2_IOPadIOVdd and sg13g2_IOPadIOVss.
+====================  ==========================================================
+Edge                  Pads in clockwise order
+====================  ==========================================================
+North, west to east   IOVSS, IOVDD, ``lnk_d[0]`` to ``lnk_d[7]``, ``lnk_valid``,
+                      ``lnk_frame``, ``lnk_clk``, ``res_clk``, ``res_valid``,
+                      ``res_d[0]`` to ``res_d[7]``, IOVDD, IOVSS
+East, north to south  ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``,
+                      VDD, VSS, VDD, VSS
+South, east to west   IOVDD, IOVSS, VDD, VSS, ``clk``, VDD, VSS, ``rst_n``
+West, south to north  ``scan_en``, ``test_mode``, VDD, VSS, VDD, VSS, ``irq``
+====================  ==========================================================
 
-The north edge carries only the link, the result port and their I/O supply, with
-the link data west of ``lnk_clk`` and the result port east of ``res_clk``. The
-other edges carry the core supply and the slow signals. The pad instances of
-``scs_chip`` are listed below edge by edge in clockwise order. Each signal pad
-is named after its port (``u_pad_lnk_d0`` for ``lnk_d[0]``), and each supply
-pad after its supply and edge.
+Signal inputs use sg13g2_IOPadIn, which has no pull resistor. The result port
+(``res_clk``, ``res_valid`` and ``res_d``) uses sg13g2_IOPadOut16mA, and
+``spi_miso`` and ``irq`` use sg13g2_IOPadOut4mA. The supply pads are
+sg13g2_IOPadVdd, sg13g2_IOPadVss, sg13g2_IOPadIOVdd and sg13g2_IOPadIOVss. I/O
+fillers close every gap in the ring, so no two supply pads abut.
 
-=======================  ==========================================================================
-Edge                     Pad instances in clockwise order
-=======================  ==========================================================================
-North, west to east      ``u_pad_iovss_n0``, ``u_pad_iovdd_n0``, ``u_pad_lnk_d0`` to
-                         ``u_pad_lnk_d7``, ``u_pad_lnk_valid``, ``u_pad_lnk_frame``,
-                         ``u_pad_lnk_clk``, ``u_pad_res_clk``, ``u_pad_res_valid``,
-                         ``u_pad_res_d0`` to ``u_pad_res_d7``, ``u_pad_iovdd_n1``,
-                         ``u_pad_iovss_n1``
-East, north to south     ``u_pad_spi_sclk``, ``u_pad_spi_cs_n``, ``u_pad_spi_mosi``,
-                         ``u_pad_spi_miso``, ``u_pad_vdd_e0``, ``u_pad_vss_e0``, ``u_pad_vdd_e1``,
-                         ``u_pad_vss_e1``
-South, east to west      ``u_pad_iovdd_s0``, ``u_pad_iovss_s0``, ``u_pad_vdd_s0``, ``u_pad_vss_s0``,
-                         ``u_pad_clk``, ``u_pad_vdd_s1``, ``u_pad_vss_s1``, ``u_pad_rst_n``
-West, south to north     ``u_pad_scan_en``, ``u_pad_test_mode``, ``u_pad_vdd_w0``, ``u_pad_vss_w0``,
-                         ``u_pad_vdd_w1``, ``u_pad_vss_w1``, ``u_pad_irq``
-=======================  ==========================================================================
-
-The core supply pads of the east and west edges are placed at the height of the
-combiner, and the south ones on both sides of the logic spine with ``clk``
-between them, because the combiner draws most of the current and no core pad is
-on the north edge. The die is about 2,680 by 2,810 um, derived in the
-specification, section 9, and fixed at RTL freeze.
+The position of each pad, its instance and the centre of its bond pad are listed
+in the Jabiru-SCS Pad Order, which ``scripts/pad_order.py`` writes from the
+final database. The script fails, and writes nothing, when the placed order
+differs from the table above. The core supply pads of the east and
+west edges face the middle channel of the macro columns, where the combiner
+draws most of the current, and the south ones stand on both sides of ``clk``, so
+their positions follow the outline.
 
 2 Supplies
 ==========
 
-The core supply VDD is 1.2 V (1.08 to 1.32 V over the corners) and the I/O
-supply IOVDD is 3.3 V (3.0 to 3.6 V). The six VDD and six VSS pads feed a core
-ring, and all of them must be bonded. The power of the aligned close and the
-drop budget of the core grid are given in the specification, section 10. Both
-supplies must be stable before ``rst_n`` rises.
+The chip has a core supply and an I/O supply, which are listed below with their
+pads. Every supply pad must be bonded. The pads of one supply are joined inside
+the chip, the core pads through the core ring and the I/O pads through the
+rails of the pad ring.
 
-3 Result port load
-==================
+=========  ========  ===================  ========================================
+Supply     Nominal   Corners              Pads
+=========  ========  ===================  ========================================
+VDD        1.2 V     1.08 V to 1.32 V     six, two each on the east, south and
+                                          west edges
+VSS        0 V                            six, beside the VDD pads
+IOVDD      3.3 V     3.0 V to 3.6 V       three, one at each end of the north
+                                          edge and one on the south edge
+IOVSS      0 V                            three, beside the IOVDD pads
+=========  ========  ===================  ========================================
 
-The result pins (``res_d``, ``res_valid`` and ``res_clk``) drive a board load of
-10 pF each through sg13g2_IOPadOut16mA. The Liberty of that pad gives a
-capacitance limit of 2.1 pF at the slow corner, although its delay tables reach
-15 pF. Into 10 pF those tables give about 4.2 ns of delay and 3.75 ns of
-transition at the slow corner. The outside pins of the result pads are therefore
-listed as a board load in the sign-off limits, where they are held to the range
-of the tables. The board must keep each result net, with the correlator input,
-at or below 10 pF.
+Both supplies must be stable before ``rst_n`` rises. The supply figures of the
+database of the run ``eco_first`` are listed below. Sign-off takes the power at
+the slow corner over the aligned close, in which all 512 cells close in one
+frame. Both power figures include the pad cells.
 
-``res_clk`` leaves through the same pad type as the data and into the same load,
-and the two pad delays therefore track each other. At the pins the data is valid
-from the launching rising edge of ``res_clk`` until 9 ns before the next one.
-The correlator therefore needs a setup time of at most 9 ns and a hold time of
-at most 0 ns at its pins, after board skew between ``res_clk`` and the data.
+=======================================  =================  ==============================
+Figure                                   Value              Limit
+=======================================  =================  ==============================
+Power, aligned close, slow corner        54.4 mW, of it     none
+                                         16.8 mW in pads
+Power, BIST in groups of three           37.5 mW, of it     below the aligned close
+                                         5.1 mW in pads
+Static drop, aligned close               0.38% (4.1 mV)     1.6% of 1.08 V (17.3 mV)
+Worst supply wire or via                 37.5% of the LEF   70% at 1.25 times the
+                                         DC limit           aligned-close power
+=======================================  =================  ==============================
 
-4 Clocks
+The sign-off power prices an SRAM access from the high time of its enable. A
+count of the accesses in the simulation puts the SRAM energy of the aligned
+close 12.5 mW higher, and the BIST figure becomes 52.2 mW when its accesses are
+counted the same way (``scripts/bist_power.sh``). The drop and
+electromigration figures rest on the sign-off power.
+
+3 Clocks
 ========
 
-The chip needs three clocks, which may be asynchronous to each other. Their
-requirements are listed below.
+The chip needs three clocks, which may be asynchronous to each other, and
+returns a fourth. No clock is generated or multiplied on the chip. The clocks
+are listed below with the uncertainty that the timing sign-off allows for
+jitter and duty-cycle error.
 
-============  ======================  =========================================================
-Clock         Frequency               Requirements
-============  ======================  =========================================================
-``clk``       117.5 MHz at most       running whenever the chip is used, with jitter and
-                                      duty-cycle error within the 0.25 ns setup uncertainty
-``lnk_clk``   50 MHz                  forwarded by the correlator with the link data, 50% duty
-                                      cycle, because data is captured on both edges
-``spi_sclk``  20 MHz at most          idle low, running only during a transaction
-============  ======================  =========================================================
+============  ================  =====================  ==========================================
+Clock         Frequency         Uncertainty            Requirements
+============  ================  =====================  ==========================================
+``clk``       117.5 MHz at      0.25 ns setup,         running whenever the chip is used, BIST
+              most              0.05 ns hold           included
+``lnk_clk``   50 MHz            0.25 ns setup,         forwarded by the correlator with the link
+                                0.05 ns hold           data, 50% duty cycle, because data is
+                                                       captured on both edges
+``spi_sclk``  20 MHz at most    0.25 ns setup,         idle low, running only during a
+                                0.05 ns hold           transaction
+``res_clk``   50 MHz            0.25 ns setup,         output, ``lnk_clk`` forwarded through the
+                                0.05 ns hold           result pads
+============  ================  =====================  ==========================================
 
-In scan shift ``clk`` runs at 25 MHz and clocks all scan flops, and ``lnk_clk``
-and ``spi_sclk`` are not used. BIST runs on ``clk`` alone.
+The input and output budgets of every port against these clocks are those of
+the Jabiru-SCS Interface Specification, section 1. In scan shift ``clk`` runs
+at 25 MHz and clocks every scan flop, and ``lnk_clk`` and ``spi_sclk`` are held
+low. BIST runs on ``clk`` alone.
 
-5 Reset and start-up
-====================
+4 Reset and mode pins
+=====================
 
-``rst_n`` is held low until both supplies and ``clk`` are stable. It resets all
-domains asynchronously and is released in the core and link domains through
-their synchronizers. After ``rst_n`` rises, the SPI port and the link may be
-used after the waits given in the specification, section 6.2.
+``rst_n`` is held low until both supplies and ``clk`` are stable. It resets
+every domain at once and is released in the core and link domains through their
+synchronizers. The first frame start is accepted from the fourth rising edge of
+``lnk_clk`` after ``rst_n`` rises, and the first SPI transaction may start with
+a rising edge of ``spi_sclk`` at least 100 ns after it (Jabiru-SCS
+Specification, section 6.2).
 
-The host then sets up the chip over SPI in this order:
+The two test pins select the operating mode as below. Their pads have no pull
+resistor, so the board must tie both low, or drive them from the tester.
+
+===================  =============  ===========  ====================================
+Mode                 ``test_mode``  ``scan_en``  Use
+===================  =============  ===========  ====================================
+Functional and BIST  0              0            normal operation, BIST started over
+                                                 SPI
+Scan shift           1              1            tester only, ``clk`` at 25 MHz
+Scan capture         1              0            tester only
+===================  =============  ===========  ====================================
+
+``test_mode`` must not change while ``rst_n`` is high. In ``test_mode`` the
+reset synchronizers are bypassed and ``rst_n`` reaches every flop directly.
+
+After reset the host sets the chip up over SPI in this order:
 
 1. Write the configuration: GROUP_MODE, GROUP_OVERLAY, DWELL, THRESHOLD,
    OVERLAY0_LO, OVERLAY0_HI, OVERLAY1_LO and OVERLAY1_HI.
 2. Write APPLY, so that the configuration becomes active at the next frame
    start.
-3. Write RESTART with 0xFF. The reset has already marked all groups for a
+3. Write RESTART with 0xFF. Reset has already marked every group for a
    restart, and the command keeps the sequence the same as for a later change.
-4. Read STATUS, which reads 0xFF01 (APPLY pending and all groups restarting),
-   and start the link.
+4. Read STATUS, which reads 0xFF01 (APPLY pending and every group
+   restarting), and start the link.
 
-All cells restart in the first complete frame, and their first result comes 19
-frames later, when their first window closes. Steps 2 and 3 should be sent while
-the link is idle between frames, so that they take effect at a known frame start
-(interface specification, section 6.2). A later change of configuration repeats
-steps 1 to 3, with RESTART naming the groups whose mode, overlay or dwell
-changes.
+Every cell restarts in the first complete frame, and its first result comes 19
+frames later, when its first window closes. Steps 2 and 3 should be sent while
+the link is idle between frames, so that they take effect at a known frame
+start. A later change of configuration repeats steps 1 to 3, with RESTART
+naming the groups whose mode, overlay or dwell changes. A core reset
+(CTRL.core_reset set and cleared) returns the active configuration to its reset
+values, so steps 2 and 3 must follow it. A link reset (CTRL.link_reset) keeps
+the configuration.
 
-A core reset (CTRL.core_reset set and cleared) returns the active configuration
-to its reset values, so steps 2 and 3 must follow it. A link reset
-(CTRL.link_reset) keeps the configuration and needs no further step. After
-either, all cells restart in the first complete frame.
+5 Result port into 10 pF
+========================
 
-6 Memory BIST
-=============
+``res_d``, ``res_valid`` and ``res_clk`` are launched from ``lnk_clk`` and leave
+through the same pad type into a board load of 10 pF each. The Liberty of
+sg13g2_IOPadOut16mA allows 2.1 pF at the slow corner, although its delay tables
+reach 15 pF, so the sign-off configuration lists the outside pins of the result
+pads as a board load held to the range of the tables. In the sign-off of the
+run ``eco_first`` the pad took 4.0 to 5.1 ns into 10 pF at the slow corner with
+derates, and its output transition was 3.75 ns. The clock and data pads track
+each other, because they are of one type and see one load.
 
-BIST tests all twelve macros with March C- and takes about 0.35 ms. It is
-started by writing BIST_CTRL with bit 0 set. ``irq`` rises when it ends, and
-BIST_STATUS can be polled instead. The host then reads BIST_STATUS bit 2 and
-BIST_FAIL, and writes BIST_CTRL with bit 1 set to clear done and ``irq``.
+The port is timed against ``res_clk`` at its pin: the data must be valid 9 ns
+before the capturing rising edge and must not change before the launching one
+(output delay 0 to 9 ns). The figures below come from the sign-off of the run
+``eco_first``, with extracted parasitics and 5% OCV. The data change is the
+time from the launching rising edge of ``res_clk`` to the change of the data,
+both at the pins, derived from the slacks with the clock uncertainty of
+section 3.
 
-BIST may be started while the link runs. The link input is then ignored and the
-results in flight are dropped and counted in CNT_DROPPED. The configuration is
-kept, and all cells restart in the first complete frame after BIST. A host that
-needs all results should therefore run BIST before the link starts.
+=========  ==============  ==============  ======================  ==============
+Corner     Setup slack     Hold slack      Data change after       Worst pin
+                                           ``res_clk``
+=========  ==============  ==============  ======================  ==============
+slow       7.821 ns        0.558 ns        0.61 ns to 2.93 ns      ``res_valid``
+typical    8.943 ns        0.160 ns        0.21 ns to 1.81 ns      ``res_valid``
+fast       9.596 ns        -0.012 ns       0.04 ns to 1.15 ns      ``res_valid``
+=========  ==============  ==============  ======================  ==============
 
-7 Correlator requirements
+The correlator samples on the rising edge of ``res_clk`` that follows the
+launching one, so at its pins it sees at least 17 ns of setup. The hold margin
+at the fast corner is 38 ps, 12 ps short of the 50 ps hold uncertainty, and the
+miss is an open item (section 10). The board must keep each result net,
+correlator input included, at or below 10 pF and match the lengths of
+``res_clk`` and the data.
+
+6 SPI and registers
+===================
+
+The SPI port is a slave in mode 0 at up to 20 MHz. Its transactions are
+specified in the Jabiru-SCS Interface Specification, section 4, the register
+map in section 5 and the outcome of requests that meet in section 6.
+
+7 Scan and memory BIST
+======================
+
+Eight scan chains run from ``lnk_d[i]`` to ``res_d[i]``. In the database of the
+run ``eco_first`` seven chains hold 457 flops and one 456, and a simulation of
+the final netlist (``scripts/scan_sim.sh``) shifted 512 bits through each of
+them with no unknown. The tester sets ``test_mode`` and ``scan_en`` high, holds
+``rst_n`` high and ``lnk_clk`` and ``spi_sclk`` low, and shifts on ``clk`` at
+25 MHz with the tester budgets of the Jabiru-SCS Interface Specification,
+section 1. In ``test_mode`` ``res_clk`` carries ``clk`` and ``res_valid`` is 0.
+No test pattern set is delivered, and capture (``scan_en`` low) is not signed
+off as a timing mode of its own.
+
+Memory BIST tests all twelve macros with March C- in four groups of three, on
+``clk`` at 117.5 MHz, and takes about 0.35 ms. The host starts it by writing
+BIST_CTRL with bit 0 set. ``irq`` rises when BIST ends, and BIST_STATUS can be
+polled instead. The host then reads BIST_STATUS bit 2 and BIST_FAIL, and writes
+BIST_CTRL with bit 1 set to clear done and ``irq``.
+
+BIST may be started while the link runs. The link input is then ignored, and
+the results in flight are dropped and counted in CNT_DROPPED. The configuration
+is kept, and every cell restarts in the first complete frame after BIST. A host
+that needs every result runs BIST before it starts the link.
+
+8 Correlator requirements
 =========================
 
 The correlator must meet these rules:
@@ -143,30 +232,134 @@ The correlator must meet these rules:
 * Send exactly 512 subsums per frame in cell order, with ``lnk_frame`` set on
   cell 0 only, and at most one subsum per ``lnk_clk`` cycle.
 * Keep ``lnk_valid`` low in cycles without a subsum.
-* Accept each result beat, because the result port has no flow control.
+* Accept every result beat, because the result port has no flow control.
 * Pair result beats from the first high cycle of ``res_valid`` after a low
   cycle, low byte first, and discard a single beat followed by a low cycle.
 * Read the results of an aligned close in the slot 25 us after the last subsum
-  of the frame, by which time all results of that frame have left.
+  of the frame. In the bench runs ``test=aligned_close`` and
+  ``test=aligned_close_l5`` the last result left 20.6 us after the last subsum
+  in L1 and 10.6 us in L5 (Jabiru-SCS Specification, section 4).
 
-A damaged frame (short, long or overflowed) restarts all cells in the next
-complete frame. The next results then come 20 frames after the damaged one. The
-counters CNT_SHORT, CNT_LONG and CNT_OVERFLOW show which error occurred.
+A damaged frame (short, long or overflowed) restarts every cell in the next
+complete frame, and the next results then come 20 frames after the damaged one.
+The counters CNT_SHORT, CNT_LONG and CNT_OVERFLOW show which error occurred.
 
-8 Hand-off views
-================
+9 Seal ring and fill
+====================
 
-The views below are to be built from the final routed database of ``scs_chip``
-and are not kept in the repository. They are planned Makefile targets, and the
-Makefile does not build them yet.
+The chip GDS (``build/gds/scs_chip.gds``) is the flow's stream of the final
+database, finished by ``scripts/gds_finish.py`` with the kit's seal ring on the
+die edge and with front-end and metal fill. The bond pads stand 70 um inside
+the die edge, and in the run ``eco_first`` the pad openings lie 35.73 um from
+the seal ring, against 25 um in rule Pad.dR. The fill is made in three parts:
 
-==========  ==========================================================
-View        Content
-==========  ==========================================================
-GDS         the chip layout with seal ring and fill
-LEF         abstract of the chip with its pads
-Liberty     timing model of the chip ports, one file for each corner
-Netlist     gate-level Verilog of ``scs_chip`` with pads and macros
-SPEF        parasitics extracted from the routed chip
-SDC         constraints of the modes func, shift and bist
-==========  ==========================================================
+* metal fill on every layer inside the core, from the flow's fill step,
+* Activ and GatPoly fill outside the cells and macros, from the kit's fill
+  rules,
+* Metal1 and Metal2 fill in 5 um squares around the core.
+
+The densities that the kit's rules measured on the GDS of the run ``eco_first``
+(``scripts/density_check.sh``) are listed below.
+
+=========  =======  ===============
+Layer      Density  Limits
+=========  =======  ===============
+Activ      38.36%   35% to 55%
+GatPoly    16.20%   15% at least
+Metal1     38.02%   35% to 60%
+Metal2     30.09%   35% to 60%
+Metal3     39.37%   35% to 60%
+Metal4     42.01%   35% to 60%
+Metal5     41.58%   35% to 60%
+TopMetal1  43.68%   25% to 70%
+TopMetal2  36.21%   25% to 70%
+=========  =======  ===============
+
+Metal2 is below its limit, and the local rules M1Fil.h (3 markers) and M2Fil.h
+(4 markers) fail as well (section 10).
+
+10 Open items
+=============
+
+The design is not signed off. The items below are open, each with its figure
+from the run ``eco_first``. The first nine stand in the sign-off's list of open
+items, and the SRAM clock taps fail the project's final report.
+
+===============================  ==================================================
+Item                             Figure and cause
+===============================  ==================================================
+Setup, func and bist, slow       -0.557 ns at 13 endpoints into the combiner's
+                                 first stage and the sequencer
+Result port hold, fast           -0.012 ns at ``res_valid`` (section 5). The result
+                                 port is left out of the flow's two-corner hold
+                                 repair
+Hold, shift                      -1.083 ns at 8 endpoints, from tester inputs
+                                 launched on the rising edge of ``clk`` with no
+                                 hold. The constraints now hold the inputs 5 to
+                                 10 ns after the edge, not yet run
+Slew, capacitance, fanout        135 slew, 44 capacitance and 3 fanout misses at
+                                 the slow corner, worst 2.71 ns at a ``u_hist2``
+                                 data pin, from cells that the ECO sized without
+                                 wire parasitics
+Port skew, link registers        0.658 ns against 0.6 ns
+Clock slew, typical              349 ps against 150 ps at 21 register pins of one
+                                 gated branch of ``u_history``
+Netlist against RTL              274 registers differ from the RTL in states that
+                                 the bench never reaches, after synthesis drops
+                                 bit 12 of the combiner's first-stage sum. Cause
+                                 not traced
+Density                          Metal2 30.1% against 35%, and M1Fil.h and M2Fil.h
+                                 (section 9). The other rule parts of the DRC run
+                                 had not finished
+Top routing layer                the sign-off check counts the 30 pad to bond pad
+                                 connections on TopMetal2, and an own check of the
+                                 router's wires stands in
+SRAM clock taps                  seven of 13 macro clock pins lie outside 0.25 to
+                                 0.75 ns ahead of their registers
+Core utilization                 55.1% against 53%. The floorplan now sets a die of
+                                 2,680 by 2,933.28 um, not yet routed
+Surviving mutants                three, which no behaviour at the pins can show
+===============================  ==================================================
+
+The pad positions, the hand-off views and the figures of these notes come from
+the run ``eco_first``, whose die is 2,680 by 2,846.34 um. They are rebuilt from
+each new final database (section 11).
+
+11 Hand-off views
+=================
+
+``make views`` builds the views below from the final database, after the GDS
+stage, into ``build/views/``. The LEF, Liberty and SDC views are also copied
+into ``views/``, and sign-off compares those copies with the ones just built.
+The netlists, the parasitics and the GDS are never committed.
+``build/views/SHA256SUMS`` holds a checksum of every view, the GDS included.
+
+========================================  ==================================================
+File                                      Content
+========================================  ==================================================
+``build/gds/scs_chip.gds``                layout with seal ring and fill
+``scs_chip.lef``                          abstract: outline, bond pads as pins on
+                                          TopMetal2, every layer obstructed
+``scs_chip_slow_1p08V_125C.lib``          timing model of the ports at each corner, from
+``scs_chip_typ_1p20V_25C.lib``            the func constraints without the board drivers
+``scs_chip_fast_1p32V_m40C.lib``
+``scs_chip.v``                            netlist with pads and macros, without fillers,
+                                          corners, bond pads or antenna diodes
+``scs_chip.pg.v``                         the same with supply connections
+``scs_chip_slow_1p08V_125C.spef``         parasitics, capacitance scaled by 1.12, 1.0
+``scs_chip_typ_1p20V_25C.spef``           and 0.88 as sign-off scales them
+``scs_chip_fast_1p32V_m40C.spef``
+``scs_chip_func.sdc``                     constraints of each timing mode, resolved and
+``scs_chip_shift.sdc``                    with propagated clocks
+``scs_chip_bist.sdc``
+``pad_order.rst``                         the Jabiru-SCS Pad Order, also copied into doc/
+========================================  ==================================================
+
+Each timing model is written in an OpenROAD session that loads only the
+libraries of its corner, because with two corners loaded the fast model takes
+delays from the slow one. The models cover the func mode. In them ``res_clk`` is
+an output timed from ``lnk_clk`` like the result data, because as a generated
+clock on its own port it would be modelled against itself. The parasitics of
+the run ``eco_first`` equal those of its sign-off run, apart from the path
+divider character. Views built from a database that is not signed off carry its
+open items.

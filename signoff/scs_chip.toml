@@ -199,3 +199,21 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = []
 stage  = "layout"
 reason = "the flow swaps in scan flops and stitches the chains after synthesis; the chains reach res_d only in test_mode"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Committed views against those that make views-build writes from the final
+# database
+[[rebuilt]]
+committed = "views/*.lef"
+built     = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built     = "build/views/*.sdc"
