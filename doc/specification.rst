@@ -729,13 +729,62 @@ the whole core, tied to a core ring on both layers that reaches the twelve core
 supply pads. Metal5 straps (horizontal) are placed only over the macros, where
 they cross the Metal4 supply pins of the macros and are joined to TopMetal1.
 Both supply pins of each macro (``VDD`` and ``VDDARRAY``) go to the core
-``VDD``. The standard-cell rails on Metal1 reach TopMetal1 through via stacks.
-The spine keeps Metal5 for signals.
+``VDD``. The standard-cell rails on Metal1 reach TopMetal1 through via stacks,
+so Metal2 to Metal5 stay free for signals apart from the stack landings, and
+the spine keeps Metal5 for signals. ``flow/tcl/pdn.tcl`` builds the grid.
 
 With no core pad on the north edge, the supply reaches the spine from three
-sides. The east and west core pads are placed at the height of the combiner,
-which draws most of the aligned-close current, and the south pads stand on both
-sides of the spine with ``clk`` between them.
+sides. The east and west core pads stand at the height of the combiner, which
+draws most of the logic current of the aligned close, and the south pads stand
+on both sides of the spine with ``clk`` between them. Each rail has two pads on
+each of the three edges.
+
+10.1 Straps and rings
+---------------------
+
+The table below gives the shapes of each rail. VDD and VSS straps of one layer
+alternate, so a strap of the other rail lies half a pitch away. The pitch of
+60.48 um is 126 placement sites and 16 rows, so every TopMetal1 strap meets the
+same rails at the same points.
+
+=============  ==========  ========  ===================  ==========================
+Layer          Direction   Width     Pitch of one rail    Extent
+=============  ==========  ========  ===================  ==========================
+Metal1         horizontal  0.44 um   7.56 um (two rows)   standard-cell rows
+Metal5         horizontal  2.0 um    24.0 um              over the macros only
+TopMetal1      vertical    4.0 um    60.48 um             whole core, to the ring
+TopMetal2      horizontal  4.0 um    60.48 um             whole core, to the ring
+ring           both        10.0 um   3.0 um apart         4.0 um outside the core
+=============  ==========  ========  ===================  ==========================
+
+10.2 Via stacks
+---------------
+
+The grid generator places the via arrays below at each crossing of two supply shapes
+of one rail. The counts are those of the database of run ``eco_first`` for VDD
+and VSS.
+
+===============================================  ===========  ===========  =============
+Joint                                            Array        Cuts         VDD / VSS
+===============================================  ===========  ===========  =============
+Metal1 rail to TopMetal1 strap, Via1 to Via4     4.0 x 0.44   10 each      5,094 / 5,005
+Metal1 rail to TopMetal1 strap, TopVia1          4.0 x 0.44   4            5,094 / 5,005
+Metal1 rail to ring, Via1 to Via4                10.0 x 0.44  24 each      234 / 229
+Metal1 rail to ring, TopVia1                     10.0 x 0.44  11           234 / 229
+512x64 and 512x32 pin to Metal5 strap, Via4      2.81 x 2.0   24           5,416 / 5,800
+512x16 pin to Metal5 strap, Via4                 4.42 x 2.0   36           144 / 144
+Metal5 strap to TopMetal1 strap, TopVia1         4.0 x 2.0    4            1,150 / 1,159
+TopMetal1 strap to TopMetal2 strap, TopVia2      4.0 x 4.0    4            1,120 / 1,120
+===============================================  ===========  ===========  =============
+
+The supply pins of the periphery of a 512x64 macro are 38.8 um tall, so one or
+two Metal5 straps cross each of them. The whole power of one accumulator macro
+with counted accesses (2.08 mW in run ``eco_first``, 2.40 mA at 1.25 times the
+load) would use 25% of the limit of one such 24-cut array, so no pin depends
+on a single crossing.
+
+10.3 Limits
+-----------
 
 The statement of work, section Targets, limits the static drop to 2% per rail at
 1.25 times the aligned-close power. Static drop scales with the load current, so
@@ -746,14 +795,86 @@ mV belongs to this level and is not shared out.
 
 Each supply wire and via must carry less than 70% of the DC current limit of the
 technology LEF at 1.25 times the same power. The LEF allows 15 and 16 mA/um on
-TopMetal1 and TopMetal2 but only 1 to 2 mA/um on Metal1 to Metal5 and 0.4 mA per
-cut on the lower vias. The rule therefore binds at the standard-cell rails and
-the via stacks under the combiner.
+TopMetal1 and TopMetal2, 1 mA/um on Metal1 and 2 mA/um on Metal2 to Metal5, and
+0.4 mA per cut on Via1 to Via4, 1.4 mA on TopVia1 and 10 mA on TopVia2. A
+standard-cell rail of 0.44 um may therefore carry 0.246 mA at the measured
+power, and the rule binds at the rails where they leave a via stack.
 
-The aligned close is estimated at 28 to 30 mW from the typical-Liberty access
-energy of the macros. At 1.08 V and 1.25 times that power the core draws about
-35 mA, about 6 mA for each of the six VDD pads. These figures are estimates
-until the power run of the first full pass.
+10.4 Aligned-close load
+-----------------------
+
+SRAM accesses are the largest single part of the aligned-close power. The
+sign-off power check prices a macro's clock energy from the duties of its
+enable pins taken as independent, which in this design gives about a quarter
+of the true access power, because the enables of one access rise together for
+one cycle. The access energies below are those of the kit's SRAM Liberty at
+the slow corner (IHP SG13G2 SRAM Liberty, libraries
+``RM_IHPSG13_*_slow_1p08V_125C``, clock pins, ``internal_power``). The
+write-through energy equals the Total Typical Power at ``wc_1d08V_125C`` in
+each macro's datasheet, section Power Characteristics.
+
+==================================  ==========  ==========  ==============
+Macro                               Read (pJ)   Write (pJ)  Both (pJ)
+==================================  ==========  ==========  ==============
+RM_IHPSG13_1P_512x64_c2_bm_bist     55.88       66.28       71.40
+RM_IHPSG13_1P_512x32_c2_bm_bist     29.17       35.05       37.39
+RM_IHPSG13_2P_512x16_c2_bm_bist     15.81       19.43       20.39 per port
+==================================  ==========  ==========  ==============
+
+``scripts/sram_power.py`` counts the reads and writes of each macro in the
+window from the sign-off activity, prices them with these energies, and gives
+for each macro type the power that the enable duties leave out. The
+configuration adds it to every instance of the type as ``power.macro_mw``. In
+run ``eco_first`` the count was 512 reads and 512 writes of each accumulator
+macro, 512 reads of each history macro, 517 reads and 518 writes of the record
+and 513 writes and 515 reads of the FIFO, 16.48 mW of SRAM access power
+against 3.93 mW priced. The per-type mean puts 0.34 mW too little on each
+accumulator macro and as much too much on each history macro, which
+``scripts/em_check.py --sram-power`` restores for the current check.
+
+10.5 Analysis
+-------------
+
+Power and drop are the sign-off command's ``power`` and ``ir`` checks. The drop
+is solved on each rail with the kit's layer resistances, fed at the TopMetal2
+bond pads of the six pads of that rail, with each instance's power as a current
+at its supply pins. The pads' own current is left out.
+
+``scripts/em_check.py`` reads the solver's segment currents (``ir/VDD`` and
+``ir/VSS.current.csv``) and the routed DEF, scales each current by 1.25 and
+judges it against the LEF limit of its layer, taking the width of the wire at
+the segment or the cuts of the via array that the row stands for. A via array
+that the solver keeps as one connection shares its current among all of its
+cuts. An array that the solver splits into several connections is judged one
+cut per connection. Links from the rails to cell pins lie off the wiring and
+are listed, not judged. ``scripts/drop_map.py`` draws the worst drop of each 6
+um square of the die from ``ir/NET.voltage.csv``.
+
+10.6 Results
+------------
+
+The table below gives the figures of run ``eco_first``, whose power left the
+SRAM accesses underpriced, and of run ``eco_first_sram``, the power and drop
+checks on the same database and activity with ``power.macro_mw`` set. The
+electromigration figure is the worst use of any wire or via at 1.25 times the
+load, in both runs after the per-instance correction of section 10.4.
+
+==========================  ====================  ====================  ============
+Figure                      ``eco_first``         ``eco_first_sram``    Limit
+==========================  ====================  ====================  ============
+core power (pads left out)  37.58 mW              50.12 mW              \-
+VDD drop                    0.382% (4.13 mV)      0.467% (5.05 mV)      1.6%
+VSS drop                    0.307% (3.32 mV)      0.364% (3.93 mV)      1.6%
+VDD drop at 1.25x           0.478%                0.584%                2%
+worst electromigration      50.1% (estimate)      48.2%                 70%
+==========================  ====================  ====================  ============
+
+The worst drop lies in the spine on the east edge of the combiner, about 1 mm
+from the nearest pads, and with the corrected load the worst VDD point moves to
+the north band beside ``u_rec``. The worst current is in a Metal1 rail where it
+leaves the west ring stack. With the corrected load the drop uses 29% of its
+budget, and the worst current reaches 48% of the LEF limit against the 70%
+allowed.
 
 11 Test
 =======

@@ -66,6 +66,8 @@ File                        Title
 ``global_route_first.rst``  First global routes and the channel height
 ``route_first.rst``         First routed run and its sign-off
 ``eco_first.rst``           ECO on the first routed database
+``correlation.rst``         Timing correlation between flow and sign-off
+``power_integrity.rst``     Power integrity at the aligned close
 ==========================  ===========================================
 
 The layout pictures ``place_first.png`` and ``place_first_small.png`` are

@@ -8,9 +8,10 @@ cd "$(dirname "$0")/.."
 placed=build/flow/results/ihp-sg13g2/scs_chip/base/3_3_place_gp.odb
 source scripts/steps.sh
 
-# Reference model and the electromigration check's own tests
+# Reference model and the own checks' tests
 step model python3 -m unittest discover -s model
 step em_check python3 -m unittest tests/test_em_check.py
+step sram_power python3 -m unittest tests/test_sram_power.py
 
 # Function: lock, design, bench, coverage and mutants
 step function signoff run signoff/scs_chip.toml --only lock,design,bench,coverage,mutants -j 8 \

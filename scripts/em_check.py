@@ -222,11 +222,38 @@ def place_rect(rect, size, origin, x, y, orient):
 # Supply wiring from the DEF
 # ============================================================================
 
+class Via:
+    """One placed via: its name, cut layer, extent on every layer and cuts."""
+
+    def __init__(self, name, cut_layer, box, cuts):
+        self.name = name
+        self.cut_layer = cut_layer
+        self.box = box
+        self.cuts = cuts
+
+
 class Wiring:
-    """Rectangles of one net by layer, bucketed for lookup."""
+    """Rectangles and vias of one net by layer, bucketed for lookup."""
 
     def __init__(self):
         self.buckets = defaultdict(lambda: defaultdict(list))
+        self.vias = defaultdict(lambda: defaultdict(list))
+
+    def add_via(self, via):
+        x0, y0, x1, y1 = via.box
+        grid = self.vias[via.cut_layer]
+        for column in range(int(x0 // BUCKET_UM), int(x1 // BUCKET_UM) + 1):
+            for row in range(int(y0 // BUCKET_UM), int(y1 // BUCKET_UM) + 1):
+                grid[(column, row)].append(via)
+
+    def via_at(self, cut_layer, points):
+        """The placed via on a cut layer that holds one of the points."""
+        for point in points:
+            bucket = (int(point[0] // BUCKET_UM), int(point[1] // BUCKET_UM))
+            for via in self.vias[cut_layer].get(bucket, []):
+                if inside(via.box, point):
+                    return via
+        return None
 
     def add(self, layer, rect):
         x0, y0, x1, y1 = rect
@@ -348,9 +375,16 @@ def generated_via(name, fields, dbu):
         return [(x - half_x - grow_x, y - half_y - grow_y,
                  x + half_x + grow_x, y + half_y + grow_y)]
 
+    cuts = []
+    for row in range(rows):
+        for column in range(columns):
+            x = origin_x - half_x + column * (cut_width + space_x)
+            y = origin_y - half_y + row * (cut_height + space_y)
+            cuts.append((x, y, x + cut_width, y + cut_height))
+
     return {
         bottom: box(shift[0], shift[1], below_x, below_y),
-        cut: box(0.0, 0.0, 0.0, 0.0),
+        cut: cuts,
         top: box(shift[2], shift[3], above_x, above_y),
     }
 
@@ -365,16 +399,16 @@ def read_components(path, dbu):
     return placed
 
 
-def read_supply_wiring(path, nets, lef_vias, masters):
+def read_supply_wiring(path, nets, lef_vias, masters, cut_layers):
     dbu = def_units(path)
     vias = read_def_vias(path, dbu, lef_vias)
     placed = read_components(path, dbu) if masters else {}
     wiring = {}
     for tokens in def_statements(path, "SPECIALNETS"):
         if tokens[0] in nets:
-            wiring[tokens[0]] = read_special_net(path, tokens, dbu, vias)
+            wiring[tokens[0]] = read_special_net(path, tokens, dbu, vias, cut_layers)
             add_pins(wiring[tokens[0]], tokens, placed, masters)
-    return wiring
+    return wiring, placed
 
 
 def add_pins(wiring, tokens, placed, masters):
@@ -397,7 +431,7 @@ def add_pins(wiring, tokens, placed, masters):
                     wiring.add(layer, place_rect(rect, size, origin, x, y, orient))
 
 
-def read_special_net(path, tokens, dbu, vias):
+def read_special_net(path, tokens, dbu, vias, cut_layers):
     wiring = Wiring()
     net = tokens[0]
     layer = None
@@ -445,10 +479,18 @@ def read_special_net(path, tokens, dbu, vias):
 
             # Via at the point before
             if token in vias and last is not None:
-                for via_layer, rects in vias[token].items():
-                    for x0, y0, x1, y1 in rects:
-                        wiring.add(via_layer, (last[0] + x0, last[1] + y0,
-                                               last[0] + x1, last[1] + y1))
+                placed = {via_layer: [(last[0] + x0, last[1] + y0, last[0] + x1, last[1] + y1)
+                                      for x0, y0, x1, y1 in rects]
+                          for via_layer, rects in vias[token].items()}
+                every = [rect for rects in placed.values() for rect in rects]
+                box = (min(rect[0] for rect in every), min(rect[1] for rect in every),
+                       max(rect[2] for rect in every), max(rect[3] for rect in every))
+                for via_layer, rects in placed.items():
+                    if via_layer in cut_layers:
+                        wiring.add_via(Via(token, via_layer, box, len(rects)))
+                        continue
+                    for rect in rects:
+                        wiring.add(via_layer, rect)
                 index += 1
                 continue
 
@@ -550,14 +592,87 @@ def wire_width(rects, start, end):
     return narrowest
 
 
-def check_net(net, rows, wiring, layers, limits):
-    """Worst use by layer, and the segments that lie outside the net's wiring."""
-    worst = {}
+class Loads:
+    """Factors that bring the solved currents to the corrected SRAM power."""
+
+    def __init__(self, chip=1.0, outlines=()):
+        self.chip = chip
+        self.outlines = list(outlines)
+
+    def factor(self, start, end):
+        # Within an SRAM outline the macro's own current dominates, so its
+        # own factor applies where it is larger than the chip's
+        for outline, factor in self.outlines:
+            if inside(outline, start) and inside(outline, end):
+                return max(factor, self.chip)
+        return self.chip
+
+
+def read_sram_power(path, placed, masters):
+    """Solved and corrected power of each SRAM, from scripts/sram_power.py."""
+    if not path.is_file():
+        raise CheckError(f"{path}: missing")
+    core = None
+    outlines = []
+    with open(path, newline="") as handle:
+        reader = csv.reader(handle)
+        header = next(reader, None)
+        if header != ["item", "master", "solved_mw", "corrected_mw"]:
+            raise CheckError(f"{path}: header {header} is not sram_power.py's")
+        for fields in reader:
+            try:
+                if len(fields) != 4:
+                    raise ValueError
+                solved, corrected = float(fields[2]), float(fields[3])
+                if not (math.isfinite(solved) and math.isfinite(corrected) and solved > 0
+                        and corrected > 0):
+                    raise ValueError
+            except ValueError:
+                raise CheckError(f"{path}:{reader.line_num}: unparsed line: {','.join(fields)}")
+            if fields[0] == "core":
+                core = corrected / solved
+                continue
+            if fields[0] not in placed or placed[fields[0]][0] != fields[1]:
+                raise CheckError(f"{path}:{reader.line_num}: no {fields[1]} {fields[0]} in the DEF")
+            master, x, y, orient = placed[fields[0]]
+            if master not in masters:
+                raise CheckError(f"{path}:{reader.line_num}: no LEF for {master}")
+            size, origin, _ = masters[master]
+            outline = place_rect((-origin[0], -origin[1], size[0] - origin[0], size[1] - origin[1]),
+                                 size, origin, x, y, orient)
+            outlines.append((outline, corrected / solved))
+    if core is None:
+        raise CheckError(f"{path}: no core row")
+    if not outlines:
+        raise CheckError(f"{path}: no SRAM rows")
+    return Loads(core, outlines)
+
+
+def check_net(net, rows, wiring, layers, limits, loads):
+    """Worst use and count by layer and via kind, and the segments outside the wiring."""
+    groups = {}
     outside = {}
     wire_total = 0.0
     outside_total = 0.0
+
+    # A via that the solver keeps as one connection shares its current among
+    # all of its cuts. A via split into several connections gives no count of
+    # cuts for each, so each of its rows is taken as one cut.
+    found = []
+    rows_of = defaultdict(int)
     for line, layer, start, other, end, amperes in rows:
-        milliamperes = amperes * 1000.0 * LOAD_SCALE
+        via = None
+        if layer != other:
+            try:
+                via = wiring.via_at(cut_between(layers, layer, other), (start, end))
+            except CheckError:
+                via = None
+            if via is not None:
+                rows_of[id(via)] += 1
+        found.append(via)
+
+    for (line, layer, start, other, end, amperes), via in zip(rows, found):
+        milliamperes = amperes * 1000.0 * LOAD_SCALE * loads.factor(start, end)
         if layer == other:
             wire_total += amperes
             if layer not in limits:
@@ -573,24 +688,31 @@ def check_net(net, rows, wiring, layers, limits):
                 outside[layer] = (count + 1, largest, where)
                 outside_total += amperes
                 continue
+            item = layer
             allowed = density * width
             size = f"{width:.3f} um wide"
         else:
             layer = cut_between(layers, layer, other)
             if layer not in limits:
                 raise CheckError(f"{net}: cut layer {layer} has no DC current limit in the LEF")
-
-            # The file gives no cut count, and one row can stand for a whole
-            # via array, so the row's current is taken as that of one cut.
-            allowed = limits[layer][1]
-            size = "1 cut"
+            if via is None:
+                item = f"{layer}:none"
+                cuts = 1
+                size = "1 cut"
+            else:
+                item = f"{layer}:{via.name}"
+                cuts = via.cuts if rows_of[id(via)] == 1 else 1
+                size = f"{cuts} of {via.cuts} cuts"
+            allowed = limits[layer][1] * cuts
         use = 100.0 * milliamperes / allowed
-        if layer not in worst or use > worst[layer][0]:
-            worst[layer] = (use, milliamperes, allowed, size, start, end)
+        count, worst = groups.get(item, (0, None))
+        if worst is None or use > worst[0]:
+            worst = (use, milliamperes, allowed, size, start, end)
+        groups[item] = (count + 1, worst)
     if outside_total > OUTSIDE_SHARE_MAX * wire_total:
         raise CheckError(f"{net}: {100.0 * outside_total / wire_total:.1f}% of the segment current "
                          "lies off the DEF's wiring and pins, so the DEF is not this run's")
-    return worst, outside
+    return groups, outside
 
 
 def location(start, end):
@@ -603,7 +725,7 @@ def location(start, end):
 # Main
 # ============================================================================
 
-def run(ir, def_path, lef, cell_lefs, nets):
+def run(ir, def_path, lef, cell_lefs, nets, sram_power):
     for path in [ir, def_path, lef] + cell_lefs:
         if not path.exists():
             raise CheckError(f"{path}: missing")
@@ -620,28 +742,40 @@ def run(ir, def_path, lef, cell_lefs, nets):
     for net in nets:
         if net not in files:
             raise CheckError(f"{ir}: {net}.current.csv missing")
-    wiring = read_supply_wiring(def_path, set(files), lef_vias, masters)
+    cut_layers = {name for name, kind in layers if kind == "CUT"}
+    wiring, placed = read_supply_wiring(def_path, set(files), lef_vias, masters, cut_layers)
+    loads = read_sram_power(sram_power, placed, masters) if sram_power else Loads()
 
     print(f"Currents of {ir} times {LOAD_SCALE}, limit {USE_LIMIT_PCT:.0f}% of the LEF DC limit")
     print("LEF DC limits, for which the LEF names no temperature: " + ", ".join(
         f"{name} {limits[name][1]:g} mA/{'um' if kind == 'ROUTING' else 'cut'}"
         for name, kind in layers if name in limits))
-    print(f"{'Net':<6} {'Layer':<10} {'Use %':>7} {'mA':>9} {'Limit mA':>9}  {'Size':<16} Location")
+    if sram_power:
+        factors = [factor for _, factor in loads.outlines]
+        estimate = ", an estimate until sign-off solves that power," if abs(loads.chip - 1) > 0.005 else ""
+        print(f"SRAM access power from {sram_power}: currents times {loads.chip:.3f} outside the "
+              f"SRAM outlines{estimate} and within each outline times the larger of that and "
+              f"its own factor, {min(factors):.3f} to {max(factors):.3f}")
+    print(f"{'Net':<6} {'Item':<38} {'Count':>7} {'Use %':>7} {'mA':>9} {'Limit mA':>9}  "
+          f"{'Size':<16} Location")
     failed = False
     for net, path in files.items():
         if net not in wiring:
             raise CheckError(f"{def_path}: no special net {net}")
-        worst, outside = check_net(net, read_currents(path), wiring[net], layers, limits)
-        for layer, (use, milliamperes, allowed, size, start, end) in sorted(
-                worst.items(), key=lambda item: -item[1][0]):
+        rows = read_currents(path)
+        groups, outside = check_net(net, rows, wiring[net], layers, limits, loads)
+        for item, (count, (use, milliamperes, allowed, size, start, end)) in sorted(
+                groups.items(), key=lambda entry: -entry[1][1][0]):
             over = use >= USE_LIMIT_PCT
             failed |= over
-            print(f"{net:<6} {layer:<10} {use:>7.1f} {milliamperes:>9.4f} {allowed:>9.3f}  "
+            print(f"{net:<6} {item:<38} {count:>7} {use:>7.1f} {milliamperes:>9.4f} {allowed:>9.3f}  "
                   f"{size:<16} {location(start, end)}{'  OVER' if over else ''}")
         for layer, (count, milliamperes, (start, end)) in sorted(outside.items()):
             plural = "s" if count > 1 else ""
-            print(f"{net:<6} {layer:<10} not judged: {count} segment{plural} outside the wiring "
+            print(f"{net:<6} {layer:<38} not judged: {count} segment{plural} outside the wiring "
                   f"and the pins read, largest {milliamperes:.4f} mA at {location(start, end)}")
+        judged = sum(count for count, _ in groups.values())
+        print(f"{net:<6} {judged} of {len(rows)} segments and vias judged")
     return failed
 
 
@@ -667,13 +801,16 @@ def main():
                              "(default: the kit's SRAMs and pads, and the flow's bond pad)")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"],
                         help="supply nets that must be present")
+    parser.add_argument("--sram-power", type=Path,
+                        help="table of scripts/sram_power.py --csv, to scale the currents "
+                             "to the counted SRAM access power")
     args = parser.parse_args()
 
     ir = Path(args.ir)
     def_path = Path(args.def_path) if args.def_path else ir.parent / "layout" / "final.def"
     cell_lefs = kit_cell_lefs() if args.cell_lefs is None else args.cell_lefs
     try:
-        failed = run(ir, def_path, Path(args.lef), cell_lefs, args.nets)
+        failed = run(ir, def_path, Path(args.lef), cell_lefs, args.nets, args.sram_power)
     except (CheckError, OSError) as error:
         print(f"em_check: {error}")
         failed = True

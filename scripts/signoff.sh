@@ -13,8 +13,12 @@ source scripts/steps.sh
 # The sign-off command, every check
 step signoff signoff run signoff/scs_chip.toml -j 8 --out "$out"
 
-# Electromigration on the supply currents of that run
-step electromigration python3 scripts/em_check.py "$out/ir"
+# SRAM access power of the aligned close against power.macro_mw
+step sram_power python3 scripts/sram_power.py "$out" --csv "$out/sram_power.csv"
+
+# Electromigration on the supply currents of that run, each SRAM at its
+# counted power
+step electromigration python3 scripts/em_check.py "$out/ir" --sram-power "$out/sram_power.csv"
 
 # Scan shift through every chain, and the four-state reset check, on the
 # final netlist

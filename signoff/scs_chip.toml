@@ -201,6 +201,17 @@ stage  = "layout"
 reason = "the flow swaps in scan flops and stitches the chains after synthesis; the chains reach res_d only in test_mode"
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Access power that the enable duties leave out, from the counted accesses
+# of the aligned close (scripts/sram_power.py)
+[power.macro_mw]
+RM_IHPSG13_1P_512x32_c2_bm_bist = 0.777
+RM_IHPSG13_1P_512x64_c2_bm_bist = 1.133
+RM_IHPSG13_2P_512x16_c2_bm_bist = 0.433
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
