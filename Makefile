@@ -83,7 +83,8 @@ $(eval $(call stage,final,route,$(PROJECT)/flow/tcl/final_names.tcl $(PROJECT)/f
 # metal fill, final report and GDS
 ECO_WORK    := $(WORK)/results/ihp-sg13g2/scs_chip/eco
 ECO_STAMP   := $(WORK)/stamps/eco/eco
-ECO_FILES   := $(addprefix $(PROJECT)/flow/tcl/,eco_extract.tcl eco.tcl final_names.tcl route_setup.tcl rc.tcl) \
+ECO_FILES   := $(addprefix $(PROJECT)/flow/tcl/,eco_extract.tcl eco.tcl eco_route.tcl eco_port_hold.tcl \
+                 final_names.tcl route_setup.tcl rc.tcl) \
                $(PROJECT)/flow/sdc/scs_chip.sdc
 # Each round extracts the routed database afresh and repairs it, so that the
 # cells that one round adds are sized on their own extracted wires in the next
@@ -112,7 +113,11 @@ $(ECO_STAMP): $(STAMPS)/final FORCE
 	       RUN_SCRIPT=$(PROJECT)/flow/tcl/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round; \
 	     source=$(ECO_WORK)/5_4_eco_$$round.odb; \
 	   done; \
-	   cp $$source $(ECO_WORK)/5_2_route.odb; \
+	   ECO_SOURCE=$$source $(ORFS_ECO) run \
+	     RUN_SCRIPT=$(PROJECT)/flow/tcl/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_port; \
+	   ECO_SOURCE=$$source ECO_OUTPUT=$(ECO_WORK)/5_4_eco_port.odb $(ORFS_ECO) run CORNERS=fast \
+	     RUN_SCRIPT=$(PROJECT)/flow/tcl/eco_port_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_port_hold; \
+	   cp $(ECO_WORK)/5_4_eco_port.odb $(ECO_WORK)/5_2_route.odb; \
 	   $(ORFS_ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
 	     do-6_final.sdc do-6_report do-gds; \
 	   mv $@.new $@; \
@@ -154,6 +159,12 @@ signoff: $(GDS_STAMP)
 	$(MAKE) --no-print-directory views-build
 	scripts/signoff.sh
 
+# Congestion map of the global route for runs/
+.PHONY: groute-picture
+groute-picture: $(STAMPS)/groute
+	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/tcl/groute_report.tcl \
+	  RUN_LOG_NAME_STEM=5_1_grt_report
+
 # Picture of the routed design for runs/
 .PHONY: route-picture
 route-picture: $(ECO_STAMP)
@@ -169,7 +180,8 @@ final-report:
 	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT)/flow/tcl/final_report.tcl RUN_LOG_NAME_STEM=6_final_report \
 	  FINAL_DB=$(ECO_WORK)/6_final.odb \
 	  FINAL_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
-	  FINAL_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+	  FINAL_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
+	  FINAL_SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json
 
 # ==============================================================================
 # Targets

@@ -84,6 +84,46 @@ lappend report "" "Repair cells" \
   [format "  %-36s %6d" "buffers (sg13g2_buf_*)" [dict get $repair buffer]]
 
 # ------------------------------------------------------------------------------
+# Clock tree cells and clock power
+# ------------------------------------------------------------------------------
+
+# Buffers, inverters and delay cells that drive a clock net, with the SRAM
+# taps and the delay cells ahead of the clock gates
+set tree_cells 0
+set tree_area  0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} continue
+  set output [$inst findITerm X]
+  if {$output eq "NULL"} {
+    set output [$inst findITerm Y]
+  }
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+  incr tree_cells
+  set tree_area [expr {$tree_area + double([$master getWidth]) * [$master getHeight]}]
+}
+lappend report "" "Clock tree" \
+  [format "  %-36s %6d, %.0f um2" "buffers, inverters and delay cells" $tree_cells \
+    [expr {$tree_area / $unit / $unit}]]
+
+# Clock power comes from the sign-off run whose parasitics this report reads
+if {[info exists ::env(FINAL_SIGNOFF_REPORT)] && [file exists $::env(FINAL_SIGNOFF_REPORT)]} {
+  set status [catch {
+    exec python3 -c {import json, sys
+figures = json.load(open(sys.argv[1])).get("figures", {})
+print(figures["clock_power_mw"], figures.get("power_mw", "-"))} $::env(FINAL_SIGNOFF_REPORT)
+  } power]
+  if {$status} {
+    report_failure "clock power: no clock_power_mw figure in $::env(FINAL_SIGNOFF_REPORT)"
+  } else {
+    lassign $power clock_mw total_mw
+    lappend report [format "  %-36s %6.2f mW of %s mW (sign-off power)" "clock power" $clock_mw $total_mw]
+  }
+} else {
+  report_failure "clock power: no sign-off report given (FINAL_SIGNOFF_REPORT)"
+}
+
+# ------------------------------------------------------------------------------
 # Area and outline
 # ------------------------------------------------------------------------------
 
