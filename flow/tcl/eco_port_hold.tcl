@@ -6,12 +6,12 @@
 # latency into the fast hold check of the result port, so the two-corner
 # rounds leave the port out. This session loads the fast corner alone
 # (CORNERS=fast), where the generated clock's latency is the fast one, and
-# repairs hold there with the result port included.
+# repairs hold there with the result port included. The extracted SPEF
+# times every net, and the few new ones go without parasitics.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)
-source $::env(LAYER_PARASITICS_FILE)
 source [file join [file dirname [info script]] final_names.tcl]
 
 set block [ord::get_db_block]

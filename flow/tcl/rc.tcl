@@ -33,15 +33,14 @@ proc scs_set_rc {corner_args scale} {
     -capacitance [expr {1.85E-04 * $scale}]
 }
 
-# A session of the flow defines the corners of CORNERS. A session of one
-# corner without named corners (final_clock.tcl) takes the scaling of
-# FINAL_CORNER.
+# A session of the flow defines the corners slow and fast. A session of one
+# corner (final_clock.tcl) takes the scaling of FINAL_CORNER.
 proc scs_apply_rc {} {
   set scales {slow 1.12 fast 0.88 typ 1.0}
   if {[info exists ::env(FINAL_CORNER)]} {
     scs_set_rc {} [dict get $scales $::env(FINAL_CORNER)]
   } else {
-    foreach corner $::env(CORNERS) {
+    foreach corner {slow fast} {
       scs_set_rc [list -corner $corner] [dict get $scales $corner]
     }
   }
