@@ -62,7 +62,12 @@
       "+test=link_errors +seed=4",
       "+test=resets +seed=5",
       "+test=spi +seed=6",
-      "+test=bist +seed=7"
+      "+test=bist +seed=7",
+      "+test=reset_link +seed=8",
+      "+test=reset_core +seed=9",
+      "+test=reset_power +seed=10",
+      "+test=reset_spi +seed=11",
+      "+test=reset_bist +seed=12"
     ],
     "timescale": "1ns/1ps"
   },
