@@ -75,19 +75,30 @@ foreach net [$block getNets] {
   }
   if {[llength $loads] <= 8} continue
 
-  set loads [lsort -integer -index 0 $loads]
-  set name  "[$source getName]_split"
-  set copy  [odb::dbInst_create $block [$source getMaster] $name]
-  $copy setLocation {*}[$source getLocation]
-  $copy setPlacementStatus PLACED
-  set output [odb::dbNet_create $block "${name}_net"]
-  $output setSigType CLOCK
-  [$copy findITerm A] connect [[$source findITerm A] getNet]
-  [$copy findITerm X] connect $output
-  foreach load [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]] {
-    set iterm [lindex $load 1]
-    $iterm disconnect
-    $iterm connect $output
+  # Loads in groups of at most 8 from west to east: the first stays on the
+  # buffer, each other group gets a copy of it. A later round may split a
+  # net again, so copies take the first free name.
+  set loads  [lsort -integer -index 0 $loads]
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size   [expr {([llength $loads] + $groups - 1) / $groups}]
+  set index  0
+  for {set first $size} {$first < [llength $loads]} {incr first $size} {
+    while {[$block findInst "[$source getName]_split$index"] ne "NULL"} {
+      incr index
+    }
+    set name "[$source getName]_split$index"
+    set copy [odb::dbInst_create $block [$source getMaster] $name]
+    $copy setLocation {*}[$source getLocation]
+    $copy setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    [$copy findITerm A] connect [[$source findITerm A] getNet]
+    [$copy findITerm X] connect $output
+    foreach load [lrange $loads $first [expr {$first + $size - 1}]] {
+      set iterm [lindex $load 1]
+      $iterm disconnect
+      $iterm connect $output
+    }
   }
   incr split
 }
