@@ -237,3 +237,10 @@ ci:
 xcheck: $(STAMPS)/synth
 	scripts/xcheck.sh rtl
 	scripts/xcheck.sh $(RESULTS)/1_2_yosys.v
+
+# ==============================================================================
+# Netlist simulations
+# ==============================================================================
+
+# Scan and memory BIST simulations of the final netlist
+include $(PROJECT)/flow/sims.mk

@@ -149,6 +149,40 @@ def read_report(path):
 
 
 # ============================================================================
+# Testbench include
+# ============================================================================
+
+
+# Chain lengths, a task that reads every chain flop, and one block per flop
+# that takes the value at its scan mux on its own clock edge in capture
+def write_include(path, traced, names_path):
+    paths = {}
+    for line in open(names_path):
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) < 2:
+            raise SystemExit(f"scan_trace: line of {names_path} not parsed: {line.strip()[:80]}")
+        paths[fields[0]] = "dut." + fields[1]
+    with open(path, "w") as out:
+        out.write("// Written by scripts/scan_trace.py\n\n")
+        out.write("task load_chain_lengths;\n  begin\n")
+        for index in range(CHAINS):
+            out.write(f"    chain_length[{index}] = {len(traced[index])};\n")
+        out.write("  end\nendtask\n\n")
+        out.write("task read_chains;\n  begin\n")
+        for index in range(CHAINS):
+            for position, name in enumerate(traced[index]):
+                if name not in paths:
+                    raise SystemExit(f"scan_trace: flop {name} is missing from {names_path}")
+                out.write(f"    chain_state[{index}][{position}] = {paths[name]}.Q;\n")
+        out.write("  end\nendtask\n\n")
+        for index in range(CHAINS):
+            for position, name in enumerate(traced[index]):
+                flop = paths[name]
+                out.write(f"always @(posedge {flop}.CLK) if (capture_window) "
+                          f"capture_value[{index}][{position}] = {flop}.SCE ? {flop}.SCD : {flop}.D;\n")
+
+
+# ============================================================================
 # Comparison
 # ============================================================================
 
@@ -159,7 +193,11 @@ def main():
     parser.add_argument("report")
     parser.add_argument("expected", help="comma-separated chain lengths")
     parser.add_argument("lengths_out", help="file for the lengths that the simulation uses")
+    parser.add_argument("--names", help="instance names of the simulated netlist (sim_netlist.py)")
+    parser.add_argument("--include", help="testbench include to write, with --names")
     args = parser.parse_args()
+    if bool(args.names) != bool(args.include):
+        raise SystemExit("scan_trace: --names and --include go together")
 
     expected = [int(value) for value in args.expected.split(",")]
     cells = read_netlist(args.netlist)
@@ -167,7 +205,7 @@ def main():
     report_lengths, report_chains = read_report(args.report)
     failures = []
 
-    print(f"{'chain':<6} {'expected':>8} {'report':>7} {'listed':>7} {'netlist':>8}  head")
+    print(f"{'chain':<6} {'expected':>8} {'report':>7} {'listed':>7} {'netlist':>8}  {'head':<36} tail")
     traced = {}
     for index in range(CHAINS):
         flops, problem = trace_chain(index, cells, drivers)
@@ -178,7 +216,8 @@ def main():
         row = [expected[index], report_lengths.get(index, "-"),
                len(listed) if listed is not None else "-", len(traced[index]) if not problem else "-"]
         head = traced[index][0] if traced[index] else "-"
-        print(f"{index:<6} {row[0]:>8} {row[1]:>7} {row[2]:>7} {row[3]:>8}  {head}")
+        tail = traced[index][-1] if traced[index] else "-"
+        print(f"{index:<6} {row[0]:>8} {row[1]:>7} {row[2]:>7} {row[3]:>8}  {head:<36} {tail}")
         if listed is None or index not in report_lengths:
             failures.append(f"chain {index} missing from the chain report")
             continue
@@ -210,6 +249,9 @@ def main():
     lengths = [report_lengths.get(index, len(traced[index])) for index in range(CHAINS)]
     with open(args.lengths_out, "w") as out:
         out.write(",".join(str(length) for length in lengths) + "\n")
+
+    if args.include and not failures:
+        write_include(args.include, traced, args.names)
 
     for failure in failures:
         print(f"scan_trace: {failure}")

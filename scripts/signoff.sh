@@ -25,6 +25,11 @@ step electromigration python3 scripts/em_check.py "$out/ir" --sram-power "$out/s
 step scan_shift scripts/scan_sim.sh "$final/6_final.v" "$placed_reports/scan_chains.rpt"
 step reset_x scripts/xcheck.sh "$final/6_final.v"
 
+# Memory BIST of all twelve macros from the SPI controls, and one run with a
+# stuck read-data bit, on the final netlist with the extracted delays of
+# both corners
+step bist_sim make --no-print-directory -j 2 bist-sim
+
 # BIST power against the aligned close of the sign-off run
 step bist_power scripts/bist_power.sh --spef "$out/parasitics/slow_1p08V_125C.spef" "$final/6_final.odb"
 

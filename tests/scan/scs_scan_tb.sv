@@ -1,22 +1,22 @@
 `timescale 1ns/1ps
 // ----------------------------------------------------------------------------
-// scs_scan_tb.sv  scan shift through every chain of the chip
+// scs_scan_tb.sv  scan shift and capture through every chain
 // ----------------------------------------------------------------------------
 
 module scs_scan_tb;
 
   // ==========================================================================
-  // Timing and pattern
+  // Timing
   // ==========================================================================
 
+  // The tester drives the inputs 5 ns after the rising edge of clk and
+  // strobes the outputs 10 ns ahead of the next one (interface, section 1)
   localparam integer CHAINS         = 8;
+  localparam integer MAX_LENGTH     = 512;
   localparam real    SHIFT_PERIOD   = 40.0;
-  localparam real    DRIVE_NS       = 2.0;
+  localparam real    DRIVE_NS       = 5.0;
   localparam real    STROBE_NS      = 30.0;
   localparam integer RESET_CYCLES   = 4;
-  localparam integer PATTERN_BITS   = 512;
-  localparam integer SPARE_CYCLES   = 64;
-  localparam integer MAX_CYCLES     = 2 * PATTERN_BITS + SPARE_CYCLES;
   localparam integer REPORT_LIMIT   = 10;
 
   // ==========================================================================
@@ -60,205 +60,280 @@ module scs_scan_tb;
   );
 
   // ==========================================================================
-  // Chain lengths and patterns
+  // Chains
   // ==========================================================================
 
-  integer length [0:CHAINS-1];
-  reg     pattern [0:CHAINS-1][0:MAX_CYCLES-1];
-  reg     seen    [0:CHAINS-1][0:MAX_CYCLES-1];
-  integer seed;
-  integer shift_cycles;
+  // chain_state holds every chain flop as read through the hierarchy.
+  // model holds what each flop must hold, x where it is not yet known.
+  integer chain_length  [0:CHAINS-1];
+  reg     chain_state   [0:CHAINS-1][0:MAX_LENGTH-1];
+  reg     model         [0:CHAINS-1][0:MAX_LENGTH-1];
+  reg     capture_value [0:CHAINS-1][0:MAX_LENGTH-1];
+  reg     capture_window;
+  integer longest;
 
-  // Every fourth block of 64 bits is the run 0011, the rest is pseudo-random
-  task make_patterns;
-    integer i;
-    integer k;
-    reg [31:0] state;
-    begin
-      for (i = 0; i < CHAINS; i = i + 1) begin
-        state = 32'h9E3779B9 ^ (seed * 32'h01000193) ^ (i * 32'h7FEB352D);
-        if (state == 0)
-          state = 32'h1;
-        for (k = 0; k < MAX_CYCLES; k = k + 1) begin
-          state = state ^ (state << 13);
-          state = state ^ (state >> 17);
-          state = state ^ (state << 5);
-          if ((k / 64) % 4 == 3)
-            pattern[i][k] = (k % 4) >= 2;
-          else
-            pattern[i][k] = state[31];
-        end
-      end
-    end
-  endtask
+  `include "scs_scan_chains.vh"
 
   // ==========================================================================
-  // Reset and shift
+  // Checks
   // ==========================================================================
 
-  integer cycle;
-  integer errors;
-  integer unknown;
+  integer errors         [0:CHAINS-1];
+  integer output_errors  [0:CHAINS-1];
+  integer checked        [0:CHAINS-1];
   integer valid_errors;
+  integer unknown_capture;
+  integer phase_errors;
+  reg [8*16-1:0] phase;
 
-  initial begin
-    clk          = 1'b0;
-    rst_n        = 1'b0;
-    lnk_clk      = 1'b0;
-    lnk_d        = 8'h00;
-    lnk_valid    = 1'b0;
-    lnk_frame    = 1'b0;
-    spi_sclk     = 1'b0;
-    spi_cs_n     = 1'b1;
-    spi_mosi     = 1'b0;
-    scan_en      = 1'b1;
-    test_mode    = 1'b1;
-    valid_errors = 0;
-
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    read_lengths();
-    make_patterns();
-
-    // reset with clk running, then release between edges
-    repeat (RESET_CYCLES) begin
-      #(SHIFT_PERIOD / 2.0) clk = 1'b1;
-      #(SHIFT_PERIOD / 2.0) clk = 1'b0;
-    end
-    #(SHIFT_PERIOD / 4.0) rst_n = 1'b1;
-    #(SHIFT_PERIOD / 4.0);
-
-    // rising edge, drive, falling edge, strobe
-    for (cycle = 0; cycle < shift_cycles; cycle = cycle + 1) begin
-      clk = 1'b1;
-      #(DRIVE_NS);
-      drive(cycle);
-      #(SHIFT_PERIOD / 2.0 - DRIVE_NS) clk = 1'b0;
-      #(STROBE_NS - SHIFT_PERIOD / 2.0);
-      strobe(cycle);
-      #(SHIFT_PERIOD - STROBE_NS);
-    end
-
-    judge();
-    $finish;
-  end
-
-  // The pattern must be longer than every chain, and the shift runs on until
-  // the longest chain has shown all of it
-  task read_lengths;
-    string  text;
-    integer count;
+  // Every flop against the model, and the chain end at its result pin
+  task check_chains;
     integer i;
+    integer p;
     begin
-      count = 0;
-      if ($value$plusargs("lengths=%s", text))
-        count = $sscanf(text, "%d,%d,%d,%d,%d,%d,%d,%d", length[0], length[1], length[2],
-                        length[3], length[4], length[5], length[6], length[7]);
-      if (count != CHAINS) begin
-        $display("SCAN FAIL no length for each of the %0d chains (+lengths=L0,L1,...)", CHAINS);
-        $finish;
-      end
-      shift_cycles = SPARE_CYCLES + PATTERN_BITS;
+      read_chains();
       for (i = 0; i < CHAINS; i = i + 1) begin
-        if (length[i] < 1 || length[i] >= PATTERN_BITS) begin
-          $display("SCAN FAIL chain %0d length %0d is not between 1 and %0d", i, length[i],
-                   PATTERN_BITS - 1);
-          $finish;
+        for (p = 0; p < chain_length[i]; p = p + 1) begin
+          if (model[i][p] === 1'b0 || model[i][p] === 1'b1 || phase == "capture") begin
+            checked[i] = checked[i] + 1;
+            if (chain_state[i][p] !== model[i][p]) begin
+              errors[i] = errors[i] + 1;
+              phase_errors = phase_errors + 1;
+              if (errors[i] <= REPORT_LIMIT)
+                $display("scan: chain %0d flop %0d holds %b, expected %b (%0s, %0.1f ns)",
+                         i, p, chain_state[i][p], model[i][p], phase, $realtime);
+            end
+          end
         end
-        if (SPARE_CYCLES + PATTERN_BITS + length[i] > shift_cycles)
-          shift_cycles = SPARE_CYCLES + PATTERN_BITS + length[i];
+        if (model[i][chain_length[i] - 1] === 1'b0 || model[i][chain_length[i] - 1] === 1'b1 ||
+            phase == "capture") begin
+          if (res_d[i] !== model[i][chain_length[i] - 1]) begin
+            output_errors[i] = output_errors[i] + 1;
+            if (output_errors[i] <= REPORT_LIMIT)
+              $display("scan: res_d[%0d] is %b, chain %0d ends on %b (%0s, %0.1f ns)",
+                       i, res_d[i], i, model[i][chain_length[i] - 1], phase, $realtime);
+          end
+        end
       end
-    end
-  endtask
-
-  task drive(input integer n);
-    integer i;
-    begin
-      for (i = 0; i < CHAINS; i = i + 1)
-        lnk_d[i] = pattern[i][n];
-    end
-  endtask
-
-  task strobe(input integer n);
-    integer i;
-    begin
-      for (i = 0; i < CHAINS; i = i + 1)
-        seen[i][n] = res_d[i];
       if (res_valid !== 1'b0)
         valid_errors = valid_errors + 1;
     end
   endtask
 
+  // The result pins settle this long after the rising edge of clk at most
+  real rise_ns;
+  real settle_ns;
+
+  always @(res_d)
+    if (rise_ns >= 0.0 && $realtime - rise_ns > settle_ns)
+      settle_ns = $realtime - rise_ns;
+
   // ==========================================================================
-  // Judgement
+  // Shift and capture periods
   // ==========================================================================
 
-  // The bit driven after rising edge n is captured by the falling-edge head
-  // flop in the same period, so a chain of L flops shows it at the strobe of
-  // period n + L - 1.
-  task judge;
+  // Rising-edge flops shift on the rising edge, and the falling-edge link
+  // flops at the head of each chain take lnk_d on the falling edge of the
+  // same period, so at the strobe flop p holds the bit driven p periods ago
+  task shift_period(input [CHAINS-1:0] bits);
     integer i;
-    integer k;
-    integer chain_errors;
-    integer chain_unknown;
-    integer found;
+    integer p;
     begin
-      errors       = 0;
-      unknown      = 0;
+      clk = 1'b1;
+      rise_ns = $realtime;
       for (i = 0; i < CHAINS; i = i + 1) begin
-        chain_errors  = 0;
-        chain_unknown = 0;
-        for (k = 0; k < PATTERN_BITS; k = k + 1) begin
-          if (seen[i][k + length[i] - 1] !== 1'b0 && seen[i][k + length[i] - 1] !== 1'b1)
-            chain_unknown = chain_unknown + 1;
-          if (seen[i][k + length[i] - 1] !== pattern[i][k]) begin
-            if (chain_errors < REPORT_LIMIT)
-              $display("scan: chain %0d bit %0d driven in period %0d, expected %b at period %0d, seen %b",
-                       i, k, k, pattern[i][k], k + length[i] - 1, seen[i][k + length[i] - 1]);
-            chain_errors = chain_errors + 1;
-          end
-        end
-        if (chain_errors != 0) begin
-          found = find_length(i);
-          if (found > 0)
-            $display("scan: chain %0d FAIL, %0d of %0d bits wrong (%0d unknown); the pattern arrives after %0d flops, not %0d",
-                     i, chain_errors, PATTERN_BITS, chain_unknown, found, length[i]);
-          else
-            $display("scan: chain %0d FAIL, %0d of %0d bits wrong (%0d unknown); the pattern arrives at no length",
-                     i, chain_errors, PATTERN_BITS, chain_unknown);
-        end else begin
-          $display("scan: chain %0d lnk_d[%0d] to res_d[%0d] pass, %0d bits after %0d flops",
-                   i, i, i, PATTERN_BITS, length[i]);
-        end
-        errors  = errors + chain_errors;
-        unknown = unknown + chain_unknown;
+        for (p = chain_length[i] - 1; p > 0; p = p - 1)
+          model[i][p] = model[i][p - 1];
+        model[i][0] = bits[i];
       end
-      if (valid_errors != 0)
-        $display("scan: res_valid was not 0 at %0d strobes", valid_errors);
-      if (errors == 0 && valid_errors == 0)
-        $display("SCAN PASS %0d chains, %0d bits each, %0d shift periods", CHAINS, PATTERN_BITS, shift_cycles);
-      else
-        $display("SCAN FAIL %0d wrong bits (%0d unknown), %0d strobes with res_valid not 0",
-                 errors, unknown, valid_errors);
+      #(DRIVE_NS) lnk_d = bits;
+      #(SHIFT_PERIOD / 2.0 - DRIVE_NS) clk = 1'b0;
+      #(STROBE_NS - SHIFT_PERIOD / 2.0);
+      check_chains();
+      #(SHIFT_PERIOD - STROBE_NS);
     end
   endtask
 
-  // Chain length at which the whole pattern matches, 0 if none
-  function integer find_length(input integer i);
-    integer delay;
-    integer k;
-    integer match;
+  // The tester holds clk low for one period while scan_en changes
+  task idle_period(input scan_enable);
     begin
-      find_length = 0;
-      for (delay = 0; delay + PATTERN_BITS <= shift_cycles && find_length == 0; delay = delay + 1) begin
-        match = 1;
-        for (k = 0; k < PATTERN_BITS && match; k = k + 1)
-          if (seen[i][k + delay] !== pattern[i][k])
-            match = 0;
-        if (match)
-          find_length = delay + 1;
+      #(SHIFT_PERIOD / 2.0) scan_en = scan_enable;
+      #(SHIFT_PERIOD / 2.0);
+    end
+  endtask
+
+  // Each flop takes the value at its scan mux on its own clock edge. A flop
+  // whose clock gate stays closed keeps its loaded value.
+  task capture_period(input [CHAINS-1:0] bits);
+    integer i;
+    integer p;
+    begin
+      for (i = 0; i < CHAINS; i = i + 1)
+        for (p = 0; p < chain_length[i]; p = p + 1)
+          capture_value[i][p] = model[i][p];
+      phase_errors   = 0;
+      capture_window = 1'b1;
+      clk = 1'b1;
+      rise_ns = $realtime;
+      #(DRIVE_NS) lnk_d = bits;
+      #(SHIFT_PERIOD / 2.0 - DRIVE_NS) clk = 1'b0;
+      #(STROBE_NS - SHIFT_PERIOD / 2.0);
+      for (i = 0; i < CHAINS; i = i + 1)
+        for (p = 0; p < chain_length[i]; p = p + 1) begin
+          model[i][p] = capture_value[i][p];
+          if (capture_value[i][p] !== 1'b0 && capture_value[i][p] !== 1'b1)
+            unknown_capture = unknown_capture + 1;
+        end
+      phase = "capture";
+      check_chains();
+      #(SHIFT_PERIOD - STROBE_NS);
+      capture_window = 1'b0;
+    end
+  endtask
+
+  // ==========================================================================
+  // Patterns
+  // ==========================================================================
+
+  reg [31:0] random_state [0:CHAINS-1];
+
+  function [CHAINS-1:0] random_bits(input dummy);
+    integer i;
+    begin
+      for (i = 0; i < CHAINS; i = i + 1) begin
+        random_state[i] = random_state[i] ^ (random_state[i] << 13);
+        random_state[i] = random_state[i] ^ (random_state[i] >> 17);
+        random_state[i] = random_state[i] ^ (random_state[i] << 5);
+        random_bits[i]  = random_state[i][31];
       end
     end
   endfunction
+
+  task run_phase(input [8*16-1:0] name, input integer kind);
+    integer n;
+    begin
+      phase        = name;
+      phase_errors = 0;
+      for (n = 0; n <= longest; n = n + 1) begin
+        case (kind)
+          0:       shift_period(n == 0 ? {CHAINS{1'b1}} : {CHAINS{1'b0}});
+          1:       shift_period({CHAINS{1'b1}});
+          default: shift_period(random_bits(1'b0));
+        endcase
+      end
+      $display("scan: %0s, %0d shift periods, %0d flop errors", name, longest + 1, phase_errors);
+      $fflush;
+    end
+  endtask
+
+  // ==========================================================================
+  // Delays
+  // ==========================================================================
+
+  reg [8*512-1:0] sdf_file;
+
+  task annotate;
+    begin
+      if ($value$plusargs("sdf=%s", sdf_file)) begin
+        $sdf_annotate(sdf_file, dut);
+        $display("scan: delays from %0s", sdf_file);
+      end else begin
+        $display("scan: no delays");
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
+  integer i;
+  integer p;
+  integer total_errors;
+  integer seed;
+
+  initial begin
+    clk            = 1'b0;
+    rst_n          = 1'b0;
+    lnk_clk        = 1'b0;
+    lnk_d          = 8'h00;
+    lnk_valid      = 1'b0;
+    lnk_frame      = 1'b0;
+    spi_sclk       = 1'b0;
+    spi_cs_n       = 1'b1;
+    spi_mosi       = 1'b0;
+    scan_en        = 1'b1;
+    test_mode      = 1'b1;
+    capture_window = 1'b0;
+    rise_ns        = -1.0;
+    settle_ns      = 0.0;
+    valid_errors   = 0;
+    unknown_capture = 0;
+    phase          = "reset";
+    annotate();
+
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    for (i = 0; i < CHAINS; i = i + 1)
+      random_state[i] = 32'h9E3779B9 ^ (seed * 32'h01000193) ^ ((i + 1) * 32'h7FEB352D);
+
+    load_chain_lengths();
+    longest = 0;
+    for (i = 0; i < CHAINS; i = i + 1) begin
+      errors[i]        = 0;
+      output_errors[i] = 0;
+      checked[i]       = 0;
+      if (chain_length[i] < 1 || chain_length[i] > MAX_LENGTH) begin
+        $display("SCAN FAIL chain %0d length %0d is not between 1 and %0d", i, chain_length[i], MAX_LENGTH);
+        $finish;
+      end
+      if (chain_length[i] > longest)
+        longest = chain_length[i];
+      for (p = 0; p < MAX_LENGTH; p = p + 1)
+        model[i][p] = 1'bx;
+    end
+
+    // Reset with clk running, then release between edges
+    repeat (RESET_CYCLES) begin
+      #(SHIFT_PERIOD / 2.0) clk = 1'b1;
+      #(SHIFT_PERIOD / 2.0) clk = 1'b0;
+    end
+    #(SHIFT_PERIOD / 4.0) rst_n = 1'b1;
+    #(SHIFT_PERIOD * 3.0 / 4.0);
+
+    // A single one walks through zeros, so that every flop is seen to take
+    // it in its own period and give it on, then a flush of ones
+    run_phase("walking one", 0);
+    run_phase("flush of ones", 1);
+
+    // Load, capture, and a second load that unloads the capture
+    run_phase("first load", 2);
+    idle_period(1'b0);
+    capture_period(random_bits(1'b0));
+    $display("scan: capture, %0d flop errors, %0d flops captured an unknown value", phase_errors, unknown_capture);
+    idle_period(1'b1);
+    run_phase("second load", 2);
+
+    judge();
+    $finish;
+  end
+
+  task judge;
+    begin
+      total_errors = valid_errors;
+      for (i = 0; i < CHAINS; i = i + 1) begin
+        total_errors = total_errors + errors[i] + output_errors[i];
+        $display("scan: chain %0d lnk_d[%0d] to res_d[%0d], %0d flops, %0d flop checks, %0d flop errors, %0d output errors",
+                 i, i, i, chain_length[i], checked[i], errors[i], output_errors[i]);
+      end
+      if (valid_errors != 0)
+        $display("scan: res_valid was not 0 at %0d strobes", valid_errors);
+      $display("scan: res_d settles at most %0.3f ns after the rising edge of clk in shift", settle_ns);
+      if (total_errors == 0)
+        $display("SCAN PASS %0d chains, walking one, flush, load, capture and unload", CHAINS);
+      else
+        $display("SCAN FAIL %0d errors", total_errors);
+    end
+  endtask
 
 endmodule
