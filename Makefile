@@ -14,9 +14,15 @@ CONFIG    := $(PROJECT)/flow/config.mk
 SHELL       := /usr/bin/env bash
 .SHELLFLAGS := -eo pipefail -c
 
+# Metal fill rules denser than the platform's on Metal1 and Metal2, with
+# shorter bars and less space to the cells, for the kit's density bars. The
+# platform sets FILL_CONFIG after the design's settings, so they are given
+# on the command line.
+FILL_RULES = $(PROJECT)/flow/fill.json
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) \
-       NUM_CORES=$(NUM_CORES)
+       NUM_CORES=$(NUM_CORES) FILL_CONFIG=$(FILL_RULES)
 
 .PHONY: all synth floorplan place cts groute route final place-guard ci-flow check-floorplan clean FORCE
 all: place
@@ -90,7 +96,8 @@ ECO_FILES   := $(addprefix $(PROJECT)/flow/tcl/,eco_extract.tcl eco.tcl eco_rout
 # cells that one round adds are sized on their own extracted wires in the next
 ECO_ROUNDS  := 1 2
 ORFS_ECO     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-               DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(WORK) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES)
+               DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(WORK) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) \
+               FILL_CONFIG=$(FILL_RULES)
 
 $(ECO_STAMP): $(STAMPS)/final FORCE
 	@mkdir -p $(dir $@)

@@ -155,12 +155,9 @@ export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2
 # Final
 # ==============================================================================
 
-# Metal fill from the platform's rules goes into the database, so the router's
-# checker sees it. Active and poly fill and the seal ring are added to the GDS.
+# Metal fill from flow/fill.json (given in the Makefile) goes into the
+# database, so the router's checker sees it. Active and poly fill and the
+# seal ring are added to the GDS.
 export USE_FILL               = 1
 
-# Denser than the platform's rules on Metal1 and Metal2, with shorter bars
-# and less space to the cells, so that the fill between the rails over the
-# filler cells reaches the kit's density bars (M1 and M2 at 35% at least)
-export FILL_CONFIG            = $(FLOW_DIR)/fill.json
 export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/tcl/final_names.tcl
