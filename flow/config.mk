@@ -112,14 +112,16 @@ export POST_RESIZE_TCL        = $(FLOW_DIR)/tcl/supply.tcl
 
 # The fanout limit of 8 in Liberty binds the clock nets too. CTS_ARGS takes
 # the place of the separate settings, so they are repeated there as flags.
-# A buffer every 150 um takes two levels off the register tree against
-# 100 um, while at 200 um the roots of the gated trees drove 16 to 32
-# buffers.
+# Without a fixed distance between buffers the register tree is 6 to 9 cells
+# deep in place of 12 to 16, and leaf clusters of 100 um at most hold the
+# ungated leaves within about 0.45 ns of each other before balancing. The
+# few roots that the tree builder leaves above 8 loads are split in
+# clock_finish.tcl.
 export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 150
+export CTS_CLUSTER_DIAMETER   = 100
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-                                -distance_between_buffers $(CTS_BUF_DISTANCE)
+                                -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER)
 
 export PRE_CTS_TCL            = $(FLOW_DIR)/tcl/clock_prepare.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/tcl/clock_finish.tcl

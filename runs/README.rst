@@ -68,6 +68,7 @@ File                        Title
 ``eco_first.rst``           ECO on the first routed database
 ``correlation.rst``         Timing correlation between flow and sign-off
 ``power_integrity.rst``     Power integrity at the aligned close
+``clock_tree_closure.rst``  Clock structure at the tree stage
 ==========================  ===========================================
 
 The layout pictures ``place_first.png`` and ``place_first_small.png`` are

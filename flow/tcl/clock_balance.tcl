@@ -1,149 +1,156 @@
 # ==============================================================================
-# clock_balance.tcl  gated clock branches delayed to the ungated registers
+# clock_balance.tcl  early clock branches delayed to the latest registers
 # ==============================================================================
 
-# The tree builder balances a clock gate as one sink, so the registers behind
-# the 40 gates arrive 0.5 to 1.1 ns ahead of the ungated ones, and every
-# path between the two needs hold buffers. Each gated branch whose registers
-# arrive early gets delay cells ahead of its gate's clock pin, one at a time,
-# until its mean arrival is within 0.1 ns of the mean of the ungated
-# registers of the same clock.
+# The tree builder balances each clock gate as one sink, and the depth of
+# the tree under a gate follows its register count, so small gated branches
+# and some leaves of the ungated tree arrive early. Delay cells go ahead of
+# the highest tree node whose registers all arrive early, so that one chain
+# serves a whole subtree.
 
 set block [ord::get_db_block]
 
-# Clock gate or tree root above a register's clock pin
-proc scs::branch_of {net} {
-  while {1} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "NULL"} {
-      return [list root $net]
-    }
-    set inst   [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } elseif {[string match sg13g2_*lgcp* $master]} {
-      return [list gate $inst]
-    } else {
-      return [list root $net]
+proc scs::output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
     }
   }
+  return NULL
 }
 
-# Undo one trial cell: the gate's clock pin goes back to the cell's input net
-proc scs::take_out {cell input} {
-  if {$cell eq "NULL"} {
-    error "clock_balance: trial delay cell not found"
+# Clock input of a buffer, delay cell or clock gate, or NULL for any other
+# cell. Inverters end the walk: their registers take the other edge.
+proc scs::node_input {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_*lgcp* $master]} {
+    return [$inst findITerm CLK]
   }
-  set net    [[$cell findITerm A] getNet]
-  set output [[$cell findITerm X] getNet]
-  $input disconnect
-  $input connect $net
-  odb::dbInst_destroy $cell
-  odb::dbNet_destroy $output
+  if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+    return [$inst findITerm A]
+  }
+  return NULL
 }
 
-proc scs::mean_arrival {pins} {
+# Latest register arrival below a net, kept for every tree node on the way
+# in ::scs::late, and every register arrival in ::scs::arrivals
+proc scs::walk_down {net} {
+  set latest -1.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      set arrival [scs::latency "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set latest  [expr {max($latest, $arrival)}]
+      lappend ::scs::arrivals $arrival
+      continue
+    }
+    if {[scs::node_input $inst] ne $iterm} continue
+    set output [scs::output_net $inst]
+    if {$output eq "NULL"} continue
+    set late [scs::walk_down $output]
+    if {$late < 0} continue
+    set ::scs::late([$inst getName]) $late
+    set latest [expr {max($latest, $late)}]
+  }
+  return $latest
+}
+
+# Delay cells and their delays at the slow corner, each driving a 16x buffer
+set ::scs::delay_cells {sg13g2_dlygate4sd3_1 0.70 sg13g2_dlygate4sd1_1 0.32 sg13g2_buf_2 0.18}
+
+# Cells for an amount in ns, largest first, never more than 20 ps over it
+proc scs::delay_chain {amount} {
+  set cells [list]
+  foreach {cell delay} $::scs::delay_cells {
+    while {$amount >= $delay - 0.02} {
+      lappend cells $cell
+      set amount [expr {$amount - $delay}]
+    }
+  }
+  return $cells
+}
+
+proc scs::chain_delay {cells} {
   set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [scs::latency $pin]}]
+  foreach cell $cells {
+    set total [expr {$total + [dict get $::scs::delay_cells $cell]}]
   }
-  return [expr {$total / [llength $pins]}]
+  return $total
 }
 
-# Registers by branch
-set gated   [dict create]
-set ungated [dict create]
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
-  set clock [$inst findITerm CLK]
-  set pin   "[$inst getName]/CLK"
-  lassign [scs::branch_of [$clock getNet]] kind object
-  if {$kind eq "gate"} {
-    dict lappend gated [$object getName] $pin
-  } else {
-    dict lappend ungated [[scs::tree_root [$clock getNet]] getName] $pin
-  }
-}
+# Top-down pass: a node whose latest register is more than the step below the
+# target gets a chain ahead of its clock input, and its subtree counts that
+# delay as done
+proc scs::delay_down {net done target step} {
+  set count 0
 
-set reference [dict create]
-dict for {root pins} $ungated {
-  dict set reference $root [scs::mean_arrival $pins]
-}
-
-# Delay of each candidate cell ahead of a gate, measured on the first gate
-# that needs one
-set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
-set cell_delay  [dict create]
-
-proc scs::add_delay {gate_name cell} {
-  return [insert_buffer -buffer_cell $cell -load_pins [get_pins "$gate_name/CLK"] \
-    -buffer_name balance_delay -net_name balance_clock]
-}
-
-# Branches to delay, with the time each is early
-set early_by [dict create]
-dict for {gate_name pins} $gated {
-  set input [[$block findInst $gate_name] findITerm CLK]
-  set root  [[scs::tree_root [$input getNet]] getName]
-  if {![dict exists $reference $root]} continue
-  set before [scs::mean_arrival $pins]
-  dict set early_by $gate_name [list [dict get $reference $root] $before \
-    [expr {[dict get $reference $root] - $before}]]
-}
-
-dict for {gate_name entry} $early_by {
-  if {[lindex $entry 2] <= 0.1} continue
-  set input [[$block findInst $gate_name] findITerm CLK]
-  set pins  [dict get $gated $gate_name]
-  foreach cell $delay_cells {
-    set start [scs::mean_arrival $pins]
-    set added [scs::add_delay $gate_name $cell]
-    estimate_parasitics -placement
-    dict set cell_delay $cell [expr {[scs::mean_arrival $pins] - $start}]
-    scs::take_out [sta::sta_to_db_inst $added] $input
-    estimate_parasitics -placement
-  }
-  break
-}
-
-# Chains from the measured delays, largest cell first, then one correction
-# round on the measured result
-set inserted 0
-foreach round {chain correct} {
-  dict for {gate_name entry} $early_by {
-    lassign $entry target before
-    set pins  [dict get $gated $gate_name]
-    set early [expr {$target - [scs::mean_arrival $pins]}]
-    foreach cell $delay_cells {
-      set delay [dict get $cell_delay $cell]
-      set count [expr {$delay > 0 ? int(($early + 0.05) / $delay) : 0}]
-      if {$round eq "correct"} {
-        set count [expr {min($count, 1)}]
-      }
-      for {set k 0} {$k < $count} {incr k} {
-        scs::add_delay $gate_name $cell
-        incr inserted
-      }
-      set early [expr {$early - $count * $delay}]
+  # A register that the tree builder hung on a net beside tree nodes takes
+  # a chain of its own, placed at the register, as such nets run far
+  set registers [list]
+  set nodes 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      lappend registers $iterm
+    } elseif {[info exists ::scs::late([$inst getName])]} {
+      incr nodes
     }
   }
+  foreach iterm [expr {$nodes ? $registers : {}}] {
+    set pin   "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set extra [expr {$target - [scs::latency $pin] - $done}]
+    if {$extra <= $step} continue
+    lassign [[$iterm getInst] getLocation] x y
+    foreach cell [scs::delay_chain $extra] {
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name clock_delay \
+        -net_name clock_delay -location [list [scs::um $x] [scs::um $y]]
+      incr count
+    }
+  }
+
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![info exists ::scs::late([$inst getName])] || [scs::node_input $inst] ne $iterm} continue
+    set name  [$inst getName]
+    set extra [expr {$target - $::scs::late($name) - $done}]
+    set added 0.0
+    if {$extra > $step} {
+      set pin [get_pins "$name/[[$iterm getMTerm] getName]"]
+      foreach cell [scs::delay_chain $extra] {
+        insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name clock_delay \
+          -net_name clock_delay
+        incr count
+      }
+      set added [scs::chain_delay [scs::delay_chain $extra]]
+    }
+    incr count [scs::delay_down [scs::output_net $inst] [expr {$done + $added}] $target $step]
+  }
+  return $count
+}
+
+# ------------------------------------------------------------------------------
+# Balance
+# ------------------------------------------------------------------------------
+
+# The target is the 98th percentile of the register arrivals, so that a few
+# late leaves do not pull the whole tree after them. Two passes: the second
+# corrects the estimated cell delays with the arrivals that they gave.
+set root   [[[scs::pad clk] findITerm p2c] getNet]
+set placed 0
+foreach pass {1 2} {
+  array unset ::scs::late
+  set ::scs::arrivals [list]
+  scs::walk_down $root
+  set sorted [lsort -real $::scs::arrivals]
+  set target [lindex $sorted [expr {int(0.98 * ([llength $sorted] - 1))}]]
+  set inserted [scs::delay_down $root 0.0 [expr {$target - 0.03}] 0.08]
+  puts [format "clock_balance: pass %d, arrivals %.3f to %.3f ns, target %.3f ns, %d delay cells" \
+    $pass [lindex $sorted 0] [lindex $sorted end] $target $inserted]
+  incr placed $inserted
+  detailed_placement
   estimate_parasitics -placement
 }
-
-set balance_report [list]
-dict for {gate_name entry} $early_by {
-  lassign $entry target before
-  lappend balance_report [format "%-58s %5d %8.3f %8.3f %8.3f" $gate_name \
-    [llength [dict get $gated $gate_name]] $target $before \
-    [scs::mean_arrival [dict get $gated $gate_name]]]
-}
-detailed_placement
-estimate_parasitics -placement
-puts "clock_balance: $inserted delay cells ahead of [dict size $early_by] clock gates"
-puts "clock_balance: cell delays $cell_delay"
+puts "clock_balance: $placed delay cells in the core clock tree"

@@ -1,5 +1,5 @@
 # ==============================================================================
-# clock_finish.tcl  SRAM clock taps, timing repair and tree report
+# clock_finish.tcl  tree repair, balance, SRAM taps, timing repair
 # ==============================================================================
 
 set block [ord::get_db_block]
@@ -29,10 +29,6 @@ proc scs::pin_point {iterm} {
   return [list $x $y]
 }
 
-proc scs::distance {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
-
 # Net at the top of a tree branch, through buffers, inverters and clock gates
 proc scs::tree_root {net} {
   while {1} {
@@ -57,9 +53,10 @@ proc scs::tree_root {net} {
   }
 }
 
-# Net that a branch of plain buffers starts from. A clock gate or inverter
-# ends the branch, so a tap below it would gate or invert the SRAM clock.
-proc scs::buffered_from {net} {
+# Cells between a register clock net and its tree root, nearest first,
+# ending at the first clock gate
+proc scs::branch_cells {net} {
+  set cells [list]
   while {1} {
     set driver NULL
     foreach iterm [$net getITerms] {
@@ -67,14 +64,260 @@ proc scs::buffered_from {net} {
         set driver $iterm
       }
     }
-    if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
-      return $net
+    if {$driver eq "NULL"} {
+      return $cells
     }
-    set net [[[$driver getInst] findITerm A] getNet]
+    set master [[[$driver getInst] getMaster] getName]
+    lappend cells $master
+    if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+      set net [[[$driver getInst] findITerm A] getNet]
+    } else {
+      return $cells
+    }
   }
 }
 
+# ------------------------------------------------------------------------------
+# Clock pads
+# ------------------------------------------------------------------------------
+
+# The input pad drives the wire to the tree roots with about 0.9 ns of slew.
+# A 16x buffer beside each clock pad takes that wire instead.
+foreach port {clk lnk_clk} {
+  set pad    [scs::pad $port]
+  set net    [[$pad findITerm p2c] getNet]
+  set loads  [list]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  lassign [[$pad findITerm p2c] getAvgXY] found x y
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads -location [list [scs::um $x] [scs::um $y]] \
+    -buffer_name ${port}_pad_buffer -net_name ${port}_pad
+}
+
+# ------------------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------------------
+
+# The kit's clock gate is a 1x cell, so each gate drives one buffer placed
+# beside it, and the wire to its branch is driven from the tree side. Left to
+# the tree builder, a gate of the history rows drove 21 registers directly,
+# with 349 ps of slew at the typical corner.
+foreach gate [$block getInsts] {
+  if {![string match sg13g2_*lgcp* [[$gate getMaster] getName]]} continue
+  set output [[$gate findITerm GCLK] getNet]
+  set loads  [list]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set first [lindex $loads 0]
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[$first getInst] getMaster] getName]]} {
+    set branch [$first getInst]
+  } else {
+    set pins [lmap iterm $loads {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+    set branch [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+      -buffer_name clock_gate_buffer -net_name clock_gate_out]]
+  }
+  $gate setLocation {*}[$branch getLocation]
+}
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Clock fanout
+# ------------------------------------------------------------------------------
+
+# The tree builder leaves some roots driving up to 16 buffers, above the
+# Liberty fanout limit of 8. Every load of such a net gets one more buffer,
+# in groups of up to 8 by location, so that the whole net shifts by the same
+# delay.
+proc scs::split_count {iterms limit} {
+  if {[llength $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index 0 [lmap iterm $iterms {
+    list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]]
+  set half [expr {[llength $sorted] / 2}]
+  set low  [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 1}]
+  set high [lmap entry [lrange $sorted $half end] {lindex $entry 1}]
+  return [concat [scs::split_count $low $limit] [scs::split_count $high $limit]]
+}
+
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads [list]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] <= 8} continue
+  foreach group [scs::split_count $loads 8] {
+    set pins [lmap iterm $group {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -buffer_name clock_fanout \
+      -net_name clock_fanout
+    incr split
+  }
+}
+puts "clock_finish: $split buffers to keep clock fanout within 8"
+detailed_placement
+estimate_parasitics -placement
+
 source [file join [file dirname [info script]] clock_balance.tcl]
+
+# ------------------------------------------------------------------------------
+# Link capture tree
+# ------------------------------------------------------------------------------
+
+# The link tree and the SRAM taps are built in the functional view, with
+# test_mode at 0 and the clk inputs of the test muxes cut, so that clk
+# through those muxes does not hide the arrival of lnk_clk. The view is
+# undone ahead of timing repair, which must see the shift paths too.
+set clock_muxes [get_cells {u_core/u_link_clock_mux/u_cell u_core/u_spi_clock_mux/u_cell}]
+set_case_analysis 0 [get_ports test_mode]
+set_disable_timing -from A1 -to X $clock_muxes
+
+proc scs::port_registers {args} {
+  set cells [list]
+  foreach path [find_timing_paths {*}$args -path_delay max -group_path_count 10000 \
+      -endpoint_path_count 1] {
+    foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+      if {[string first / [get_full_name $pin]] < 0} continue
+      set cell [get_cells -of_objects $pin]
+      if {[string match sg13g2_sdf* [get_property $cell ref_name]]} {
+        lappend cells [sta::sta_to_db_inst $cell]
+      }
+    }
+  }
+  return [lsort -unique $cells]
+}
+
+# Removes tree cells left without loads, from a net upwards
+proc scs::prune {net} {
+  while {$net ne "NULL"} {
+    set driver NULL
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads || $driver eq "NULL"} return
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} return
+    set next [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+proc scs::new_clock_cell {master name input location} {
+  set block [ord::get_db_block]
+  set cell  [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net   [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$cell findITerm A] connect $input
+  [$cell findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] connect $net
+  $cell setLocation {*}$location
+  $cell setPlacementStatus PLACED
+  return $net
+}
+
+# The capture registers of the link inputs take both edges of lnk_clk. The
+# tree builder reached them through several leaves and a separate inverter
+# for each falling-edge register. They are taken off that tree and clocked
+# from one buffer at their centre, the rising-edge registers through one
+# more buffer and the falling-edge ones through inverters of the same size.
+# The groups are formed with the procedures of clock_prepare.tcl, which runs
+# in the same session.
+set link_mux    [$block findInst u_core/u_link_clock_mux/u_cell]
+set link_source [[$link_mux findITerm X] getNet]
+set rising  [list]
+set falling [list]
+foreach register [scs::port_registers -from [get_ports {lnk_d[*] lnk_valid lnk_frame}]] {
+  set clock [$register findITerm CLK]
+  set driver NULL
+  foreach iterm [[$clock getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver ne "NULL" && [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]} {
+    lappend falling $clock
+  } else {
+    lappend rising $clock
+  }
+}
+if {![llength $rising] || ![llength $falling]} {
+  error "link capture registers: [llength $rising] rising-edge and [llength $falling] falling-edge found"
+}
+
+set centre [scs::site_of [concat $rising $falling]]
+set link_clock [scs::new_clock_cell sg13g2_buf_8 link_capture_clk $link_source $centre]
+set old_nets [list]
+set part 0
+foreach {kind master clocks} [list rise sg13g2_buf_4 $rising fall sg13g2_inv_4 $falling] {
+  foreach group [scs::split_sinks $clocks [scs::dbu 60.0]] {
+    while {[llength $group]} {
+      set some  [lrange $group 0 7]
+      set group [lrange $group 8 end]
+      set net [scs::new_clock_cell $master link_capture_${kind}_[incr part] $link_clock \
+        [scs::site_of $some]]
+      foreach clock $some {
+        lappend old_nets [$clock getNet]
+        $clock disconnect
+        $clock connect $net
+      }
+    }
+  }
+}
+foreach net [lsort -unique $old_nets] {
+  scs::prune $net
+}
+detailed_placement
+estimate_parasitics -placement
+
+# The falling edge comes through the pad and the mux later than the rising
+# one, so the edge that arrives first gets delay cells ahead of its branch
+proc scs::mean_latency {clocks offset} {
+  set total 0.0
+  foreach clock $clocks {
+    set total [expr {$total + [scs::latency "[[$clock getInst] getName]/CLK"] - $offset}]
+  }
+  return [expr {$total / [llength $clocks]}]
+}
+
+set half  [expr {[get_property [get_clocks lnk_clk] period] / 2.0}]
+set start [expr {[scs::mean_latency $falling $half] - [scs::mean_latency $rising 0.0]}]
+set early $start
+for {set round 0} {$round < 3 && abs($early) > 0.06} {incr round} {
+  set kind [expr {$early > 0 ? "rise" : "fall"}]
+  foreach cell [scs::delay_chain [expr {max(abs($early), 0.16)}]] {
+    foreach inst [$block getInsts] {
+      if {[string match link_capture_${kind}_* [$inst getName]]} {
+        insert_buffer -buffer_cell $cell -load_pins [get_pins "[$inst getName]/A"] \
+          -buffer_name link_capture_delay -net_name link_capture_delay
+      }
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set early [expr {[scs::mean_latency $falling $half] - [scs::mean_latency $rising 0.0]}]
+}
+puts [format "clock_finish: link capture tree for %d rising-edge and %d falling-edge registers,\
+  edges %.3f ns apart before the delay cells, %.3f after" [llength $rising] [llength $falling] \
+  $start $early]
 
 # Flops of each tree root, with their clock pins
 set flops [dict create]
@@ -85,66 +328,27 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
-# SRAM clock taps
+# SRAM clock trunk
 # ------------------------------------------------------------------------------
 
-# Each SRAM is clocked from a buffer of its own beside its clock pins, fed
-# from the point of the tree whose arrival, with that buffer and the wire to
-# it, comes closest to 0.5 ns ahead of the registers within 250 um of the
-# pins. This gives the SRAM inputs their hold time and the read path the
-# same amount of setup.
-set lead      0.5
-set reach     [scs::dbu 250.0]
-set buffer    [[ord::get_db] findMaster sg13g2_buf_4]
-
-# A tree point drives the wire to its tap with a 16x buffer, about 80 ps a
-# millimetre. The tap buffer adds about 150 ps, and the load of the tap
-# wire slows the point itself by about as much again.
-set tap_delay 0.3
-set wire_rate [expr {0.08 / [scs::dbu 1000.0]}]
-
-# Points of the built tree: nets driven by a clock buffer, each with its
-# root, driver position and arrival
-set points [list]
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
-  set driver NULL
+# Each SRAM clock pin is driven by a buffer of its own just outside the halo,
+# on the channel side of its pins. These buffers hang on a trunk of their
+# own, one 16x buffer for each macro column fed from the top of its clock
+# domain, so that they load no net of the register tree. A tap starts at the
+# earliest arrival that the trunk gives, and delay cells ahead of its buffer
+# then place it where its own paths ask. The tap buffer itself always drives
+# the macro pins, whose load would stretch a delay cell far beyond its
+# nominal delay.
+proc scs::top_net {name} {
+  set net [[ord::get_db_block] findNet $name]
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match *_pad_buffer* [$inst getName]]} {
+      return [scs::output_net $inst]
     }
   }
-  if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} continue
-  lappend points [list $net [scs::buffered_from $net] [scs::pin_point $driver] \
-    [scs::latency "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
-}
-
-# A point that clocks a gate or mux directly would shift a whole gated
-# branch, so it feeds no tap
-proc scs::feeds_gate {net} {
-  foreach iterm [$net getITerms] {
-    if {[regexp {lgcp|mux} [[[$iterm getInst] getMaster] getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# Points of one root within reach of a tap, best first by the arrival
-# that they promise with the tap buffer's delay and the wire to the tap. A
-# point keeps room for one more load under the fanout limit of 8 and feeds
-# one tap at most, so that taps do not slow each other.
-proc scs::rank_points {points root location target delay rate reach} {
-  set ranked [list]
-  foreach point $points {
-    lassign $point net from driver arrival
-    set length [scs::distance $driver $location]
-    if {$from ne $root || $length > $reach || [llength [$net getITerms]] > 8} continue
-    if {[lsearch -exact $::scs::tapped $net] >= 0 || [scs::feeds_gate $net]} continue
-    set guess [expr {$arrival + $delay + $length * $rate}]
-    lappend ranked [list [expr {abs($guess - $target)}] $net]
-  }
-  return [lsort -real -index 0 $ranked]
+  return $net
 }
 
 set groups [dict create]
@@ -153,89 +357,145 @@ foreach entry $::scs::sram_clock_pins {
   dict lappend groups [list $name $net] $pin
 }
 
-set taps [list]
-set ::scs::tapped [list]
+set tap_buffer   [[ord::get_db] findMaster sg13g2_buf_8]
+set trunk_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+set core_middle  [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2}]
+set taps   [list]
+set trunks [dict create]
 dict for {key pins} $groups {
   lassign $key name net_name
   set inst  [$block findInst $name]
-  set root  [$block findNet $net_name]
   set point [scs::pin_point [$inst findITerm [lindex $pins 0]]]
-
-  # Registers around the pins
-  set near [list]
-  foreach clock [dict get $flops $net_name] {
-    if {[scs::distance [scs::pin_point $clock] $point] < $reach} {
-      lappend near [scs::latency "[[$clock getInst] getName]/CLK"]
-    }
-  }
-  if {![llength $near]} {
-    foreach clock [dict get $flops $net_name] {
-      lappend near [scs::latency "[[$clock getInst] getName]/CLK"]
-    }
-  }
-  set mean   [expr {[tcl::mathop::+ {*}$near] / [llength $near]}]
-  set target [expr {$mean - $lead}]
-
-  # Buffer just outside the halo, on the channel side of the pins
-  set box  [$inst getBBox]
-  set side [expr {[lindex $point 1] < ([$box yMin] + [$box yMax]) / 2 ? -1 : 1}]
-  set edge [expr {$side < 0 ? [$box yMin] : [$box yMax]}]
+  set box   [$inst getBBox]
+  set side  [expr {[lindex $point 1] < ([$box yMin] + [$box yMax]) / 2 ? -1 : 1}]
+  set edge  [expr {$side < 0 ? [$box yMin] : [$box yMax]}]
   set location [list [lindex $point 0] [expr {$edge + $side * [scs::dbu 14.0]}]]
+  set column [expr {[lindex $point 0] < $core_middle ? "west" : "east"}]
+  dict lappend trunks [list $net_name $column] [list $name $net_name $pins $location]
+}
 
-  set ranked [scs::rank_points $points $root $location $target $tap_delay $wire_rate \
-    [scs::dbu 1000.0]]
-  if {$ranked eq {}} {
-    set ranked [scs::rank_points $points $root $location $target $tap_delay $wire_rate \
-      [scs::dbu 5000.0]]
+dict for {key members} $trunks {
+  lassign $key net_name column
+  set source [scs::top_net $net_name]
+  if {[llength $members] > 1} {
+    set xs [lmap member $members {lindex $member 3 0}]
+    set ys [lmap member $members {lindex $member 3 1}]
+    set centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                     [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    set trunk [odb::dbInst_create $block $trunk_buffer "sram_trunk_${column}_[string map {/ _} $net_name]"]
+    set trunk_net [odb::dbNet_create $block [$trunk getName]]
+    $trunk_net setSigType CLOCK
+    [$trunk findITerm A] connect $source
+    [$trunk findITerm X] connect $trunk_net
+    $trunk setLocation {*}$centre
+    $trunk setPlacementStatus PLACED
+    set source $trunk_net
   }
-  if {$ranked eq {}} {
-    error "no tree point for $name on $net_name"
+  foreach member $members {
+    lassign $member name net_name pins location
+    set suffix [lindex [split $net_name /] end]
+    set cell [odb::dbInst_create $block $tap_buffer "${name}_${suffix}_tap"]
+    $cell setLocation {*}$location
+    $cell setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "${name}_${suffix}_tap"]
+    $net setSigType CLOCK
+    [$cell findITerm A] connect $source
+    [$cell findITerm X] connect $net
+    foreach pin $pins {
+      [[$block findInst $name] findITerm $pin] connect $net
+    }
+    lappend taps [list $name $net_name [lindex $pins 0] $pins $cell]
   }
-  set tap [lindex $ranked 0 1]
-  lappend ::scs::tapped $tap
-
-  set suffix [lindex [split $net_name /] end]
-  set cell [odb::dbInst_create $block $buffer "${name}_${suffix}_tap"]
-  $cell setLocation {*}$location
-  $cell setPlacementStatus PLACED
-  set net [odb::dbNet_create $block "${name}_${suffix}_tap"]
-  $net setSigType CLOCK
-  [$cell findITerm A] connect $tap
-  [$cell findITerm X] connect $net
-  foreach pin $pins {
-    [$inst findITerm $pin] connect $net
-  }
-  lappend taps [list $name $net_name [lindex $pins 0] $mean $target $cell [lrange $ranked 1 3]]
 }
 global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# A tap that lands more than 150 ps off its target tries the next three
-# points, measured one after the other, and keeps the best
-set retried 0
-foreach entry $taps {
-  lassign $entry name net_name pin mean target cell others
-  set input [$cell findITerm A]
-  set best  [list [expr {abs([scs::latency $name/$pin] - $target)}] [$input getNet]]
-  if {[lindex $best 0] < 0.15} continue
-  foreach other $others {
-    if {[lsearch -exact $::scs::tapped [lindex $other 1]] >= 0} continue
-    $input disconnect
-    $input connect [lindex $other 1]
-    estimate_parasitics -placement
-    set error [expr {abs([scs::latency $name/$pin] - $target)}]
-    if {$error < [lindex $best 0]} {
-      set best [list $error [lindex $other 1]]
+# ------------------------------------------------------------------------------
+# SRAM taps aimed from their own paths
+# ------------------------------------------------------------------------------
+
+# A later macro clock gives the setup of its inputs and the hold of its
+# capture registers what it takes from its read path (clock to A_DOUT to the
+# capture register) and from the hold of its inputs. Each tap gets delay
+# cells until the smaller slack of either side comes out the same, in two
+# rounds, as a cell may fall short of its estimate. A tap stays at least 0.2
+# ns ahead of the registers on its paths: before setup repair a long data
+# path into a macro could otherwise pull its clock after them, and the
+# input hold with it.
+proc scs::worst_slack {paths} {
+  set worst 1e9
+  foreach path $paths {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+proc scs::clock_pin_of {pin} {
+  return [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"]
+}
+
+# Read and write setup and hold slack of one macro port, and the mean clock
+# arrival at the registers on those paths. Each search is read out before
+# the next one, which frees its paths.
+proc scs::path_slack {args} {
+  return [scs::worst_slack [find_timing_paths {*}$args -group_path_count 1]]
+}
+
+proc scs::path_registers {side args} {
+  set pins [list]
+  foreach path [find_timing_paths {*}$args -path_delay max -group_path_count 400 \
+      -endpoint_path_count 1] {
+    lappend pins [get_property $path $side]
+  }
+  set arrivals [list]
+  foreach pin $pins {
+    set clock [scs::clock_pin_of $pin]
+    if {$clock ne ""} {
+      lappend arrivals [scs::latency $clock]
     }
   }
-  $input disconnect
-  $input connect [lindex $best 1]
-  lappend ::scs::tapped [lindex $best 1]
-  estimate_parasitics -placement
-  incr retried
+  return $arrivals
 }
-puts "clock_finish: [llength $taps] SRAM clock taps, $retried tried again"
+
+proc scs::macro_paths {name pins} {
+  set prefix "[lindex [split [lindex $pins 0] _] 0]_"
+  set clocks [lmap pin $pins {get_pins $name/$pin}]
+  set inputs [list]
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+    set port [get_property $pin lib_pin_name]
+    if {[string match ${prefix}* $port] && ![regexp {CLK|DLY} $port]} {
+      lappend inputs $pin
+    }
+  }
+  set read      [scs::path_slack -from $clocks -path_delay max]
+  set read_hold [scs::path_slack -from $clocks -path_delay min]
+  set write     [scs::path_slack -to $inputs -path_delay max]
+  set hold      [scs::path_slack -to $inputs -path_delay min]
+  set arrivals  [concat [scs::path_registers endpoint -from $clocks] \
+                        [scs::path_registers startpoint -to $inputs]]
+  set mean [expr {[llength $arrivals] ? [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] : 0.0}]
+  return [list $read $write $hold $read_hold $mean]
+}
+
+set delayed 0
+foreach round {1 2} {
+  foreach entry $taps {
+    lassign $entry name net_name pin pins cell
+    lassign [scs::macro_paths $name $pins] read write hold read_hold registers
+    set later [expr {(min($read, $hold) - min($write, $read_hold)) / 2.0}]
+    set later [expr {min($later, $registers - 0.2 - [scs::latency $name/$pin])}]
+    foreach delay [scs::delay_chain $later] {
+      insert_buffer -buffer_cell $delay -load_pins [get_pins "[$cell getName]/A"] \
+        -buffer_name sram_clock_delay -net_name sram_clock_delay
+      incr delayed
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "clock_finish: [llength $taps] SRAM clock taps on [dict size $trunks] trunks,\
+  $delayed delay cells"
 
 # ------------------------------------------------------------------------------
 # Tree report
@@ -262,21 +522,16 @@ dict for {root clocks} $flops {
   }
   puts $report [format "%-34s %s" $root [scs::spread $pins]]
 }
-
-# Registers on port paths, by interface
-proc scs::path_cells {args} {
-  set cells [list]
-  foreach path [find_timing_paths {*}$args -path_delay max -group_path_count 10000 \
-      -endpoint_path_count 1] {
-    foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
-      if {[string first / [get_full_name $pin]] < 0} continue
-      set cell [get_cells -of_objects $pin]
-      if {[string match sg13g2_sdf* [get_property $cell ref_name]]} {
-        lappend cells $cell
-      }
+set core [[[scs::pad clk] findITerm p2c] getNet]
+foreach {kind wanted} {"  ungated" 0 "  gated" 1} {
+  set pins [list]
+  foreach clock [dict get $flops [$core getName]] {
+    set gated [string match sg13g2_*lgcp* [lindex [scs::branch_cells [$clock getNet]] end]]
+    if {$gated == $wanted} {
+      lappend pins "[[$clock getInst] getName]/CLK"
     }
   }
-  return [lsort -unique $cells]
+  puts $report [format "%-34s %s" $kind [scs::spread $pins]]
 }
 
 puts $report "\nRegisters on port paths"
@@ -287,32 +542,40 @@ foreach {interface ports} {
 } {
   set cells [list]
   foreach {direction names} $ports {
-    lappend cells {*}[scs::path_cells $direction [get_ports $names]]
+    lappend cells {*}[scs::port_registers $direction [get_ports $names]]
   }
-  set pins [list]
-  foreach cell [lsort -unique $cells] {
-    foreach pin [get_pins -of_objects $cell] {
-      if {[get_property $pin lib_pin_name] eq "CLK"} {
-        lappend pins $pin
-      }
-    }
-  }
+  set pins [lmap cell [lsort -unique $cells] {string cat [$cell getName] /CLK}]
   puts $report [format "%-34s %s" $interface [scs::spread $pins]]
 }
 
-puts $report "\nGated branches against the ungated registers of their clock (ns)"
-puts $report [format "%-58s %5s %8s %8s %8s" gate pins target before after]
-foreach line $balance_report {
-  puts $report $line
+# Cells of the clock trees by the names that the tree builder and this
+# script give them
+set cells [dict create]
+set area  0.0
+foreach inst [$block getInsts] {
+  set name [lindex [split [$inst getName] /] end]
+  if {![regexp {^(clkbuf|clkload|clock_|link_capture|sram_)|_pad_buffer|_tap$} $name]} continue
+  set master [$inst getMaster]
+  dict incr cells [$master getName]
+  set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+}
+puts $report [format "\nClock tree cells: %d, %.0f um2" [tcl::mathop::+ {*}[dict values $cells]] $area]
+dict for {master count} [lsort -stride 2 $cells] {
+  puts $report [format "  %-24s %5d" $master $count]
 }
 
-puts $report "\nSRAM clock taps (ns)"
-puts $report [format "%-44s %-12s %8s %8s %8s %8s  %s" macro tree registers target pin lead tap]
+puts $report "\nSRAM clock taps (ns): lead over the registers of the macro's own paths, worst slack"
+puts $report [format "%-44s %-5s %8s %8s %6s %6s %6s %6s %6s  %s" macro pin registers pin lead \
+  read write hold "rd hold" tap]
 foreach entry $taps {
-  lassign $entry name net_name pin mean target cell
+  lassign $entry name net_name pin pins cell
+  lassign [scs::macro_paths $name $pins] read write hold read_hold registers
   set arrival [scs::latency $name/$pin]
-  puts $report [format "%-44s %-12s %8.3f %8.3f %8.3f %8.3f  %s" $name $net_name $mean $target \
-    $arrival [expr {$mean - $arrival}] [[[$cell findITerm A] getNet] getName]]
+  set slacks [lmap slack [list $read $write $hold $read_hold] {
+    if {$slack > 1e8} {string cat -} else {format %.3f $slack}}]
+  puts $report [format "%-44s %-5s %8.3f %8.3f %6.3f %6s %6s %6s %6s  %s" $name \
+    [lindex [split $pin _] 0] $registers $arrival [expr {$registers - $arrival}] {*}$slacks \
+    [[[$cell findITerm A] getNet] getName]]
 }
 close $report
 puts [exec cat $::env(REPORTS_DIR)/4_clock.rpt]
@@ -320,6 +583,9 @@ puts [exec cat $::env(REPORTS_DIR)/4_clock.rpt]
 # ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
+
+unset_case_analysis [get_ports test_mode]
+unset_disable_timing -from A1 -to X $clock_muxes
 
 # Port budgets follow the built tree, so the constraints are read again now
 # that it exists
@@ -352,7 +618,6 @@ detailed_placement
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
-
 
 set report [open $::env(REPORTS_DIR)/4_clock.rpt a]
 puts $report "\nAfter repair: [expr {[llength [$block getInsts]] - $before}] cells added,\
