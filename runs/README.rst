@@ -69,6 +69,7 @@ File                        Title
 ``correlation.rst``         Timing correlation between flow and sign-off
 ``power_integrity.rst``     Power integrity at the aligned close
 ``netlist_sims.rst``        Scan and memory BIST simulations of eco_first
+``clock_tree_closure.rst``  Clock structure at the tree stage
 ==========================  ===========================================
 
 The layout pictures ``place_first.png`` and ``place_first_small.png`` are
