@@ -93,8 +93,10 @@ ECO_FILES   := $(addprefix $(PROJECT)/flow/tcl/,eco_extract.tcl eco.tcl eco_rout
                  final_names.tcl route_setup.tcl rc.tcl) \
                $(PROJECT)/flow/sdc/scs_chip.sdc
 # Each round extracts the routed database afresh and repairs it, so that the
-# cells that one round adds are sized on their own extracted wires in the next
-ECO_ROUNDS  := 1 2
+# cells that one round adds are sized on their own extracted wires in the next.
+# After two rounds of route_frozen, 44 slew and 20 capacitance misses were
+# left on wires routed longer than their estimates, so a third round follows.
+ECO_ROUNDS  := 1 2 3
 ORFS_ECO     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(WORK) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) \
                FILL_CONFIG=$(FILL_RULES)
