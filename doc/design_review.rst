@@ -153,3 +153,80 @@ listed with the same columns.
 |      | between a channel and the spine runs east to |            |                                          |                                |
 |      | west.                                        |            |                                          |                                |
 +------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
+
+5 Closure of the first full pass
+================================
+
+The first full pass (runs ``route_first`` and ``eco_first``) was reviewed
+against its sign-off report. The cases below were found, and are listed with
+the same columns.
+
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
+| No.  | Failing case                                 | Severity   | Fix                                      | Covered by                     |
++======+==============================================+============+==========================================+================================+
+| 18   | The flow's extraction read -0.20 ns where    | high       | The flow's estimates use per-layer       | run records "Timing            |
+|      | sign-off read -0.83 ns on the same path, so  |            | values fitted to the kit's extraction,   | correlation between flow and   |
+|      | every repair of the flow stopped short.      |            | with the capacitance scaled 1.12 at slow | sign-off" and "First run at    |
+|      |                                              |            | and 0.88 at fast and 20 ohm vias, and    | the frozen outline"            |
+|      |                                              |            | the ECO reads a SPEF per corner scaled   |                                |
+|      |                                              |            | as sign-off scales it.                   |                                |
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
+| 19   | The core clock tree was 12 buffers deep and  | high       | Delay cells go ahead of each clock gate  | ``route_frozen`` and           |
+|      | the ungated registers arrived 0.5 to 1.1 ns  |            | whose registers arrive early. A rebuilt  | ``eco_frozen``; run record     |
+|      | after the 40 gated branches, which took      |            | structure with gate clones, gate buffers | "Clock structure at the tree   |
+|      | about 1,800 hold buffers.                    |            | and subtree balance is written and       | stage"                         |
+|      |                                              |            | measured at the tree stage only.         |                                |
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
+| 20   | The SRAM clock taps aimed at every register  | medium     | The taps are aimed after the gated       | ``make final-report`` on       |
+|      | within 250 um, so three accumulator macros   |            | branches are balanced. Aiming from each  | ``eco_frozen``                 |
+|      | led their data registers by up to 1.04 ns.   |            | macro's own read, write and hold paths   |                                |
+|      |                                              |            | is written and measured at the tree      |                                |
+|      |                                              |            | stage only.                              |                                |
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
+| 21   | Setup missed by 0.557 ns at 13 endpoints     | high       | Repairs see the real slack (finding 18), | ``eco_frozen``                 |
+|      | into the combiner's first stage and the      |            | and an ECO buffer sized on a net without |                                |
+|      | sequencer.                                   |            | parasitics no longer stays in the path   |                                |
+|      |                                              |            | (finding 22).                            |                                |
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
+| 22   | The ECO sized its buffers on nets without    | high       | The ECO runs in two rounds, each on a    | ``eco_frozen``                 |
+|      | parasitics, which left 135 slew, 44          |            | fresh extraction of the routed database, |                                |
+|      | capacitance and 3 fanout misses.             |            | so that the second round sizes the first |                                |
+|      |                                              |            | round's cells on their own wires.        |                                |
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
+| 23   | Synthesis removed constant bits of the       | medium     | The RTL registers only the bits that     | ``rtl`` check on the placed    |
+|      | combiner's first stage and merged equal      |            | vary and takes the record phase from the | and final netlists             |
+|      | registers, so 274 registers differed from    |            | result word.                             |                                |
+|      | the RTL.                                     |            |                                          |                                |
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
+| 24   | The falling-edge link capture registers sat  | medium     | A local tree from ``lnk_clk`` for the    | run record "Clock structure at |
+|      | 0.658 ns from the mean of the link port      |            | link capture registers, built with       | the tree stage"                |
+|      | registers.                                   |            | ``test_mode`` at 0, is written and       |                                |
+|      |                                              |            | measured at the tree stage only.         |                                |
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
+| 25   | A clock gate drove a branch of 21 registers  | medium     | Every clock gate drives a buffer beside  | run record "Clock structure at |
+|      | unbuffered, with 349 ps of clock slew at the |            | it in the rebuilt structure, written and | the tree stage"                |
+|      | typical corner.                              |            | measured at the tree stage only.         |                                |
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
+| 26   | The shift constraints launched the tester    | high       | The tester drives the inputs 5 to 10 ns  | ``eco_frozen``, shift mode     |
+|      | inputs at the rising edge of ``clk`` with no |            | after the rising edge, in the SDC, the   |                                |
+|      | hold, and the rising-edge link flops missed  |            | port budgets of the shift mode and the   |                                |
+|      | hold by 1.083 ns.                            |            | interface.                               |                                |
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
+| 27   | ``res_valid`` missed output hold by 12 ps at | low        | A last ECO session loads the fast corner | ``eco_frozen``, fast corner    |
+|      | the fast corner, because the two-corner      |            | alone, where ``res_clk`` takes its fast  |                                |
+|      | repair left the result port out.             |            | latency, and puts a buffer ahead of each |                                |
+|      |                                              |            | result pad that needs one.               |                                |
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
+| 28   | Metal2 density was 30.1% against 35%, with   | medium     | Denser Metal1 and Metal2 fill with       | ``eco_frozen``, ``drc``        |
+|      | M1Fil.h and M2Fil.h markers.                 |            | shorter bars and less space to the       |                                |
+|      |                                              |            | cells.                                   |                                |
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
+| 29   | The bench offered the first frame after a    | medium     | Five bench runs sweep the first access   | ``test=reset_link``,           |
+|      | reset only at the fourth ``lnk_clk`` edge.   |            | over the edges around each release and   | ``reset_core``,                |
+|      |                                              |            | check that it is refused before and      | ``reset_power``,               |
+|      |                                              |            | taken after.                             | ``reset_spi``, ``reset_bist``  |
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
+| 30   | The routing check counts the 30 signal ports | low        | Kept as a limitation of the command;     | ``make signoff``               |
+|      | on the bond pads (TopMetal2) as nets above   |            | ``scripts/top_layer_check.py`` holds the |                                |
+|      | Metal5.                                      |            | router's wires to Metal1 to Metal5.      |                                |
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+

@@ -282,48 +282,37 @@ Metal2 is below its limit, and the local rules M1Fil.h (3 markers) and M2Fil.h
 =============
 
 The design is not signed off. The items below are open, each with its figure
-from the run ``eco_first``. The first nine stand in the sign-off's list of open
-items, and the SRAM clock taps fail the project's final report.
+from the run ``eco_frozen`` on the frozen outline of 2,680 by 2,933.28 um. The
+sign-off items stand in its list of open items, and the SRAM clock taps fail
+the project's final report.
 
 ===============================  ==================================================
 Item                             Figure and cause
 ===============================  ==================================================
-Setup, func and bist, slow       -0.557 ns at 13 endpoints into the combiner's
-                                 first stage and the sequencer
-Result port hold, fast           -0.012 ns at ``res_valid`` (section 5). The result
-                                 port is left out of the flow's two-corner hold
-                                 repair
-Hold, shift                      -1.083 ns at 8 endpoints, from tester inputs
-                                 launched on the rising edge of ``clk`` with no
-                                 hold. The constraints now hold the inputs 5 to
-                                 10 ns after the edge, not yet run
-Slew, capacitance, fanout        135 slew, 44 capacitance and 3 fanout misses at
-                                 the slow corner, worst 2.71 ns at a ``u_hist2``
-                                 data pin, from cells that the ECO sized without
-                                 wire parasitics
-Port skew, link registers        0.658 ns against 0.6 ns
-Clock slew, typical              349 ps against 150 ps at 21 register pins of one
-                                 gated branch of ``u_history``
-Netlist against RTL              274 registers differ from the RTL in states that
-                                 the bench never reaches, after synthesis drops
-                                 bit 12 of the combiner's first-stage sum. Cause
-                                 not traced
-Density                          Metal2 30.1% against 35%, and M1Fil.h and M2Fil.h
-                                 (section 9). The other rule parts of the DRC run
-                                 had not finished
+Hold, shift                      -0.065 ns at 2 scan inputs at the fast corner,
+                                 which the ECO's func-mode hold repair did not
+                                 see; the timed scan simulation fails there too
+Slew and capacitance             44 slew and 20 capacitance misses at the slow
+                                 corner, most at SRAM inputs just above their
+                                 0.595 ns limit
+Port skew, link registers        0.618 ns against 0.6 ns
+Clock slew, typical              439 ps against 150 ps at 10 register pins behind
+                                 one clock gate of ``u_acc1``
+Density                          Metal2 29.6% against 35%, M1Fil.h, M2Fil.h and
+                                 M3Fil.h (section 9), because the denser fill
+                                 rules were not applied in this run
 Top routing layer                the sign-off check counts the 30 pad to bond pad
                                  connections on TopMetal2, and an own check of the
                                  router's wires stands in
-SRAM clock taps                  seven of 13 macro clock pins lie outside 0.25 to
-                                 0.75 ns ahead of their registers
-Core utilization                 55.1% against 53%. The floorplan now sets a die of
-                                 2,680 by 2,933.28 um, not yet routed
+SRAM clock taps                  ``u_fifo`` A_CLK, ``u_acc2`` and ``u_acc4`` lie
+                                 outside 0.25 to 0.75 ns ahead of their registers
 Surviving mutants                three, which no behaviour at the pins can show
 ===============================  ==================================================
 
-The pad positions, the hand-off views and the figures of these notes come from
-the run ``eco_first``, whose die is 2,680 by 2,846.34 um. They are rebuilt from
-each new final database (section 11).
+Setup and hold in ``func`` and ``bist``, the result port's output hold and the
+netlist's equality with the RTL are met in ``eco_frozen``. The figures of the
+other sections come from the run that each names. The pad positions and the
+committed hand-off views are those of ``eco_frozen`` (section 11).
 
 11 Hand-off views
 =================

@@ -31,6 +31,10 @@ groute_220           global route            -0.017      -0.017    -0.07        
 route_220            detailed route, fill    \-          \-        \-             0         0      55% with macros       6120ff4
 route_first          GDS, sign-off           -0.828      -9.575    -0.058         0         0      cells 615,595 um2     d35d5d7
 eco_first            ECO, GDS, sign-off      -0.557      -3.145    met            0         0      cells 619,962 um2     d35d5d7
+cts_frozen           clock tree              +0.052      0         +0.074         \-        \-     cells 588,061 um2     a573896
+groute_frozen        global route            +0.016      0         \-             0         0 ant  cells 609,317 um2     a573896
+route_frozen         detailed route, fill    \-          \-        \-             0         0      cells 610,444 um2     a573896
+eco_frozen           ECO, GDS, sign-off      +0.159      0         -0.065 shift   0         0      cells 613,477 um2     a573896
 ===================  ======================  ==========  ========  =============  ========  =====  ====================  ========
 
 The area column gives the synthesized logic area for synthesis runs, the die
@@ -47,7 +51,11 @@ macros over the core). The synthesis runs differ only in H and are recorded in
 recorded in "Soft blockages at the channel mouths", and ``place_first`` in
 "First placed run of the chip". From ``route_first`` on, the timing figures are the
 sign-off command's, on extracted parasitics, and the DRC column counts the
-router's violations.
+router's violations. The ``_frozen`` runs are on the frozen outline of
+2,680 um x 2,933.28 um and are recorded in "First run at the frozen outline".
+Their clock-tree and global-route figures are the flow's, on estimates fitted
+to the kit's extraction (``flow/tcl/rc.tcl``), and their cell areas are the
+flow's design area less the macros.
 
 2 Records
 =========
@@ -67,6 +75,7 @@ File                        Title
 ``route_first.rst``         First routed run and its sign-off
 ``eco_first.rst``           ECO on the first routed database
 ``correlation.rst``         Timing correlation between flow and sign-off
+``route_frozen.rst``        First run at the frozen outline
 ``power_integrity.rst``     Power integrity at the aligned close
 ``netlist_sims.rst``        Scan and memory BIST simulations of eco_first
 ``clock_tree_closure.rst``  Clock structure at the tree stage
