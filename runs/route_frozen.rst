@@ -175,9 +175,9 @@ following.
   Makefile now gives the project's rules on the command line.
 * ``routing:top_layer`` stays a limitation of the command, which still counts
   the 30 ports on the bond pads.
-* DRC and LVS had not finished when this record was written. The density
-  rules of the GDS stage fail (above), and the rest of the DRC was still
-  running.
+* DRC had not finished when this record was written. The density rules of
+  the GDS stage fail (above), and the rest of the DRC was still running. LVS
+  passes (27 of 27).
 
 The project's own checks on the same database gave the results below.
 
