@@ -147,8 +147,8 @@ module scs_combiner
   // one place, the three last operands of the final compressor all have a
   // clear bit 0, and no carry reaches bit 12 of the sum. The registers hold
   // only the bits that vary (12 of the sum, 11 of the carry), and stage 2
-  // puts the constant bits back. The bench asserts the three constant bits
-  // on every value that stage 1 loads.
+  // puts the constant bits back. Built with STAGE1_CHECK, the bench asserts
+  // the three constant bits on every value that stage 1 loads.
   logic [11:0] i_sum   [H];
   logic [12:2] i_carry [H];
   logic [11:0] q_sum   [H];
