@@ -106,7 +106,7 @@ Weak points found on the way, not failing any check:
 * The combiner's constant first-stage bits are asserted by the bench only when
   it is built with `STAGE1_CHECK` (86,016 checks in `aligned_close`, all met),
   because the sign-off `design` check allows no reference into the design from
-  the bench. The RTL comment claims the assertion for every bench run.
+  the bench.
 * `spi_miso` and `irq` drive the assumed 10 pF from `sg13g2_IOPadOut4mA`, whose
   Liberty limit is 0.66 pF; its tables reach 10 pF, and the pins are listed
   under `[[timing.macro_pin]]`.
