@@ -192,6 +192,9 @@ Electromigration (``em_check.py``)         pass, worst 42.6% of the LEF limit at
 Scan shift, untimed and slow corner        pass, 8 chains
 Scan shift, fast corner                    fail from chain 0 flop 74 (shift hold miss)
 Memory BIST, slow and fast corners         pass, stuck bit on ``u_acc2`` flagged alone
+BIST power (``bist_power.sh``)             pass, 37.6 mW as sign-off prices it (52.3 mW
+                                           with the SRAM accesses counted) against
+                                           67.1 mW, given by hand
 Four-state reset check                     pass
 Top-layer check of the router's wires      pass, 39,800 nets, none above Metal5
 Final report (``make final-report``)       fail on 3 SRAM leads (``u_fifo`` A_CLK -0.132 ns,

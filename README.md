@@ -42,7 +42,7 @@ Rows that name another run say so.
 | Power, aligned close, slow corner | recorded | 67.1 mW with the SRAM accesses counted: 54.5 mW priced by sign-off from the instances (16.9 mW in the pads) and 12.5 mW of `power.macro_mw` | `eco_frozen` |
 | Static IR drop at the aligned-close power | <= 1.6% (2% at 1.25 times) | VDD 0.44% (4.78 mV), VSS 0.40% (4.32 mV); 0.55% and 0.50% at 1.25 times | `eco_frozen` |
 | Electromigration | < 70% of the LEF DC limit at 1.25 times | pass: worst 42.6% (VDD Metal1 rail), SRAMs at their counted power | `eco_frozen`, `scripts/em_check.py` |
-| BIST power, four groups of three macros | below the aligned close | 52.3 mW with the SRAM accesses counted, against 67.1 mW | `eco_frozen`, `scripts/bist_power.sh` |
+| BIST power, four groups of three macros | below the aligned close | pass: 52.3 mW with the SRAM accesses counted (37.6 mW as sign-off prices them), against 67.1 mW (given by hand from sign-off's instance power and `power.macro_mw`, since the run's report was not yet written) | `eco_frozen`, `scripts/bist_power.sh` |
 | Aligned-close deadline, last result after last subsum | <= 25,000 ns | 20,578 ns (L1), 10,579 ns (L5) | bench `test=aligned_close`, `test=aligned_close_l5` |
 | Closing latency, FIFO read to result queue | <= 20 cycles | 18 (L1), 16 (L5); RTL assertion holds in every bench run | bench, all runs |
 | Access in the first cycle after each reset | refused in reset, taken after | refused up to the first `lnk_clk` edge, taken from the second, at every release | bench `test=reset_*` |
