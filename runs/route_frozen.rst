@@ -175,9 +175,25 @@ following.
   Makefile now gives the project's rules on the command line.
 * ``routing:top_layer`` stays a limitation of the command, which still counts
   the 30 ports on the bond pads.
-* DRC had not finished when this record was written. The density rules of
-  the GDS stage fail (above), and the rest of the DRC was still running. LVS
-  passes (27 of 27).
+* DRC had not finished when this record was written: three of its extra rule
+  parts were still running. The parts that had finished are listed in the
+  table below. LVS passes (27 of 27).
+
+The rule parts of the DRC and their markers, read from the check's report
+databases at 21:50, are given below.
+
+=================  ========  ============================================
+Rule part          Markers   Rules
+=================  ========  ============================================
+back end, main     639       Pad.fR on Metal2 to TopMetal2 at the bond
+                             pads, which the check notes and does not count
+front end          0
+wells              0
+density            11        M2Fil.h 6, M1Fil.h 3, M2.j 1, M3Fil.h 1
+extra 1, 2, 5      0
+extra 0, 3, 4      \-        still running
+=================  ========  ============================================
+
 
 The project's own checks on the same database gave the results below.
 

@@ -49,7 +49,7 @@ Rows that name another run say so.
 | Size | about 30,000 cells | 29,554 cells (sign-off `size`); 29,624 logic cells at the first synthesis | `eco_frozen`, `synth_h6` |
 | Core utilization | 53% (51% to 55%) | 52.8% (613,478 um2 of cells and 1,669,226 um2 of macros) | `eco_frozen`, `make final-report` |
 | Outline | 2,680 um x 2,933.28 um | applied | `eco_frozen` |
-| DRC and LVS | clean | LVS passes (27 of 27). DRC had not finished when this landed, and the density rules fail (next row) | `eco_frozen` |
+| DRC and LVS | clean | LVS passes (27 of 27). DRC: front end, wells and three extra rule parts clean, main back-end rules only the bond pads' Pad.fR markers (noted, not counted), density fails (next row); three extra rule parts still running when this landed | `eco_frozen` |
 | Density with fill | the kit's rules | Metal2 29.6% against 35% (M2.j), 3 M1Fil.h, 6 M2Fil.h and 1 M3Fil.h markers | `eco_frozen`, `scripts/density_check.sh` |
 | Scan shift, eight chains | every bit through | untimed and slow corner pass; fast corner fails from the flop after the shift hold miss (chain 0, flop 74) | `eco_frozen`, `make scan-sim` |
 | Memory BIST on the final netlist | all twelve macros pass, a fault is reported on its macro | pass at both corners; a stuck read bit of `u_acc2` flags `u_acc2` alone | `eco_frozen`, `make bist-sim` |
@@ -96,10 +96,10 @@ Open, each with its figure in the table above and a row in `signoff/pending`:
   padded chip, as nets above Metal5. It was tried again in `eco_frozen` and
   still reports them. `scripts/top_layer_check.py` stands in and finds no
   router wire above Metal5.
-* DRC. It was still running when this landed, and the density rules fail
-  (above). LVS passes. In the previous full run the DRC's front-end, well and
-  extra rule parts did not finish either, so the DRC of the chip has not yet
-  been seen whole.
+* DRC. The density rules fail (above). The front-end and well rules, which
+  had not finished in the previous full run, are clean, and so are three of
+  the six extra rule parts. The other three were still running when this
+  landed, so the DRC of the chip has not yet been seen whole. LVS passes.
 
 Weak points found on the way, not failing any check:
 
