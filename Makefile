@@ -94,9 +94,10 @@ ECO_FILES   := $(addprefix $(PROJECT)/flow/tcl/,eco_extract.tcl eco.tcl eco_rout
                $(PROJECT)/flow/sdc/scs_chip.sdc
 # Each round extracts the routed database afresh and repairs it, so that the
 # cells that one round adds are sized on their own extracted wires in the next.
-# After two rounds of route_frozen, 44 slew and 20 capacitance misses were
-# left on wires routed longer than their estimates, so a third round follows.
-ECO_ROUNDS  := 1 2 3
+# One round of eco.tcl on the database of eco_frozen left no slew miss and 11
+# capacitance misses of at most 0.04 pF at register outputs, which the second
+# round takes.
+ECO_ROUNDS  := 1 2
 ORFS_ECO     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(WORK) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) \
                FILL_CONFIG=$(FILL_RULES)

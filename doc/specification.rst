@@ -627,9 +627,13 @@ Both BIST clock pins of each macro are tied to ``clk``, and ``A_DLY`` and
 after its clock at the slow corner (kit Liberty), and each output bus is
 therefore captured in a register placed at the macro pins, with no logic in
 between. The data and mask inputs need up to about 1 ns of hold at the slow
-corner. The clock pins of the macros are therefore taken from the tree about 0.5
-ns ahead of the registers around them, which helps both the read path and that
-hold.
+corner. The clock pins of the macros are therefore taken from a trunk of their
+own, ahead of the registers around them, which helps both the read path and that
+hold. Each tap is aimed from its macro's own paths. Delay cells move it later
+until the worse of its read and input-hold slacks equals the worse of its write
+and read-hold slacks, and it stays at least 0.2 ns ahead of the registers on
+those paths. The final report lists each clock pin's lead with those four
+slacks, and fails on a tap behind its registers or on a negative slack.
 
 SRAM accesses dominate the current. A 512x64 macro takes 70 to 90 pJ per access
 (typical Liberty), and the enable of each macro is therefore asserted only on a

@@ -41,6 +41,12 @@ export CORNERS              = slow fast
 # Estimated parasitics of each corner as sign-off extracts them (rc.tcl)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/tcl/rc.tcl
 
+# Every repair keeps 20% below the slew and capacitance limits. After the
+# route of route_frozen, 44 SRAM inputs and nets sized on estimates lay just
+# over their limits once extracted (sign-off max_slew, max_capacitance).
+export SLEW_MARGIN          = 20
+export CAP_MARGIN           = 20
+
 # ==============================================================================
 # Synthesis
 # ==============================================================================

@@ -11,7 +11,7 @@ out=build/signoff/scs_chip
 source scripts/steps.sh
 
 # The sign-off command, every check
-step signoff signoff run signoff/scs_chip.toml -j 8 --out "$out"
+step signoff signoff run signoff/scs_chip.toml -j 12 --out "$out"
 
 # SRAM access power of the aligned close against power.macro_mw
 step sram_power python3 scripts/sram_power.py "$out" --csv "$out/sram_power.csv"

@@ -16,12 +16,21 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 
 # The repair works on the parasitics extracted by eco_extract.tcl, scaled
-# for each corner as sign-off scales them
+# for each corner as sign-off scales them. Placement estimates are made
+# first, so that every net that the repair adds or changes is estimated from
+# its Steiner tree with the fitted layer values of rc.tcl. Without them the
+# new nets of eco_frozen had no parasitics at all (EST-0027), and buffers
+# sized on them drove up to 2.27 ns of slew once extracted.
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_$corner.spef
 }
 
-set ::env(SIGNOFF_MODE) func
+# The flow's own mode: func timing with test_mode and scan_en left free, so
+# that hold is repaired on the scan inputs too. In func mode, as in the ECO
+# of eco_frozen, scan_en is held at 0 and two scan inputs kept a shift hold
+# miss of -0.065 ns at the fast corner.
+set ::env(SIGNOFF_MODE) flow
 set ::clock_tree_built 1
 read_sdc $::env(SCS_SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -135,7 +144,48 @@ puts "eco: $upsized clock buffers upsized"
 # Repair
 # ------------------------------------------------------------------------------
 
-repair_design -verbose
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+
+# repair_design leaves some long two-pin nets into SRAM inputs over the
+# macros' slew limit (u_acc2 A_ADDR[0] read 0.78 ns in eco_frozen). Each SRAM
+# input still above 90% of the limit at the slow corner gets a buffer beside
+# its pin, which takes the long wire on its own input, whose limit is four
+# times higher. The limit is the smallest max_transition of the macros' slow
+# Liberty files.
+set sram_limit 1.0e9
+foreach lib $::env(ADDITIONAL_SLOW_LIBS) {
+  set source [open $lib]
+  foreach {- value} [regexp -all -inline {max_transition\s*:\s*"?([0-9.]+)"?} [read $source]] {
+    set sram_limit [expr {min($sram_limit, $value)}]
+  }
+  close $source
+}
+if {$sram_limit > 100.0} {
+  error "eco: no max_transition in the SRAM Liberty files"
+}
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {[get_property $pin is_clock]} continue
+    if {[get_property $pin slew_max] < 0.9 * $sram_limit} continue
+    # Beside the pin, outside the macro's nearer horizontal edge
+    lassign [$iterm getAvgXY] found x y
+    set box [$inst getBBox]
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+      set y [expr {[ord::dbu_to_microns [$box yMin]] - 4.0}]
+    } else {
+      set y [expr {[ord::dbu_to_microns [$box yMax]] + 4.0}]
+    }
+    set location [list [ord::dbu_to_microns $x] $y]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location $location \
+      -buffer_name sram_slew -net_name sram_slew
+    incr sram_buffers
+  }
+}
+puts "eco: $sram_buffers SRAM inputs buffered at their pins"
 
 # The parasitics are extracted and scaled as sign-off's. Setup aims 0.1 ns
 # above zero for the nets that this round routes anew, which it times on

@@ -64,13 +64,11 @@ if {[info exists ::env($spef_key)] && $::env($spef_key) ne ""} {
   set parasitics "estimated from placement"
 }
 
-# The plan asks for a lead of about 0.5 ns, read here as 0.25 to 0.75 ns. The
-# band can be narrowed from the command line, never widened.
-set lead_target    0.5
-set lead_tolerance 0.25
-if {[info exists ::env(FINAL_LEAD_TOLERANCE)]} {
-  set lead_tolerance [expr {min($lead_tolerance, $::env(FINAL_LEAD_TOLERANCE))}]
-}
+# Each SRAM clock tap is aimed from the macro's own paths (clock_finish.tcl),
+# so the lead over its registers is reported, not held to the plan's 0.5 ns.
+# A tap must still come ahead of its registers, which the macros' input hold
+# needs, and leave none of its read, write or hold paths failing.
+set lead_minimum 0.0
 
 # ------------------------------------------------------------------------------
 # Arrivals
@@ -207,17 +205,10 @@ foreach unit $units {
   dict set macros $unit [get_cells [[scs::macro $unit] getName]]
 }
 
-# The plan sets the lead at the slow corner, where the macros need their hold.
-# At the fast corner the whole tree is about twice as fast, so the lead there
-# is reported only.
-if {$corner eq "slow"} {
-  set judged "judged within $lead_tolerance ns"
-} else {
-  set judged "reported only at this corner"
-}
 lappend lines "" "SRAM clock pins against the registers at their data pins (ns)" \
-  "planned lead $lead_target ns at the slow corner, $judged" \
-  [format "  %-8s %-6s %-8s %5s  %6s %6s %6s  %6s %6s" macro pin clock regs min mean max pin lead]
+  "lead over the registers and worst slack of the port's paths, func mode, $corner corner" \
+  [format "  %-8s %-6s %-8s %5s  %6s %6s %6s  %6s %6s  %6s %6s %6s %6s" macro pin clock regs \
+    min mean max pin lead read write hold "rd hd"]
 dict for {unit macro} $macros {
   set inputs [list]
   foreach pin [scs::data_inputs $macro] {
@@ -269,12 +260,37 @@ dict for {unit macro} $macros {
     set values [lsort -real $values]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     set lead [expr {$mean - $arrival}]
-    lappend lines [format "  %-8s %-6s %-8s %5d  %6.3f %6.3f %6.3f  %6.3f %6.3f" $unit $clock_pin \
-      [dict get $clocks $clock_pin] [llength $values] [lindex $values 0] $mean \
-      [lindex $values end] $arrival $lead]
-    if {$corner eq "slow" && abs($lead - $lead_target) > $lead_tolerance} {
-      fail [format "%s %s is clocked %.3f ns ahead of its registers, planned %.1f ns" \
-        $unit $clock_pin $lead $lead_target]
+
+    # Worst slack of the port's read, write, input hold and read hold paths
+    set port    [string index $clock_pin 0]
+    set clock   [get_pins "[get_full_name $macro]/$clock_pin"]
+    set entries [list]
+    foreach pin [scs::data_inputs $macro] {
+      if {[string match "${port}_*" [get_property $pin lib_pin_name]] &&
+          ![string match *BIST* [get_name $pin]]} {
+        lappend entries $pin
+      }
+    }
+    set slacks [list]
+    foreach {kind delay} {from max to max to min from min} {
+      set target [expr {$kind eq "from" ? $clock : $entries}]
+      set worst {}
+      foreach path [find_timing_paths -$kind $target -path_delay $delay -group_path_count 1] {
+        set worst [get_property $path slack]
+      }
+      lappend slacks $worst
+    }
+    lappend lines [format "  %-8s %-6s %-8s %5d  %6.3f %6.3f %6.3f  %6.3f %6.3f  %6s %6s %6s %6s" \
+      $unit $clock_pin [dict get $clocks $clock_pin] [llength $values] [lindex $values 0] $mean \
+      [lindex $values end] $arrival $lead {*}[lmap slack $slacks {
+        expr {$slack eq {} ? "-" : [format %.3f $slack]}}]]
+    if {$lead < $lead_minimum} {
+      fail [format "%s %s is clocked %.3f ns after its registers" $unit $clock_pin [expr {-$lead}]]
+    }
+    foreach slack $slacks kind {read write hold "read hold"} {
+      if {$slack ne {} && $slack < 0} {
+        fail [format "%s %s: %s slack %.3f ns" $unit $clock_pin $kind $slack]
+      }
     }
   }
 }
