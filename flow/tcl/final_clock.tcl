@@ -68,7 +68,11 @@ if {[info exists ::env($spef_key)] && $::env($spef_key) ne ""} {
 # so the lead over its registers is reported, not held to the plan's 0.5 ns.
 # A tap must still come ahead of its registers, which the macros' input hold
 # needs, and leave none of its read, write or hold paths failing.
+# The minimum can be raised from the command line, never lowered.
 set lead_minimum 0.0
+if {[info exists ::env(FINAL_LEAD_MINIMUM)]} {
+  set lead_minimum [expr {max($lead_minimum, $::env(FINAL_LEAD_MINIMUM))}]
+}
 
 # ------------------------------------------------------------------------------
 # Arrivals
@@ -271,6 +275,10 @@ dict for {unit macro} $macros {
         lappend entries $pin
       }
     }
+    if {![llength $entries]} {
+      fail "$unit $clock_pin: no data inputs on its port"
+      continue
+    }
     set slacks [list]
     foreach {kind delay} {from max to max to min from min} {
       set target [expr {$kind eq "from" ? $clock : $entries}]
@@ -285,7 +293,8 @@ dict for {unit macro} $macros {
       [lindex $values end] $arrival $lead {*}[lmap slack $slacks {
         expr {$slack eq {} ? "-" : [format %.3f $slack]}}]]
     if {$lead < $lead_minimum} {
-      fail [format "%s %s is clocked %.3f ns after its registers" $unit $clock_pin [expr {-$lead}]]
+      fail [format "%s %s leads its registers by %.3f ns, less than %.3f" $unit $clock_pin \
+        $lead $lead_minimum]
     }
     foreach slack $slacks kind {read write hold "read hold"} {
       if {$slack ne {} && $slack < 0} {
