@@ -94,10 +94,11 @@ ECO_FILES   := $(addprefix $(PROJECT)/flow/tcl/,eco_extract.tcl eco.tcl eco_rout
                $(PROJECT)/flow/sdc/scs_chip.sdc
 # Each round extracts the routed database afresh and repairs it, so that the
 # cells that one round adds are sized on their own extracted wires in the next.
-# One round of eco.tcl on the database of eco_frozen left no slew miss and 11
-# capacitance misses of at most 0.04 pF at register outputs, which the second
-# round takes.
-ECO_ROUNDS  := 1 2
+# Two rounds of eco_closure left one capacitance miss (318.3 fF against
+# 300 fF at a register output), which a third round of the same script did
+# not repair. The rounds now buffer such drivers, and a third round takes
+# what the second one's routing leaves.
+ECO_ROUNDS  := 1 2 3
 ORFS_ECO     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(WORK) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) \
                FILL_CONFIG=$(FILL_RULES)

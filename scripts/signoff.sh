@@ -10,8 +10,13 @@ placed_reports=build/flow/reports/ihp-sg13g2/scs_chip/base
 out=build/signoff/scs_chip
 source scripts/steps.sh
 
-# The sign-off command, every check
-step signoff signoff run signoff/scs_chip.toml -j 12 --out "$out"
+# The sign-off command, every check. SIGNOFF_RECORD=1 renews runs/signoff.csv
+# from this run.
+record=()
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+  record=(--record)
+fi
+step signoff signoff run signoff/scs_chip.toml -j 12 "${record[@]}" --out "$out"
 
 # SRAM access power of the aligned close against power.macro_mw
 step sram_power python3 scripts/sram_power.py "$out" --csv "$out/sram_power.csv"

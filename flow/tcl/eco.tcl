@@ -187,6 +187,47 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $sram_buffers SRAM inputs buffered at their pins"
 
+# repair_design leaves a register output over its capacitance limit when no
+# larger scan flop fits (u_hist4 rdata[36], 318.3 fF against 300 fF after
+# three rounds of eco_closure). A buffer beside each such driver takes all
+# of its loads.
+sta::with_output_to_variable violators {
+  report_check_types -max_capacitance -violators
+}
+set cap_buffers 0
+set cap_index   0
+set cap_master [[ord::get_db] findMaster sg13g2_buf_8]
+foreach line [split $violators \n] {
+  if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name port]} continue
+  # The database keeps the brackets of bus names escaped
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
+  set driver [$inst findITerm $port]
+  set net    [$driver getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+  while {[$block findInst "cap_split$cap_index"] ne "NULL"} {
+    incr cap_index
+  }
+  set buffer [odb::dbInst_create $block $cap_master "cap_split$cap_index"]
+  set output [odb::dbNet_create $block "cap_split${cap_index}_net"]
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver && [$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  lassign [$driver getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr cap_buffers
+}
+puts "eco: $cap_buffers drivers over their capacitance limit buffered"
+
 # The parasitics are extracted and scaled as sign-off's. Setup aims 0.1 ns
 # above zero for the nets that this round routes anew, which it times on
 # estimates; the next round times them extracted.

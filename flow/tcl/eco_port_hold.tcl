@@ -7,7 +7,7 @@
 # rounds leave the port out. This session loads the fast corner alone
 # (CORNERS=fast), where the generated clock's latency is the fast one, and
 # repairs hold there with the result port included. The extracted SPEF
-# times every net, and the few new ones go without parasitics.
+# times every net, and the few new ones are estimated from placement.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -15,6 +15,12 @@ read_db $::env(ECO_SOURCE)
 source [file join [file dirname [info script]] final_names.tcl]
 
 set block [ord::get_db_block]
+
+# Placement estimates first, as in eco.tcl. Without them the nets of the
+# buffers that this session puts ahead of the pads had no parasitics, and the
+# session read 50 to 110 ps more hold at the result ports than sign-off found
+# on the extracted layout of eco_closure (res_valid +0.066 against -0.002 ns).
+estimate_parasitics -placement
 read_spef -corner fast $::env(RESULTS_DIR)/5_4_eco_fast.spef
 
 set ::env(SIGNOFF_MODE) func
