@@ -230,3 +230,34 @@ the same columns.
 |      | on the bond pads (TopMetal2) as nets above   |            | ``scripts/top_layer_check.py`` holds the |                                |
 |      | Metal5.                                      |            | router's wires to Metal1 to Metal5.      |                                |
 +------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
+
+6 Closure at the frozen outline
+===============================
+
+The run at the frozen outline (``route_frozen`` and ``eco_frozen``) was
+reviewed against its sign-off report in the same way. The cases below were
+found.
+
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
+| No.  | Failing case                                 | Severity   | Fix                                      | Covered by                     |
++======+==============================================+============+==========================================+================================+
+| 31   | The ECO sized its new buffers on nets with   | high       | Each ECO round makes placement estimates | ``eco_closure``, electrical    |
+|      | no parasitics (EST-0027). Fanout buffers of  |            | before it reads the extracted SPEF, so   |                                |
+|      | the history mask nets drove 1 mm of wire     |            | every net that the repair adds is sized  |                                |
+|      | from a ``sg13g2_buf_1``, 2.27 ns of slew.    |            | on its Steiner tree.                     |                                |
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
+| 32   | Long two-pin nets into SRAM inputs stayed    | medium     | Every repair keeps 20% slew and          | ``eco_closure``, electrical    |
+|      | just above the macros' 0.595 ns slew limit,  |            | capacitance margin, and the ECO buffers  |                                |
+|      | which ``repair_design`` left alone.          |            | each SRAM input still above 90% of its   |                                |
+|      |                                              |            | limit beside its pin.                    |                                |
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
+| 33   | The ECO repaired hold in the ``func`` mode,  | high       | The ECO times the flow's own mode, with  | ``eco_closure``, shift mode;   |
+|      | where ``scan_en`` is held at 0, and two scan |            | ``test_mode`` and ``scan_en`` free.      | ``make scan-sim``              |
+|      | inputs kept a shift hold miss of 65 ps at    |            |                                          |                                |
+|      | the fast corner.                             |            |                                          |                                |
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
+| 34   | The planned SRAM clock lead of about 0.5 ns  | low        | The final report lists each clock pin's  | ``make final-report``          |
+|      | and the taps aimed from each macro's paths   |            | lead and its read, write and hold        |                                |
+|      | disagree. The aim keeps the lead near 1 ns,  |            | slacks, and fails on a tap behind its    |                                |
+|      | which the macros' input hold asks for.       |            | registers or a negative slack.           |                                |
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+

@@ -250,7 +250,7 @@ The counters CNT_SHORT, CNT_LONG and CNT_OVERFLOW show which error occurred.
 The chip GDS (``build/gds/scs_chip.gds``) is the flow's stream of the final
 database, finished by ``scripts/gds_finish.py`` with the kit's seal ring on the
 die edge and with front-end and metal fill. The bond pads stand 70 um inside
-the die edge, and in the run ``eco_first`` the pad openings lie 35.73 um from
+the die edge, and in the run ``eco_closure`` the pad openings lie 35.73 um from
 the seal ring, against 25 um in rule Pad.dR. The fill is made in three parts:
 
 * metal fill on every layer inside the core, from the flow's fill step,
@@ -258,61 +258,56 @@ the seal ring, against 25 um in rule Pad.dR. The fill is made in three parts:
   rules,
 * Metal1 and Metal2 fill in 5 um squares around the core.
 
-The densities that the kit's rules measured on the GDS of the run ``eco_first``
-(``scripts/density_check.sh``) are listed below.
+The densities that the kit's rules measured on the GDS of the run
+``eco_closure`` (``scripts/density_check.sh``) are listed below. Every layer
+lies within its limits.
 
 =========  =======  ===============
 Layer      Density  Limits
 =========  =======  ===============
-Activ      38.36%   35% to 55%
-GatPoly    16.20%   15% at least
-Metal1     38.02%   35% to 60%
-Metal2     30.09%   35% to 60%
-Metal3     39.37%   35% to 60%
-Metal4     42.01%   35% to 60%
-Metal5     41.58%   35% to 60%
-TopMetal1  43.68%   25% to 70%
-TopMetal2  36.21%   25% to 70%
+Activ      38.41%   35% to 55%
+GatPoly    16.53%   15% at least
+Metal1     47.34%   35% to 60%
+Metal2     36.86%   35% to 60%
+Metal3     38.99%   35% to 60%
+Metal4     41.83%   35% to 60%
+Metal5     41.79%   35% to 60%
+TopMetal1  43.63%   25% to 70%
+TopMetal2  36.64%   25% to 70%
 =========  =======  ===============
-
-Metal2 is below its limit, and the local rules M1Fil.h (3 markers) and M2Fil.h
-(4 markers) fail as well (section 10).
 
 10 Open items
 =============
 
 The design is not signed off. The items below are open, each with its figure
-from the run ``eco_frozen`` on the frozen outline of 2,680 by 2,933.28 um. The
-sign-off items stand in its list of open items, and the SRAM clock taps fail
-the project's final report.
+from the run ``eco_closure`` on the frozen outline of 2,680 by 2,933.28 um.
+The sign-off items stand in its list of open items.
 
 ===============================  ==================================================
 Item                             Figure and cause
 ===============================  ==================================================
-Hold, shift                      -0.065 ns at 2 scan inputs at the fast corner,
-                                 which the ECO's func-mode hold repair did not
-                                 see; the timed scan simulation fails there too
-Slew and capacitance             44 slew and 20 capacitance misses at the slow
-                                 corner, most at SRAM inputs just above their
-                                 0.595 ns limit
-Port skew, link registers        0.618 ns against 0.6 ns
-Clock slew, typical              439 ps against 150 ps at 10 register pins behind
-                                 one clock gate of ``u_acc1``
-Density                          Metal2 29.6% against 35%, M1Fil.h, M2Fil.h and
-                                 M3Fil.h (section 9), because the denser fill
-                                 rules were not applied in this run
+Output hold, ``res_valid``       -0.0017 ns at the fast corner into 10 pF; the
+                                 ECO's port session timed its new pad buffers
+                                 without parasitics
+Capacitance                      318.3 fF against 300 fF at one history read-data
+                                 register, left by the ECO rounds
+Port skew, ``shift``             1.258 ns against 1.2 ns; the link registers
+                                 arrive about 1.2 ns after the other port
+                                 registers when ``clk`` reaches them through the
+                                 link clock mux
 Top routing layer                the sign-off check counts the 30 pad to bond pad
                                  connections on TopMetal2, and an own check of the
                                  router's wires stands in
-SRAM clock taps                  ``u_fifo`` A_CLK, ``u_acc2`` and ``u_acc4`` lie
-                                 outside 0.25 to 0.75 ns ahead of their registers
+DRC                              not yet seen whole: the back-end and well rules
+                                 and two extra rule parts were still running
 Surviving mutants                three, which no behaviour at the pins can show
 ===============================  ==================================================
 
-Setup and hold in ``func`` and ``bist``, the result port's output hold and the
-netlist's equality with the RTL are met in ``eco_frozen``. The figures of the
-other sections come from the run that each names. The pad positions and the
-committed hand-off views are those of ``eco_frozen`` (section 11).
+Setup in every mode, hold inside the chip, hold in ``shift``, the ``func``
+port skew, clock slew, fill density and the netlist's equality with the RTL
+are met in ``eco_closure``. The figures of the other sections come from the
+run that each names. The pad positions and the committed hand-off views are
+those of ``eco_closure`` (section 11).
 
 11 Hand-off views
 =================

@@ -35,6 +35,10 @@ cts_frozen           clock tree              +0.052      0         +0.074       
 groute_frozen        global route            +0.016      0         \-             0         0 ant  cells 609,317 um2     a573896
 route_frozen         detailed route, fill    \-          \-        \-             0         0      cells 610,444 um2     a573896
 eco_frozen           ECO, GDS, sign-off      +0.159      0         -0.065 shift   0         0      cells 613,477 um2     a573896
+cts_closure          clock tree              +0.05       0         +0.08          \-        \-     cells 579,414 um2     f1b143d
+groute_closure       global route            0.00        0         \-             0         0 ant  cells 603,764 um2     f1b143d
+route_closure        detailed route, fill    \-          \-        \-             0         0      cells 604,674 um2     f1b143d
+eco_closure          ECO, GDS, sign-off      +0.238      0         -0.002 port    0         0      cells 605,906 um2     f1b143d
 ===================  ======================  ==========  ========  =============  ========  =====  ====================  ========
 
 The area column gives the synthesized logic area for synthesis runs, the die
@@ -55,7 +59,9 @@ router's violations. The ``_frozen`` runs are on the frozen outline of
 2,680 um x 2,933.28 um and are recorded in "First run at the frozen outline".
 Their clock-tree and global-route figures are the flow's, on estimates fitted
 to the kit's extraction (``flow/tcl/rc.tcl``), and their cell areas are the
-flow's design area less the macros.
+flow's design area less the macros. The ``_closure`` runs add the rebuilt
+clock structure and the ECO changes of commit f1b143d and are recorded in
+"Closure run with the rebuilt clock structure".
 
 2 Records
 =========
@@ -79,6 +85,7 @@ File                        Title
 ``power_integrity.rst``     Power integrity at the aligned close
 ``netlist_sims.rst``        Scan and memory BIST simulations of eco_first
 ``clock_tree_closure.rst``  Clock structure at the tree stage
+``route_closure.rst``       Closure run with the rebuilt clock structure
 ==========================  ===========================================
 
 The layout pictures ``place_first.png`` and ``place_first_small.png`` are
