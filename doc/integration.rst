@@ -298,8 +298,8 @@ Port skew, ``shift``             1.258 ns against 1.2 ns; the link registers
 Top routing layer                the sign-off check counts the 30 pad to bond pad
                                  connections on TopMetal2, and an own check of the
                                  router's wires stands in
-DRC                              not yet seen whole: the back-end and well rules
-                                 and two extra rule parts were still running
+DRC                              not yet seen whole: the main back-end rules and
+                                 two extra rule parts were still running
 Surviving mutants                three, which no behaviour at the pins can show
 ===============================  ==================================================
 

@@ -163,16 +163,16 @@ The remaining items are the following.
 * ``routing:top_layer`` stays a limitation of the command.
 
 LVS passes (27 of 27). The rule parts of the DRC and their markers, read
-from the check's report databases at 03:40, are given below.
+from the check's report databases at 03:45, are given below.
 
 =================  ========  ============================================
 Rule part          Markers   Rules
 =================  ========  ============================================
 front end          0
+wells              0
 density            0
 extra 1, 2, 3, 5   0
 back end, main     \-        still running
-wells              \-        still running
 extra 0, 4         \-        still running
 =================  ========  ============================================
 
@@ -238,5 +238,16 @@ The port session's first report equals sign-off's at every result port.
 After its repair, with its new nets estimated, sign-off finds every mode and
 corner holding, worst +0.053 ns. The third round left the capacitance miss as it was, so the rounds
 now put a buffer beside each register output still over its limit
-(``eco.tcl``). That change is committed and has not been through a routed run
-and sign-off.
+(``eco.tcl``). One round of that script was then run on the database of
+``ecofix`` (variant ``ecofix2``), and the same two checks judged it.
+
+.. code-block:: text
+
+   round 4: eco: 1 drivers over their capacitance limit buffered
+   round 4: eco: 5 nets routed again
+   PASS  electrical   28 of 28 items passed, 250 s
+   PASS  slack        60 of 60 items passed, 251 s
+   figures: period_ns=8.51 setup_slack_ns=0.24042 hold_slack_ns=0.0527
+
+Neither trial database went through the GDS stage or the other checks, and
+the three-round ECO of the committed flow has not been run whole.

@@ -52,7 +52,7 @@ sign-off command. Rows that name another run say so.
 | Size | about 30,000 cells | 29,554 cells (sign-off `size`); 29,624 logic cells at the first synthesis | `eco_closure`, `synth_h6` |
 | Core utilization | 53% (51% to 55%) | 52.6% (605,906 um2 of cells and 1,669,226 um2 of macros) | `eco_closure`, `make final-report` |
 | Outline | 2,680 um x 2,933.28 um | applied | `eco_closure` |
-| DRC and LVS | clean | LVS passes (27 of 27). DRC: the front-end rules, the density rules and the extra rule parts 1, 2, 3 and 5 give no marker; the main back-end and well rules and extra parts 0 and 4 were still running when this landed | `eco_closure` |
+| DRC and LVS | clean | LVS passes (27 of 27). DRC: the front-end, well and density rules and the extra rule parts 1, 2, 3 and 5 give no marker; the main back-end rules and extra parts 0 and 4 were still running when this landed | `eco_closure` |
 | Density with fill | the kit's rules | pass: Metal2 36.9%, every layer within its bounds (`eco_frozen`: Metal2 29.6%) | `eco_closure`, `scripts/density_check.sh` |
 | Scan shift, eight chains | every bit through | pass untimed and at the slow and fast corners | `eco_closure`, `make scan-sim` |
 | Memory BIST on the final netlist | all twelve macros pass, a fault is reported on its macro | pass at both corners; a stuck read bit of `u_acc2` flags `u_acc2` alone | `eco_closure`, `make bist-sim` |
@@ -90,8 +90,10 @@ Open, each with its figure in the table above and a row in `signoff/pending`:
   register (`u_hist4` `rdata[36]`), left after the second ECO round. A third
   round of the same script, tried in `ecofix`, did not repair it. The rounds
   now put a buffer beside each register output still over its limit (commit
-  c80a05f), and the ECO runs three rounds again. That change has not been
-  through a routed run and sign-off.
+  c80a05f), and the ECO runs three rounds again. Tried as one more round on
+  `ecofix` (variant `ecofix2`), it buffered that one driver, and sign-off's
+  `electrical` (28 of 28) and `slack` (60 of 60) checks passed on the result.
+  No whole run has used it yet.
 * Port skew in `shift`, 1.258 ns against 1.2 ns. In `shift` the link
   registers take `clk` through the link clock mux, and arrive about 1.2 ns
   after the other port registers; in `eco_frozen` this item passed. The cause
@@ -102,13 +104,12 @@ Open, each with its figure in the table above and a row in `signoff/pending`:
   `eco_frozen` and in `eco_closure`, and still reports them.
   `scripts/top_layer_check.py` stands in and finds no router wire above
   Metal5.
-* DRC has not been seen whole on `eco_closure`. The front-end rules, the
+* DRC has not been seen whole on `eco_closure`. The front-end, well and
   density rules and four of the six extra rule parts give no marker. The main
-  back-end rules, the well rules and extra parts 0 and 4 were still running
-  when this landed, so the whole sign-off run had not ended and its report
-  was not written. In `eco_frozen` the back-end rules gave only the bond
-  pads' Pad.fR markers, which the check notes and does not count, and the
-  well rules none.
+  back-end rules and extra parts 0 and 4 were still running when this landed,
+  so the whole sign-off run had not ended and its report was not written. In
+  `eco_frozen` the back-end rules gave only the bond pads' Pad.fR markers,
+  which the check notes and does not count.
 
 Weak points found on the way, not failing any check:
 
