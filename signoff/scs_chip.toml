@@ -228,3 +228,14 @@ built     = "build/views/*.lib"
 [[rebuilt]]
 committed = "views/*.sdc"
 built     = "build/views/*.sdc"
+
+# ----------------------------------------------------------------------------
+# Rule decks
+# ----------------------------------------------------------------------------
+
+# The kit's main rules, front end and back end, and its density rules, as
+# at a release of over 10,000 cells. The extra rule parts run flat on one
+# thread each: on eco_closure parts 1, 2, 3 and 5 gave no marker after 30 to
+# 60 minutes, and parts 0 and 4 had not ended after 90 minutes.
+[decks]
+extra_rules = false

@@ -141,6 +141,49 @@ foreach net [$block getNets] {
 puts "eco: $upsized clock buffers upsized"
 
 # ------------------------------------------------------------------------------
+# Clock muxes
+# ------------------------------------------------------------------------------
+
+# The link clock mux, a mux2_1, drove the link capture root, the FIFO's
+# link-side SRAM tap, the link register tree and the res_clk pad tree over
+# about 0.17 pF of wire spread across 850 um: 0.85 ns of slew and 0.81 ns of
+# delay at the slow corner in eco_closure, which put the link registers
+# 1.26 ns after the mean of the port registers in shift. A 16x buffer beside
+# each clock mux whose output has more than one load takes all of them.
+set mux_buffers 0
+foreach name {u_core/u_link_clock_mux/u_cell u_core/u_spi_clock_mux/u_cell} {
+  set mux [$block findInst $name]
+  if {$mux eq "NULL"} {
+    error "eco: clock mux $name not found"
+  }
+  set output [$mux findITerm X]
+  set net    [$output getNet]
+  set loads  [list]
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $output} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] <= 1 && ![llength [$net getBTerms]]} continue
+  set index 0
+  while {[$block findInst "clock_mux_drive$index"] ne "NULL"} {
+    incr index
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] \
+    "clock_mux_drive$index"]
+  set drive [odb::dbNet_create $block "clock_mux_drive${index}_net"]
+  $drive setSigType CLOCK
+  $output disconnect
+  $output connect $drive
+  [$buffer findITerm A] connect $drive
+  [$buffer findITerm X] connect $net
+  $buffer setLocation {*}[$mux getLocation]
+  $buffer setPlacementStatus PLACED
+  incr mux_buffers
+}
+puts "eco: $mux_buffers clock mux outputs buffered"
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
