@@ -150,35 +150,28 @@ puts "eco: $upsized clock buffers upsized"
 # delay at the slow corner in eco_closure, which put the link registers
 # 1.26 ns after the mean of the port registers in shift. A 16x buffer beside
 # each clock mux whose output has more than one load takes all of them.
+# insert_buffer keeps the parasitics consistent; a disconnected driver pin
+# stopped repair_design with EST-0104.
 set mux_buffers 0
 foreach name {u_core/u_link_clock_mux/u_cell u_core/u_spi_clock_mux/u_cell} {
   set mux [$block findInst $name]
   if {$mux eq "NULL"} {
     error "eco: clock mux $name not found"
   }
-  set output [$mux findITerm X]
-  set net    [$output getNet]
-  set loads  [list]
-  foreach iterm [$net getITerms] {
-    if {$iterm ne $output} {
-      lappend loads $iterm
+  set iterms [list]
+  set pins   [list]
+  foreach iterm [[[$mux findITerm X] getNet] getITerms] {
+    if {[$iterm getInst] ne $mux} {
+      lappend iterms $iterm
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
   }
-  if {[llength $loads] <= 1 && ![llength [$net getBTerms]]} continue
-  set index 0
-  while {[$block findInst "clock_mux_drive$index"] ne "NULL"} {
-    incr index
-  }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] \
-    "clock_mux_drive$index"]
-  set drive [odb::dbNet_create $block "clock_mux_drive${index}_net"]
-  $drive setSigType CLOCK
-  $output disconnect
-  $output connect $drive
-  [$buffer findITerm A] connect $drive
-  [$buffer findITerm X] connect $net
-  $buffer setLocation {*}[$mux getLocation]
-  $buffer setPlacementStatus PLACED
+  if {[llength $pins] <= 1} continue
+  lassign [$mux getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name clock_mux_drive -net_name clock_mux_drive
+  [[lindex $iterms 0] getNet] setSigType CLOCK
   incr mux_buffers
 }
 puts "eco: $mux_buffers clock mux outputs buffered"
