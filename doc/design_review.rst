@@ -261,3 +261,29 @@ found.
 |      | disagree. The aim keeps the lead near 1 ns,  |            | slacks, and fails on a tap behind its    |                                |
 |      | which the macros' input hold asks for.       |            | registers or a negative slack.           |                                |
 +------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
+
+7 Closure with the rebuilt clock structure
+==========================================
+
+The run with the rebuilt clock structure (``route_closure`` and
+``eco_closure``) was reviewed against its sign-off report in the same way.
+The cases below were found.
+
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
+| No.  | Failing case                                 | Severity   | Fix                                      | Covered by                     |
++======+==============================================+============+==========================================+================================+
+| 35   | The link clock mux, a ``sg13g2_mux2_1``,     | medium     | The ECO puts a 16x buffer beside each    | ``eco_release``, clocks        |
+|      | drove four clock roots over 850 um of wire:  |            | clock mux output that has more than one  |                                |
+|      | 0.85 ns of slew at the slow corner. In       |            | load, and the buffer takes all of them.  |                                |
+|      | ``shift`` the link registers arrived 1.26 ns |            |                                          |                                |
+|      | after the mean of the port registers.        |            |                                          |                                |
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
+| 36   | The ECO's port session timed the nets of its | low        | The session makes placement estimates    | ``eco_release``, slack         |
+|      | new pad buffers with no parasitics, and      |            | before it reads the extracted SPEF.      |                                |
+|      | ``res_valid`` missed output hold by 1.7 ps   |            |                                          |                                |
+|      | at the fast corner.                          |            |                                          |                                |
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
+| 37   | A history read-data register drove 318.3 fF  | low        | Each ECO round puts a buffer beside a    | ``eco_release``, electrical    |
+|      | against 300 fF, which ``repair_design`` left |            | register output still over its limit,    |                                |
+|      | because no larger scan flop fits.            |            | and the buffer takes all of its loads.   |                                |
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+

@@ -171,27 +171,26 @@ each other, because they are of one type and see one load.
 
 The port is timed against ``res_clk`` at its pin: the data must be valid 9 ns
 before the capturing rising edge and must not change before the launching one
-(output delay 0 to 9 ns). The figures below come from the sign-off of the run
-``eco_first``, with extracted parasitics and 5% OCV. The data change is the
-time from the launching rising edge of ``res_clk`` to the change of the data,
-both at the pins, derived from the slacks with the clock uncertainty of
-section 3.
+(output delay 0 to 9 ns). The figures below come from the sign-off of the
+release run ``eco_release``, with extracted parasitics and 5% OCV, after the
+clock uncertainty of section 3 (50 ps for hold). They are the worst of the
+result paths that sign-off's reports list.
 
-=========  ==============  ==============  ======================  ==============
-Corner     Setup slack     Hold slack      Data change after       Worst pin
-                                           ``res_clk``
-=========  ==============  ==============  ======================  ==============
-slow       7.821 ns        0.558 ns        0.61 ns to 2.93 ns      ``res_valid``
-typical    8.943 ns        0.160 ns        0.21 ns to 1.81 ns      ``res_valid``
-fast       9.596 ns        -0.012 ns       0.04 ns to 1.15 ns      ``res_valid``
-=========  ==============  ==============  ======================  ==============
+=========  ==============  ==============  ==========================
+Corner     Setup slack     Hold slack      Worst pin (setup, hold)
+=========  ==============  ==============  ==========================
+slow       8.295 ns        0.604 ns        ``res_d[0]``, ``res_d[3]``
+typical    9.237 ns        0.195 ns        ``res_d[0]``, ``res_d[3]``
+fast       9.769 ns        0.0046 ns       ``res_d[0]``, ``res_d[3]``
+=========  ==============  ==============  ==========================
 
 The correlator samples on the rising edge of ``res_clk`` that follows the
 launching one, so at its pins it sees at least 17 ns of setup. The hold margin
-at the fast corner is 38 ps, 12 ps short of the 50 ps hold uncertainty, and the
-miss is an open item (section 10). The board must keep each result net,
-correlator input included, at or below 10 pF and match the lengths of
-``res_clk`` and the data.
+at the fast corner is 4.6 ps above the 50 ps hold uncertainty, the smallest
+hold slack of the chip. The ECO puts a buffer or a delay cell ahead of each
+result pad that needs one, in a session that loads the fast corner alone.
+The board must keep each result net, correlator input included, at or below
+10 pF and match the lengths of ``res_clk`` and the data.
 
 6 SPI and registers
 ===================
@@ -250,7 +249,7 @@ The counters CNT_SHORT, CNT_LONG and CNT_OVERFLOW show which error occurred.
 The chip GDS (``build/gds/scs_chip.gds``) is the flow's stream of the final
 database, finished by ``scripts/gds_finish.py`` with the kit's seal ring on the
 die edge and with front-end and metal fill. The bond pads stand 70 um inside
-the die edge, and in the run ``eco_closure`` the pad openings lie 35.73 um from
+the die edge, and in the run ``eco_release`` the pad openings lie 35.73 um from
 the seal ring, against 25 um in rule Pad.dR. The fill is made in three parts:
 
 * metal fill on every layer inside the core, from the flow's fill step,
@@ -259,7 +258,7 @@ the seal ring, against 25 um in rule Pad.dR. The fill is made in three parts:
 * Metal1 and Metal2 fill in 5 um squares around the core.
 
 The densities that the kit's rules measured on the GDS of the run
-``eco_closure`` (``scripts/density_check.sh``) are listed below. Every layer
+``eco_release`` (``scripts/density_check.sh``) are listed below. Every layer
 lies within its limits.
 
 =========  =======  ===============
@@ -267,11 +266,11 @@ Layer      Density  Limits
 =========  =======  ===============
 Activ      38.41%   35% to 55%
 GatPoly    16.53%   15% at least
-Metal1     47.34%   35% to 60%
-Metal2     36.86%   35% to 60%
+Metal1     47.37%   35% to 60%
+Metal2     36.87%   35% to 60%
 Metal3     38.99%   35% to 60%
-Metal4     41.83%   35% to 60%
-Metal5     41.79%   35% to 60%
+Metal4     41.84%   35% to 60%
+Metal5     41.78%   35% to 60%
 TopMetal1  43.63%   25% to 70%
 TopMetal2  36.64%   25% to 70%
 =========  =======  ===============
@@ -279,35 +278,31 @@ TopMetal2  36.64%   25% to 70%
 10 Open items
 =============
 
-The design is not signed off. The items below are open, each with its figure
-from the run ``eco_closure`` on the frozen outline of 2,680 by 2,933.28 um.
-The sign-off items stand in its list of open items.
+Release 1.0 is not signed off: its sign-off verdict is SIGNOFF OPEN, with
+one open item, on the run ``eco_release`` on the frozen outline of 2,680 by
+2,933.28 um (section 12). The items below are open.
 
 ===============================  ==================================================
 Item                             Figure and cause
 ===============================  ==================================================
-Output hold, ``res_valid``       -0.0017 ns at the fast corner into 10 pF; the
-                                 ECO's port session timed its new pad buffers
-                                 without parasitics
-Capacitance                      318.3 fF against 300 fF at one history read-data
-                                 register, left by the ECO rounds
-Port skew, ``shift``             1.258 ns against 1.2 ns; the link registers
-                                 arrive about 1.2 ns after the other port
-                                 registers when ``clk`` reaches them through the
-                                 link clock mux
 Top routing layer                the sign-off check counts the 30 pad to bond pad
-                                 connections on TopMetal2, and an own check of the
-                                 router's wires stands in
-DRC                              not yet seen whole: the main back-end rules and
-                                 two extra rule parts were still running
+                                 connections on TopMetal2, which every padded chip
+                                 has; an own check of the router's wires stands in
+                                 and passes
+Extra DRC rule parts             left out of the release run, as sign-off leaves
+                                 them out at a release of over 10,000 cells; on
+                                 the GDS of ``eco_closure`` four of the six parts
+                                 gave no marker and two had not ended after 90
+                                 minutes
 Surviving mutants                three, which no behaviour at the pins can show
 ===============================  ==================================================
 
-Setup in every mode, hold inside the chip, hold in ``shift``, the ``func``
-port skew, clock slew, fill density and the netlist's equality with the RTL
-are met in ``eco_closure``. The figures of the other sections come from the
-run that each names. The pad positions and the committed hand-off views are
-those of ``eco_closure`` (section 11).
+Every other item of sign-off passes in ``eco_release``: setup and hold in
+every mode at every corner, port skew, clock slew, slew, capacitance and
+fanout, power, drop, DRC with the kit's main and density rules, and LVS. The
+figures of the other sections come from the run that each names. The pad
+positions and the committed hand-off views are those of ``eco_release``
+(section 11).
 
 11 Hand-off views
 =================
@@ -347,3 +342,15 @@ clock on its own port it would be modelled against itself. The parasitics of
 the run ``eco_first`` equal those of its sign-off run, apart from the path
 divider character. Views built from a database that is not signed off carry its
 open items.
+
+12 Release 1.0
+==============
+
+Release 1.0 is the database of the run ``eco_release`` with the views of
+commit 6f43b98. On a clean tree of that commit, ``SIGNOFF_RECORD=1 make
+signoff NUM_CORES=8`` ran once, whole, and ended with SIGNOFF OPEN (29 checks
+passed, ``routing`` open on its ``tool:`` row) and with all nine of the
+project's own checks passing. The chip GDS with seal ring and fill, and every
+view of section 11, are built from that database by ``make views``; their
+checksums at the release are listed in the README. The run is recorded in
+"Release run of the closure changes".

@@ -858,27 +858,31 @@ um square of the die from ``ir/NET.voltage.csv``.
 ------------
 
 The table below gives the figures of run ``eco_first``, whose power left the
-SRAM accesses underpriced, and of run ``eco_first_sram``, the power and drop
-checks on the same database and activity with ``power.macro_mw`` set. The
-electromigration figure is the worst use of any wire or via at 1.25 times the
-load, in both runs after the per-instance correction of section 10.4.
+SRAM accesses underpriced, of run ``eco_first_sram``, the power and drop
+checks on the same database and activity with ``power.macro_mw`` set, and of
+the release run ``eco_release`` (sign-off and ``make signoff``, with
+``power.macro_mw`` set). The electromigration figure is the worst use of any
+wire or via at 1.25 times the load, after the per-instance correction of
+section 10.4.
 
-==========================  ====================  ====================  ============
-Figure                      ``eco_first``         ``eco_first_sram``    Limit
-==========================  ====================  ====================  ============
-core power (pads left out)  37.58 mW              50.12 mW              \-
-VDD drop                    0.382% (4.13 mV)      0.467% (5.05 mV)      1.6%
-VSS drop                    0.307% (3.32 mV)      0.364% (3.93 mV)      1.6%
-VDD drop at 1.25x           0.478%                0.584%                2%
-worst electromigration      50.1% (estimate)      48.2%                 70%
-==========================  ====================  ====================  ============
+==========================  ==================  ==================  ==================  ==========
+Figure                      ``eco_first``       ``eco_first_sram``  ``eco_release``     Limit
+==========================  ==================  ==================  ==================  ==========
+core power (pads left out)  37.58 mW            50.12 mW            47.40 mW            \-
+VDD drop                    0.382% (4.13 mV)    0.467% (5.05 mV)    0.407% (4.39 mV)    1.6%
+VSS drop                    0.307% (3.32 mV)    0.364% (3.93 mV)    0.340% (3.67 mV)    1.6%
+VDD drop at 1.25x           0.478%              0.584%              0.508%              2%
+worst electromigration      50.1% (estimate)    48.2%               38.7%               70%
+==========================  ==================  ==================  ==================  ==========
 
-The worst drop lies in the spine on the east edge of the combiner, about 1 mm
-from the nearest pads, and with the corrected load the worst VDD point moves to
-the north band beside ``u_rec``. The worst current is in a Metal1 rail where it
-leaves the west ring stack. With the corrected load the drop uses 29% of its
-budget, and the worst current reaches 48% of the LEF limit against the 70%
-allowed.
+In ``eco_first`` the worst drop lies in the spine on the east edge of the
+combiner, about 1 mm from the nearest pads, and with the corrected load the
+worst VDD point moves to the north band beside ``u_rec``. In ``eco_release``
+the worst VDD pin is at (1828, 2015), north-east of the combiner's cells, and
+the worst VSS pin at (1876, 2374) in the north band, 1.12 mm and 1.32 mm
+from their nearest feed pads. The drop uses 25% of its budget, and the worst
+current, in a VDD Metal1 rail where it leaves the east ring stack, reaches
+38.7% of the LEF limit against the 70% allowed.
 
 11 Test
 =======

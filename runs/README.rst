@@ -39,6 +39,7 @@ cts_closure          clock tree              +0.05       0         +0.08        
 groute_closure       global route            0.00        0         \-             0         0 ant  cells 603,764 um2     f1b143d
 route_closure        detailed route, fill    \-          \-        \-             0         0      cells 604,674 um2     f1b143d
 eco_closure          ECO, GDS, sign-off      +0.238      0         -0.002 port    0         0      cells 605,906 um2     f1b143d
+eco_release          ECO, GDS, sign-off      +0.236      0         +0.005         0         0      cells 606,202 um2     3558524
 ===================  ======================  ==========  ========  =============  ========  =====  ====================  ========
 
 The area column gives the synthesized logic area for synthesis runs, the die
@@ -61,7 +62,10 @@ Their clock-tree and global-route figures are the flow's, on estimates fitted
 to the kit's extraction (``flow/tcl/rc.tcl``), and their cell areas are the
 flow's design area less the macros. The ``_closure`` runs add the rebuilt
 clock structure and the ECO changes of commit f1b143d and are recorded in
-"Closure run with the rebuilt clock structure".
+"Closure run with the rebuilt clock structure". ``eco_release`` is the ECO
+of commit 3558524 on the routed database of ``route_closure``, judged by the
+release run of ``make signoff`` on commit 6f43b98, and is recorded in
+"Release run of the closure changes".
 
 2 Records
 =========
@@ -86,6 +90,7 @@ File                        Title
 ``netlist_sims.rst``        Scan and memory BIST simulations of eco_first
 ``clock_tree_closure.rst``  Clock structure at the tree stage
 ``route_closure.rst``       Closure run with the rebuilt clock structure
+``route_release.rst``       Release run of the closure changes
 ==========================  ===========================================
 
 The layout pictures ``place_first.png`` and ``place_first_small.png`` are
@@ -94,3 +99,8 @@ the same picture scaled to 560 pixels wide with ImageMagick (``convert -resize``
 ``route_eco.png`` is written by ``flow/tcl/route_report.tcl`` in
 ``make route-picture``, and ``route_eco_small.png`` is scaled from it in the
 same way.
+``route_release.png`` was written by the same script, run through the
+flow's ``run`` target on the ECO variant (what ``make route-picture`` runs),
+and ``route_release_small.png`` is scaled from it in the same way. The drop
+maps ``route_release_drop_vdd.png`` and ``route_release_drop_vss.png`` were
+written by ``scripts/drop_map.py`` from the ``ir`` files of the release run.

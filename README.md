@@ -10,109 +10,107 @@ magnitudes over up to 64 windows and returns the best phase of each cell on an
 SPI. The chip is one flat level, `scs_chip`, with 48 pads, 12 SRAM macros and
 about 30,000 standard cells, clocked at 117.5 MHz.
 
-<img src="runs/route_closure_small.png" width="400" alt="Routed layout of scs_chip">
+<img src="runs/route_release_small.png" width="400" alt="Routed layout of scs_chip">
 
-The picture is the routed design of the run `eco_closure` on the frozen
-outline of 2,680 um x 2,933.28 um, without the supply grid and fill: the
-history macros in the west column, the record and accumulator macros in the
-east column, each pair facing across its channel, and the combiner in the spine
-between them.
+The picture is the routed design of the run `eco_release`, the database of
+release 1.0, on the frozen outline of 2,680 um x 2,933.28 um, without the
+supply grid and fill: the history macros in the west column, the record and
+accumulator macros in the east column, each pair facing across its channel,
+and the combiner in the spine between them.
+
+## Release 1.0
+
+Release 1.0 is the database of the run `eco_release` with the views of
+commit 6f43b98. On a clean tree of that commit (`git clean -xdf`, with
+`build/` linked to the cache of stage databases), `SIGNOFF_RECORD=1 make
+signoff NUM_CORES=8` ran once, whole, from 06:21 to 08:02 on 2026-12-21:
+
+    SIGNOFF OPEN scs_chip (not signed off): 29 passed; open: routing;
+    not applicable: frozen, levels, faults, record
+    ...
+    9 passed, 0 failed
+
+The design is **not signed off**: SIGNOFF OPEN is not SIGNOFF PASS. The one
+open item is `routing:top_layer`, a limitation of the sign-off command
+(`tool:` row in `signoff/pending`): it counts the 30 signal ports, which lie
+on the bond pads in TopMetal2 as in every padded chip, as nets above Metal5.
+`scripts/top_layer_check.py` stands in and finds none of the router's 39,726
+signal nets above Metal5. Every other check of the command passes, DRC and
+LVS included, and so do all nine steps of `make signoff`. The run is recorded
+in "Release run of the closure changes" (runs/), and `runs/signoff.csv` was
+written by it.
 
 ## Targets and results
 
-The design is **not signed off**. The RTL is frozen (commit 79b3b4c, with the
-two changes for the `rtl` check listed in the specification), and the outline is
-frozen at 2,680 um x 2,933.28 um. The table below gives each target of the
-specification beside the measured result of the run `eco_closure`: the flow,
-constraints and RTL of commit f1b143d built its database (`make final`,
-`make eco`, `make gds`), and `signoff run signoff/scs_chip.toml` judged it with
-the configuration and pending list of commit f45187a. The steps of
-`make signoff` were run one by one on that database, the own checks beside the
-sign-off command. Rows that name another run say so.
+The RTL is frozen (commit 79b3b4c, with the two changes for the `rtl` check
+listed in the specification), and the outline is frozen at 2,680 um x
+2,933.28 um. The table gives each target of the specification beside the
+result of the release run: the database of `eco_release` (the flow of commit
+3558524: the routed database of `route_closure`, built by the flow of
+f1b143d whose stage inputs are unchanged since, and the ECO of 3558524),
+judged by `make signoff` on commit 6f43b98. Rows that name another run say
+so.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, `func` and `bist`, slow corner, 5% OCV | slack >= 0 at 8.51 ns | met, worst +0.238 ns (`eco_frozen`: +0.159 ns) | `eco_closure` |
-| Hold, `func` and `bist`, all corners | slack >= 0 | met inside the chip, worst +0.016 ns at the fast corner | `eco_closure` |
-| Result port output hold, fast corner | slack >= 0 | -0.0017 ns at `res_valid`, the other 8 ports +0.016 to +0.07 ns | `eco_closure` |
-| Hold, `shift` | slack >= 0 | met, worst +0.077 ns at the fast corner (`eco_frozen`: -0.065 ns) | `eco_closure` |
-| Setup, `shift` at 25 MHz | slack >= 0 | met | `eco_closure` |
-| Port skew, `func` (link registers) | <= 0.6 ns | met (`eco_frozen`: 0.618 ns) | `eco_closure` |
-| Port skew, `shift` (every port register on `clk`) | <= 1.2 ns | 1.258 ns: the 18 link registers arrive late, `fall_valid` at 3.6 ns against a mean of 2.342 ns | `eco_closure` |
-| Clock slew at register pins, typical | <= 150 ps | met (`eco_frozen`: 439 ps behind one clock gate of `u_acc1`) | `eco_closure` |
-| Slew, capacitance and fanout | Liberty and SDC limits | 1 capacitance miss, 318.3 fF against 300 fF at `u_hist4` `rdata[36]`; no slew or fanout miss (`eco_frozen`: 44 slew and 20 capacitance misses) | `eco_closure` |
-| Signal layers | Metal1 to Metal5 | router's wires on Metal2 to Metal5; the 30 port connections on the bond pads are on TopMetal2 | `eco_closure`, `scripts/top_layer_check.py` |
-| Power, aligned close, slow corner | recorded | 64.2 mW with the SRAM accesses counted: 51.7 mW priced by sign-off from the instances (16.8 mW in the pads), summed from its instance table since the run's report was not written at landing, and 12.5 mW of `power.macro_mw`; `scripts/sram_power.py` counts 47.4 mW of core power against 34.8 mW priced from the enables | `eco_closure` |
-| Static IR drop at the aligned-close power | <= 1.6% (2% at 1.25 times) | VDD 0.41% (4.39 mV), VSS 0.34% (3.67 mV); 0.51% and 0.42% at 1.25 times | `eco_closure` |
-| Electromigration | < 70% of the LEF DC limit at 1.25 times | pass: worst 38.7% (VDD Metal1 rail), SRAMs at their counted power | `eco_closure`, `scripts/em_check.py` |
-| BIST power, four groups of three macros | below the aligned close | below: 49.8 mW with the SRAM accesses counted (35.1 mW as sign-off prices them) against 64.2 mW, compared by hand; the script stops without the run's report | `eco_closure`, `scripts/bist_power.sh` |
+| Setup, `func` and `bist`, slow corner, 5% OCV | slack >= 0 at 8.51 ns | met, worst +0.236 ns (`u_acc4` `sum` to `best_value`) | `eco_release` |
+| Hold, every mode, all corners | slack >= 0 | met, worst +0.0046 ns at `res_d[3]` at the fast corner | `eco_release` |
+| Hold, `shift` | slack >= 0 | met, worst +0.080 ns at the fast corner | `eco_release` |
+| Setup, `shift` at 25 MHz | slack >= 0 | met, +2.80 ns | `eco_release` |
+| Port skew, `func` (link registers) | <= 0.6 ns | 0.322 ns | `eco_release` |
+| Port skew, `shift` (every port register on `clk`) | <= 1.2 ns | 0.657 ns (`eco_closure`: 1.258 ns) | `eco_release` |
+| Clock slew at register pins, typical | <= 150 ps | 122 ps | `eco_release` |
+| Slew, capacitance and fanout | Liberty and SDC limits | no miss (`eco_closure`: 1 capacitance miss) | `eco_release` |
+| Signal layers | Metal1 to Metal5 | router's wires on Metal2 to Metal5; the 30 port connections on the bond pads are on TopMetal2 | `eco_release`, `scripts/top_layer_check.py` |
+| Power, aligned close, slow corner | recorded | 64.23 mW: 47.40 mW of core with the SRAM accesses counted (12.54 mW of it as `power.macro_mw`) and 16.83 mW in the pads; clock power 14.28 mW | `eco_release` |
+| Static IR drop at the aligned-close power | <= 1.6% (2% at 1.25 times) | VDD 0.41% (4.39 mV), VSS 0.34% (3.67 mV); 0.51% and 0.43% at 1.25 times | `eco_release` |
+| Electromigration | < 70% of the LEF DC limit at 1.25 times | pass: worst 38.7% (VDD Metal1 rail), SRAMs at their counted power | `eco_release`, `scripts/em_check.py` |
+| BIST power, four groups of three macros | below the aligned close | 49.79 mW with the SRAM accesses counted (35.09 mW as sign-off prices them), against 64.23 mW | `eco_release`, `scripts/bist_power.sh` |
 | Aligned-close deadline, last result after last subsum | <= 25,000 ns | 20,578 ns (L1), 10,579 ns (L5) | bench `test=aligned_close`, `test=aligned_close_l5` |
 | Closing latency, FIFO read to result queue | <= 20 cycles | 18 (L1), 16 (L5); RTL assertion holds in every bench run | bench, all runs |
 | Access in the first cycle after each reset | refused in reset, taken after | refused up to the first `lnk_clk` edge, taken from the second, at every release | bench `test=reset_*` |
-| Size | about 30,000 cells | 29,554 cells (sign-off `size`); 29,624 logic cells at the first synthesis | `eco_closure`, `synth_h6` |
-| Core utilization | 53% (51% to 55%) | 52.6% (605,906 um2 of cells and 1,669,226 um2 of macros) | `eco_closure`, `make final-report` |
-| Outline | 2,680 um x 2,933.28 um | applied | `eco_closure` |
-| DRC and LVS | clean | LVS passes (27 of 27). DRC: the front-end, well and density rules and the extra rule parts 1, 2, 3 and 5 give no marker; the main back-end rules and extra parts 0 and 4 were still running when this landed | `eco_closure` |
-| Density with fill | the kit's rules | pass: Metal2 36.9%, every layer within its bounds (`eco_frozen`: Metal2 29.6%) | `eco_closure`, `scripts/density_check.sh` |
-| Scan shift, eight chains | every bit through | pass untimed and at the slow and fast corners | `eco_closure`, `make scan-sim` |
-| Memory BIST on the final netlist | all twelve macros pass, a fault is reported on its macro | pass at both corners; a stuck read bit of `u_acc2` flags `u_acc2` alone | `eco_closure`, `make bist-sim` |
-| Testbench coverage | 90% lines and branches | pass; 3 points in constant functions not counted | `eco_closure` |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30 (one more equivalent), 19 of 20 control; the survivors are first stages of synchronizers | `eco_closure` |
-| Netlist against RTL (`rtl`) | proved equal | pass (6 of 14,370 points rest on random cycles) | `eco_closure` |
+| Size | about 30,000 cells | 29,554 cells (sign-off `size`); 29,624 logic cells at the first synthesis | `eco_release`, `synth_h6` |
+| Core utilization | 53% (51% to 55%) | 52.6% (606,202 um2 of cells and 1,669,226 um2 of macros) | `eco_release`, `make final-report` |
+| Outline | 2,680 um x 2,933.28 um | applied | `eco_release` |
+| DRC and LVS | clean | pass: the kit's main and density rules give no counted marker (the extra rule parts were left out, see below); LVS 27 of 27 | `eco_release` |
+| Density with fill | the kit's rules | pass: Metal2 36.87%, every layer within its bounds | `eco_release`, `scripts/density_check.sh` |
+| Scan shift, eight chains | every bit through | pass untimed (in `make signoff`) and at the slow and fast corners (`make scan-sim`) | `eco_release` |
+| Memory BIST on the final netlist | all twelve macros pass, a fault is reported on its macro | pass at both corners; a stuck read bit of `u_acc2` flags `u_acc2` alone | `eco_release`, `make bist-sim` |
+| Testbench coverage | 90% lines and branches | pass: 99.5% of lines, 99.1% of branches | `eco_release` |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30 (one more equivalent), 19 of 20 control; the survivors are first stages of synchronizers | `eco_release` |
+| Netlist against RTL (`rtl`) | proved equal | pass (3,722 of 3,728 next states proved, the rest over random cycles) | `eco_release` |
 
 ## What is closed and what is open
 
 Closed: the specification and interface documents, the reference model, the
-full RTL with every unit and all 12 macros at H = 6, frozen, the self-checking
-testbench (twelve runs, the reset-release sweeps among them, passing on the RTL
-and on the synthesized and final netlists), the constraints of the three modes,
-and the flow from synthesis to a routed, filled and sealed GDS on the frozen
-outline, with the rebuilt clock structure, a scripted ECO of two extraction and
-repair rounds and a fast-corner session for the result port. Setup in every
-mode, hold inside the chip at every corner and in `shift`, the clock slew, the
-`func` port skew, the fill density and the netlist simulations of scan and BIST
-at both corners pass. So do the `rtl` proof and every check of structure,
-equivalence, crossings, antennas, power, the grid, the macros, coverage and
-mutants. The hand-off views (`make views`), the pad order and the
-power-integrity records are in place.
+full RTL with every unit and all 12 macros at H = 6, frozen, the
+self-checking testbench (twelve runs, the reset-release sweeps among them,
+passing on the RTL and on the synthesized and final netlists), the
+constraints of the three modes, and the flow from synthesis to a routed,
+filled and sealed GDS on the frozen outline with the rebuilt clock
+structure, a scripted ECO of three extraction and repair rounds and a
+fast-corner session for the result port. Every timing, clock, electrical,
+power, drop, DRC and LVS item of sign-off passes, as do the project's own
+checks of electromigration, SRAM access power, BIST power, scan, BIST and
+the final layout. The hand-off views, the pad order and the power-integrity
+records are in place.
 
-Open, each with its figure in the table above and a row in `signoff/pending`:
+Open, each in `signoff/pending` or below:
 
-* Output hold of `res_valid` at the fast corner, short by 1.7 ps. The ECO's
-  port session put a buffer ahead of the pad and read +0.066 ns, with the
-  nets of its new buffers unestimated; sign-off, on the extracted layout,
-  reads -0.0017 ns. The session now makes placement estimates before it reads
-  the SPEF (commit c80a05f). Tried on the routed database of `eco_closure`
-  (variant `ecofix`, run record "Closure run with the rebuilt clock
-  structure", section 6), it left every mode and corner holding in sign-off's
-  `slack` check, worst +0.053 ns.
-* One capacitance miss, 318.3 fF against 300 fF at a history read-data
-  register (`u_hist4` `rdata[36]`), left after the second ECO round. A third
-  round of the same script, tried in `ecofix`, did not repair it. The rounds
-  now put a buffer beside each register output still over its limit (commit
-  c80a05f), and the ECO runs three rounds again. Tried as one more round on
-  `ecofix` (variant `ecofix2`), it buffered that one driver, and sign-off's
-  `electrical` (28 of 28) and `slack` (60 of 60) checks passed on the result.
-  No whole run has used it yet.
-* Port skew in `shift`, 1.258 ns against 1.2 ns. In `shift` the link
-  registers take `clk` through the link clock mux, and arrive about 1.2 ns
-  after the other port registers; in `eco_frozen` this item passed. The cause
-  in the rebuilt structure has not been traced.
-* The `routing:top_layer` row is a limitation of the command (`tool:`): it
-  counts the 30 signal ports on the bond pads, which lie on TopMetal2 in every
-  padded chip, as nets above Metal5. It was tried again with `signoff` 1.6d on
-  `eco_frozen` and in `eco_closure`, and still reports them.
-  `scripts/top_layer_check.py` stands in and finds no router wire above
-  Metal5.
-* DRC has not been seen whole on `eco_closure`. The front-end, well and
-  density rules and four of the six extra rule parts give no marker. The main
-  back-end rules and extra parts 0 and 4 were still running when this landed,
-  so the whole sign-off run had not ended and its report was not written. In
-  `eco_frozen` the back-end rules gave only the bond pads' Pad.fR markers,
-  which the check notes and does not count.
+* `routing:top_layer` is a limitation of the command (`tool:`), tried again
+  in the release run with `signoff` 1.6d. `scripts/top_layer_check.py`
+  stands in.
+* The kit's extra DRC rule parts were not run on the release database.
+  The sign-off configuration leaves them out (`[decks] extra_rules = false`),
+  as sign-off does at a release of over 10,000 cells. On `eco_closure` parts
+  1, 2, 3 and 5 gave no marker after 30 to 60 minutes each, and parts 0 and
+  4 had not ended after 90 minutes; both were started again on that GDS and
+  had not ended when this was written.
 
 Weak points found on the way, not failing any check:
 
+* The worst hold slack of the release is 4.6 ps, at the result port at the
+  fast corner, after the 50 ps hold uncertainty.
 * The combiner's constant first-stage bits are asserted by the bench only when
   it is built with `STAGE1_CHECK` (86,016 checks in `aligned_close`, all met),
   because the sign-off `design` check allows no reference into the design from
@@ -121,15 +119,19 @@ Weak points found on the way, not failing any check:
   Liberty limit is 0.66 pF; its tables reach 10 pF, and the pins are listed
   under `[[timing.macro_pin]]`.
 * Decap cells are not placed ahead of the plain fillers.
-* The SRAM clock taps lead their registers by about 1 ns, where the plan asked
-  for about 0.5 ns: each tap is aimed from its macro's paths, and the macros'
-  input hold keeps it as early as its trunk gives. The final report lists each
-  lead with its read, write and hold slacks.
+* The SRAM clock taps lead their registers by 0.57 to 1.08 ns at the slow
+  corner, where the plan asked for about 0.5 ns: each tap is aimed from its
+  macro's paths, and the macros' input hold keeps it as early as its trunk
+  gives. The final report lists each lead with its read, write and hold
+  slacks, all positive.
 * The base variant's results from synthesis to global placement were
-  overwritten during this run by a stray `make route-picture` with another
-  core count, which was stopped; the synthesized netlist that sign-off reads
-  comes from that rerun. Yosys takes no core count, and `equiv` and `rtl`
-  pass on it.
+  overwritten during an earlier session by a stray `make route-picture` with
+  another core count, which was stopped; the synthesized netlist that
+  sign-off reads comes from that rerun. Yosys takes no core count, and
+  `equiv` and `rtl` pass on it.
+* The release stages from synthesis to the routed database were taken from
+  the cache, because their inputs had not changed since `route_closure`;
+  `make` on an empty `build/` redoes them (1 h 41 min for `route_closure`).
 
 ## Using the repository
 
@@ -142,26 +144,28 @@ power checks, `signoff run signoff/scs_chip.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement with its
 guard and floorplan check (`make ci-flow`), `signoff run --early` on the placed
 database, and the scan shift simulation of the placed netlist. It ends with a
-line `N passed, N failed`, and took about 20 minutes on the last landing.
+line `N passed, N failed`, and took 40 minutes on a clean clone of 6f43b98 (7 passed, 0 failed), run at low
+priority beside the release run.
 
 The sign-off of the layout:
 
     make signoff
 
 It builds everything from the sources (`make final`, then `make eco` and
-`make gds`), builds the hand-off views, runs `signoff run
-signoff/scs_chip.toml` and then the project's own checks: the SRAM access
-power against `power.macro_mw` (`scripts/sram_power.py`), electromigration
-(`scripts/em_check.py`), scan shift through every chain and the four-state
-reset check on the final netlist, the timed memory BIST simulation
-(`make bist-sim`), BIST power (`scripts/bist_power.sh`), the top-layer check of
-the router's wires, and the floorplan, clock and macro-hold report
-(`make final-report`). It ends with a line `N passed, N failed`. From an empty
-build the flow took 1 h 41 min to the routed database of `eco_closure` and
-1 h 10 min for two ECO rounds and the port session at `NUM_CORES=8` (the ECO
-now runs three rounds, about 30 minutes more). The sign-off command takes over
-two hours, most of it in DRC. `SIGNOFF_RECORD=1 make signoff` also renews
-`runs/signoff.csv` from the run.
+`make gds`), builds the hand-off views, and runs `signoff run
+signoff/scs_chip.toml` with scan shift through every chain, the four-state
+reset check, the timed memory BIST simulation (`make bist-sim`) and the
+top-layer check of the router's wires beside it. After it come the SRAM
+access power against `power.macro_mw` (`scripts/sram_power.py`),
+electromigration (`scripts/em_check.py`), BIST power
+(`scripts/bist_power.sh`) and the floorplan, clock and macro-hold report
+(`make final-report`). It ends with a line `N passed, N failed`. From an
+empty build the flow took 1 h 41 min to the routed database of
+`route_closure`, and the three-round ECO of `eco_release` took 1 h 12 min
+and the GDS stage 29 min at `NUM_CORES=8`. With the flow's results in
+place, the release run of `make signoff` took 1 h 41 min, 1 h 25 min of it
+in the sign-off command (DRC the longest). `SIGNOFF_RECORD=1 make signoff`
+also renews `runs/signoff.csv` from the run.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make groute`, `make route`, `make final`, `make eco`, `make gds` (the flow
@@ -184,7 +188,7 @@ builds the hand-off views from the final database once the GDS stage has run,
 writes them to `build/views/`, and copies the LEF, Liberty and SDC views into
 `views/` and the pad order into `doc/pad_order.rst`. Sign-off compares the
 committed views with the built ones (`[[rebuilt]]`). The committed views are
-those of `eco_closure`.
+those of `eco_release`, and their checksums at the release are listed below.
 
 | View | Files | Committed in |
 |---|---|---|
@@ -197,7 +201,27 @@ those of `eco_closure`.
 | Pad order | `pad_order.rst` | `doc/pad_order.rst` |
 
 The checksums of every view, the GDS included, are checked from the project's
-root with `sha256sum -c build/views/SHA256SUMS`.
+root with `sha256sum -c build/views/SHA256SUMS`. At release 1.0 (run
+`eco_release`) they were:
+
+    b26407d91867734148456c995e99ce47dab4eaee89b99aa6cc25b46f99309afc  build/gds/scs_chip.gds
+    ed509d45df1d122e4c30fe382f765036acbae9152491cc845bdd34defdde865a  build/views/scs_chip_slow_1p08V_125C.spef
+    61d17749b7fa4d46a27a66e6f8fa67cf8708e494b0372241e1e44b49026d8742  build/views/scs_chip_typ_1p20V_25C.spef
+    9b2e699ec1f13f6411e6246f39c251bd74e4f4fac2f33b01cdfe26f05eb9d97e  build/views/scs_chip_fast_1p32V_m40C.spef
+    3853f8b0244bd25653debe2cbb52a674c82de596abb85a538a4e558bbd58aa34  build/views/scs_chip_slow_1p08V_125C.lib
+    db20c481d037c07de224f9d26bb55ee0b0cff8134e7b64931003f909a9c4135e  build/views/scs_chip_typ_1p20V_25C.lib
+    134c76c9ec52593b95f80b99dd10ad298c397fed58a9528ab1baaf8a47b46b70  build/views/scs_chip_fast_1p32V_m40C.lib
+    2d172ef92f2c08181f1554d533abaa82f40a8e287e5fc3dc464bcd5735e7b3ef  build/views/scs_chip_func.sdc
+    04adbc2785eed79bd30172227ba9b9b2e9881a1e58aaeecd4f302facb7939c4a  build/views/scs_chip_shift.sdc
+    19a0e38b332795c7e1b9ffeb19d3278a0313a735b88125928bbcbb470c2deb56  build/views/scs_chip_bist.sdc
+    a96e8b4645dbc64142e5fddef0378d4c79f8f0f62b7d1785dc1c14af46cf134f  build/views/scs_chip.lef
+    8fbcbdb8e65936fa0a1a0db1d4d8241cc11937385469028ba1e40023fa700ab2  build/views/scs_chip.v
+    866cc2337c4b74be9bf45366929940b976a5a61dc08cb710763131fdc5e91adc  build/views/scs_chip.pg.v
+    e3bc829652f2a8ab19c86dab887a77d97eba8a9fab85cbf17da1ae0e73902fc4  build/views/pad_order.rst
+
+The GDS, the netlists and the SPEF are rebuilt by `make gds` and
+`make views`; a rebuild on another machine may differ in these checksums
+where the tools write dates or orders of their own.
 
 ## Layout of the repository
 
@@ -213,10 +237,8 @@ root with `sha256sum -c build/views/SHA256SUMS`.
 | `views/` | LEF, Liberty and SDC views of the chip, written by `make views` |
 | `runs/` | run table, run records, pictures |
 
-Figures in this file come from the runs named in the table: the layout figures
-from `eco_closure` (database of commit f1b143d, sign-off configuration and
-pending list of commit f45187a), the bench figures from the sign-off run of
-`eco_closure`, and the synthesis count from c1adbde. The committed flow has
-since gained the ECO changes of commit c80a05f (estimates in the port
-session, buffers at drivers over their capacitance limit, three rounds),
-which no whole run has used yet.
+Figures in this file come from the runs named in the table: the layout,
+timing, power and check figures from the release run of `eco_release`
+(`make signoff` on commit 6f43b98, database from the flow of commit
+3558524), the timed scan simulations from `make scan-sim` on the same
+database, and the synthesis count from c1adbde.
