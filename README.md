@@ -144,8 +144,8 @@ power checks, `signoff run signoff/scs_chip.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement with its
 guard and floorplan check (`make ci-flow`), `signoff run --early` on the placed
 database, and the scan shift simulation of the placed netlist. It ends with a
-line `N passed, N failed`, and took 40 minutes on a clean clone of 6f43b98 (7 passed, 0 failed), run at low
-priority beside the release run.
+line `N passed, N failed`, and took 27 minutes on a clean clone of 8c204f4 with an empty HOME (7 passed,
+0 failed).
 
 The sign-off of the layout:
 
