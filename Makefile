@@ -20,7 +20,17 @@ SHELL       := /usr/bin/env bash
 # on the command line.
 FILL_RULES = $(PROJECT)/flow/fill.json
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Every flow step runs in this environment and no other, so that no variable
+# of the caller's reaches a stage: the tools from PATH, the flow and the kit,
+# a home folder of the build's own and fixed locale, terminal and temporary
+# folder (ABC stalls without a terminal type). Settings on make's command
+# line reach the flow only where this Makefile passes them on by name.
+FLOW_ENV_VARS = PATH=$(PATH) PYENV_ROOT=$(PYENV_ROOT) FLOW_HOME=$(FLOW_HOME) \
+                PDK_ROOT=$(PDK_ROOT) PYTHON_EXE=$(PYTHON_EXE) HOME=$(WORK)/home \
+                TMPDIR=/tmp TERM=xterm LANG=C.UTF-8 QT_QPA_PLATFORM=offscreen
+FLOW_ENV = mkdir -p $(WORK)/home && env -i $(FLOW_ENV_VARS)
+
+ORFS = $(FLOW_ENV) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) \
        NUM_CORES=$(NUM_CORES) FILL_CONFIG=$(FILL_RULES)
 
@@ -31,10 +41,16 @@ all: place
 # Stages
 # ==============================================================================
 
-# A stage runs again only when the content of its inputs changes: its stamp
-# holds a hash of the stamp before it, its own files, its sections of
-# config.mk and the variables given on the command line. File dates play no
-# part, so a fresh checkout reuses the databases under build/.
+# A stage runs again only when something that changes its result changes:
+# its stamp holds a hash of the stamp before it, its own files, its sections
+# of config.mk, the flow targets it runs, the thread count, the environment
+# of the flow steps, the variables given on the command line, and the
+# tools, flow scripts and kit files (scripts/flow_key.sh). File dates play no
+# part, so a fresh checkout reuses the databases under build/. The thread
+# count changes the placer's and router's results, so every result of a
+# release comes from one count, the default below.
+FLOW_KEY = { echo 'threads $(NUM_CORES)'; echo '$(FLOW_ENV_VARS)'; echo '$(MAKEOVERRIDES)'; \
+             $(FLOW_ENV) $(PROJECT)/scripts/flow_key.sh; }
 
 # Settings of config.mk under one ruled title (underscores for spaces),
 # comments and blank lines left out
@@ -43,14 +59,21 @@ config-section = awk -v want='$(subst _, ,$(1))' \
      before = last; last = $$0 } section == want && !/^[ \t]*(\#|$$)/' $(CONFIG)
 
 # $(1) stage, $(2) stage before it, $(3) input files (a shell word list),
-# $(4) config.mk sections, $(5) database it writes, $(6) ORFS targets
+# $(4) config.mk sections, $(5) database it writes, $(6) ORFS targets.
+# 'make key-STAGE' prints the key that the stage would be run or kept by.
 define stage
+stage-key-$(1) = { $(if $(2),cat $(STAMPS)/$(2);) \
+                   for file in $(3); do echo "$$$$file"; cat "$$$$file"; done; \
+                   $$(foreach section,$(4),$$(call config-section,$$(section));) \
+                   echo '$(6)'; $$(FLOW_KEY); }
+
+.PHONY: key-$(1)
+key-$(1):
+	@$$(stage-key-$(1)) | sha1sum | cut -d' ' -f1
+
 $(STAMPS)/$(1): $(if $(2),$(STAMPS)/$(2)) FORCE
 	@mkdir -p $(STAMPS)
-	@{ $(if $(2),cat $(STAMPS)/$(2);) \
-	   for file in $(3); do echo "$$$$file"; cat "$$$$file"; done; \
-	   $$(foreach section,$(4),$$(call config-section,$$(section));) \
-	   echo '$$(MAKEOVERRIDES)'; } | sha1sum > $$@.new
+	@$$(stage-key-$(1)) | sha1sum > $$@.new
 	@if cmp -s $$@.new $$@ && [ -f $(RESULTS)/$(5) ]; then \
 	   rm $$@.new; echo "$(1): inputs unchanged, $(5) kept"; \
 	 else \
@@ -85,13 +108,21 @@ $(eval $(call stage,final,route,$(PROJECT)/flow/tcl/final_names.tcl $(PROJECT)/f
   do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds))
 
 # Engineering change on the routed database, in a variant of its own: timing
-# and electrical repair on extracted parasitics, then the platform's filler,
-# metal fill, final report and GDS
+# and electrical repair on extracted parasitics in rounds, then the result
+# port's hold with the fast corner alone, then the platform's filler, metal
+# fill, final report and GDS. The rounds and the port session are stages of
+# their own, so that a change to the port session reruns only it and what
+# follows. The ECO starts from the base variant's routed database; the base
+# variant's own fill, report and GDS (target final) are not on its way.
 ECO_WORK    := $(WORK)/results/ihp-sg13g2/scs_chip/eco
+ECO_ROUNDS_STAMP := $(WORK)/stamps/eco/rounds
 ECO_STAMP   := $(WORK)/stamps/eco/eco
-ECO_FILES   := $(addprefix $(PROJECT)/flow/tcl/,eco_extract.tcl eco.tcl eco_route.tcl eco_port_hold.tcl \
-                 final_names.tcl route_setup.tcl rc.tcl) \
-               $(PROJECT)/flow/sdc/scs_chip.sdc
+ECO_ROUND_FILES := $(addprefix $(PROJECT)/flow/tcl/,eco_extract.tcl eco.tcl eco_route.tcl \
+                     final_names.tcl route_setup.tcl rc.tcl) \
+                   $(PROJECT)/flow/sdc/scs_chip.sdc
+ECO_PORT_FILES  := $(addprefix $(PROJECT)/flow/tcl/,eco_extract.tcl eco_port_hold.tcl eco_route.tcl \
+                     final_names.tcl route_setup.tcl rc.tcl) \
+                   $(PROJECT)/flow/sdc/scs_chip.sdc $(FILL_RULES)
 # Each round extracts the routed database afresh and repairs it, so that the
 # cells that one round adds are sized on their own extracted wires in the next.
 # Two rounds of eco_closure left one capacitance miss (318.3 fF against
@@ -99,18 +130,21 @@ ECO_FILES   := $(addprefix $(PROJECT)/flow/tcl/,eco_extract.tcl eco.tcl eco_rout
 # not repair. The rounds now buffer such drivers, and a third round takes
 # what the second one's routing leaves.
 ECO_ROUNDS  := 1 2 3
-ORFS_ECO     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ECO_LAST    := $(ECO_WORK)/5_4_eco_$(lastword $(ECO_ROUNDS)).odb
+ECO_FINISH  := do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
+               do-6_final.sdc do-6_report do-gds
+ORFS_ECO     = $(FLOW_ENV) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(WORK) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) \
                FILL_CONFIG=$(FILL_RULES)
 
-$(ECO_STAMP): $(STAMPS)/final FORCE
+$(ECO_ROUNDS_STAMP): $(STAMPS)/route FORCE
 	@mkdir -p $(dir $@)
-	@{ cat $(STAMPS)/final; for file in $(ECO_FILES); do echo "$$file"; cat "$$file"; done; \
-	   echo '$(ECO_ROUNDS) $(MAKEOVERRIDES)'; } | sha1sum > $@.new
-	@if cmp -s $@.new $@ && [ -f $(ECO_WORK)/6_final.odb ]; then \
-	   rm $@.new; echo "eco: inputs unchanged, 6_final.odb kept"; \
+	@{ cat $(STAMPS)/route; for file in $(ECO_ROUND_FILES); do echo "$$file"; cat "$$file"; done; \
+	   echo 'rounds $(ECO_ROUNDS)'; $(FLOW_KEY); } | sha1sum > $@.new
+	@if cmp -s $@.new $@ && [ -f $(ECO_LAST) ]; then \
+	   rm $@.new; echo "eco rounds: inputs unchanged, $(notdir $(ECO_LAST)) kept"; \
 	 else \
-	   rm -f $@; \
+	   rm -f $@ $(ECO_STAMP); \
 	   for kind in results logs reports objects; do \
 	     rm -rf $(WORK)/$$kind/ihp-sg13g2/scs_chip/eco; \
 	     mkdir -p $(WORK)/$$kind/ihp-sg13g2/scs_chip/eco; \
@@ -118,19 +152,29 @@ $(ECO_STAMP): $(STAMPS)/final FORCE
 	   cp $(RESULTS)/*.sdc $(ECO_WORK)/; \
 	   source=$(RESULTS)/5_2_route.odb; \
 	   for round in $(ECO_ROUNDS); do \
-	     ECO_SOURCE=$$source $(ORFS_ECO) run \
+	     $(ORFS_ECO) run ECO_SOURCE=$$source \
 	       RUN_SCRIPT=$(PROJECT)/flow/tcl/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_$$round; \
-	     ECO_SOURCE=$$source ECO_OUTPUT=$(ECO_WORK)/5_4_eco_$$round.odb $(ORFS_ECO) run \
+	     $(ORFS_ECO) run ECO_SOURCE=$$source ECO_OUTPUT=$(ECO_WORK)/5_4_eco_$$round.odb \
 	       RUN_SCRIPT=$(PROJECT)/flow/tcl/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round; \
 	     source=$(ECO_WORK)/5_4_eco_$$round.odb; \
 	   done; \
-	   ECO_SOURCE=$$source $(ORFS_ECO) run \
+	   mv $@.new $@; \
+	 fi
+
+$(ECO_STAMP): $(ECO_ROUNDS_STAMP) FORCE
+	@{ cat $(ECO_ROUNDS_STAMP); for file in $(ECO_PORT_FILES); do echo "$$file"; cat "$$file"; done; \
+	   echo '$(ECO_FINISH)'; $(FLOW_KEY); } | sha1sum > $@.new
+	@if cmp -s $@.new $@ && [ -f $(ECO_WORK)/6_final.odb ]; then \
+	   rm $@.new; echo "eco: inputs unchanged, 6_final.odb kept"; \
+	 else \
+	   rm -f $@ $(ECO_WORK)/5_4_eco_port* $(ECO_WORK)/5_2_route.odb $(ECO_WORK)/5_3_* \
+	     $(ECO_WORK)/5_route* $(ECO_WORK)/6_*; \
+	   $(ORFS_ECO) run ECO_SOURCE=$(ECO_LAST) \
 	     RUN_SCRIPT=$(PROJECT)/flow/tcl/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_port; \
-	   ECO_SOURCE=$$source ECO_OUTPUT=$(ECO_WORK)/5_4_eco_port.odb $(ORFS_ECO) run CORNERS=fast \
+	   $(ORFS_ECO) run CORNERS=fast ECO_SOURCE=$(ECO_LAST) ECO_OUTPUT=$(ECO_WORK)/5_4_eco_port.odb \
 	     RUN_SCRIPT=$(PROJECT)/flow/tcl/eco_port_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_port_hold; \
 	   cp $(ECO_WORK)/5_4_eco_port.odb $(ECO_WORK)/5_2_route.odb; \
-	   $(ORFS_ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
-	     do-6_final.sdc do-6_report do-gds; \
+	   $(ORFS_ECO) $(ECO_FINISH); \
 	   mv $@.new $@; \
 	 fi
 
@@ -143,14 +187,15 @@ GDS_OUT   := $(PROJECT)/build/gds/scs_chip.gds
 GDS_STAMP := $(WORK)/stamps/eco/gds
 
 $(GDS_STAMP): $(ECO_STAMP) FORCE
-	@{ cat $(ECO_STAMP); cat $(PROJECT)/scripts/gds_finish.py; } | sha1sum > $@.new
+	@{ cat $(ECO_STAMP); cat $(PROJECT)/scripts/gds_finish.py $(PROJECT)/scripts/density_check.sh; \
+	   $(FLOW_KEY); } | sha1sum > $@.new
 	@if cmp -s $@.new $@ && [ -f $(GDS_OUT) ]; then \
 	   rm $@.new; echo "gds: inputs unchanged, $(GDS_OUT) kept"; \
 	 else \
 	   rm -f $@; mkdir -p $(dir $(GDS_OUT)); \
-	   klayout -b -r $(PROJECT)/scripts/gds_finish.py -rd input=$(ECO_WORK)/6_final.gds \
+	   $(FLOW_ENV) klayout -b -r $(PROJECT)/scripts/gds_finish.py -rd input=$(ECO_WORK)/6_final.gds \
 	     -rd output=$(GDS_OUT); \
-	   scripts/density_check.sh $(GDS_OUT); \
+	   $(FLOW_ENV) scripts/density_check.sh $(GDS_OUT); \
 	   mv $@.new $@; \
 	 fi
 
@@ -173,13 +218,13 @@ signoff: $(GDS_STAMP)
 # Congestion map of the global route for runs/
 .PHONY: groute-picture
 groute-picture: $(STAMPS)/groute
-	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/tcl/groute_report.tcl \
+	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/tcl/groute_report.tcl \
 	  RUN_LOG_NAME_STEM=5_1_grt_report
 
 # Picture of the routed design for runs/
 .PHONY: route-picture
 route-picture: $(ECO_STAMP)
-	QT_QPA_PLATFORM=offscreen $(ORFS_ECO) run RUN_SCRIPT=$(PROJECT)/flow/tcl/route_report.tcl \
+	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT)/flow/tcl/route_report.tcl \
 	  RUN_LOG_NAME_STEM=6_route_report
 
 # Floorplan targets, clock insertion and skew, macro input hold and the
@@ -205,7 +250,7 @@ synth: $(STAMPS)/synth
 floorplan: $(STAMPS)/pdn
 
 place: $(STAMPS)/place
-	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/tcl/place_report.tcl \
+	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/tcl/place_report.tcl \
 	  RUN_LOG_NAME_STEM=3_place_report
 
 cts: $(STAMPS)/cts

@@ -24,10 +24,10 @@ VIEW_COMMITTED := $(VIEWS_OUT)/scs_chip.lef $(VIEW_LIBERTY) $(VIEW_SDC)
 
 VIEWS_TCL := $(PROJECT)/flow/tcl
 
-# $(1) script under flow/tcl, $(2) log name, $(3) files it writes. A failed
-# session removes its files, so that the next make does not take a partial
-# view for a finished one.
-views-openroad = { VIEWS_DB=$(VIEWS_DB) VIEWS_OUT=$(VIEWS_OUT) $(ORFS_ECO) run \
+# $(1) script under flow/tcl, $(2) log name, $(3) files it writes, $(4) more
+# settings for the script. A failed session removes its files, so that the
+# next make does not take a partial view for a finished one.
+views-openroad = { $(ORFS_ECO) run VIEWS_DB=$(VIEWS_DB) VIEWS_OUT=$(VIEWS_OUT) $(4) \
                    RUN_SCRIPT=$(VIEWS_TCL)/$(1) RUN_LOG_NAME_STEM=$(2); } || { rm -f $(3); exit 1; }
 
 .PHONY: views views-build
@@ -46,7 +46,7 @@ $(VIEW_SPEF) &: $(VIEWS_DB) $(VIEWS_TCL)/views_spef.tcl
 
 $(VIEWS_OUT)/scs_chip_%.sdc: $(VIEWS_DB) $(VIEWS_TCL)/views_sdc.tcl $(PROJECT)/flow/sdc/scs_chip.sdc
 	@mkdir -p $(VIEWS_OUT)
-	export VIEW_MODE=$*; $(call views-openroad,views_sdc.tcl,7_views_sdc_$*,$@)
+	$(call views-openroad,views_sdc.tcl,7_views_sdc_$*,$@,VIEW_MODE=$*)
 
 # ==============================================================================
 # Timing models, one session per corner
@@ -54,7 +54,7 @@ $(VIEWS_OUT)/scs_chip_%.sdc: $(VIEWS_DB) $(VIEWS_TCL)/views_sdc.tcl $(PROJECT)/f
 
 $(VIEWS_OUT)/scs_chip_%.lib: $(VIEWS_OUT)/scs_chip_%.spef $(VIEWS_OUT)/scs_chip_func.sdc \
                              $(VIEWS_TCL)/views_liberty.tcl
-	export VIEW_CORNER=$*; $(call views-openroad,views_liberty.tcl,7_views_liberty_$*,$@)
+	$(call views-openroad,views_liberty.tcl,7_views_liberty_$*,$@,VIEW_CORNER=$*)
 
 # ==============================================================================
 # Abstract, netlists and pad order

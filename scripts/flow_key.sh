@@ -1,0 +1,64 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# flow_key.sh  the tools, flow scripts and kit that every stage's result
+#              depends on, as text for the stage keys
+# ----------------------------------------------------------------------------
+#
+# Usage: scripts/flow_key.sh
+#   Prints, for each tool the stages run, its path, its version and a
+#   checksum of its executable, then a checksum of the flow's Makefile,
+#   scripts, utilities and platform, and one of the kit's cell, SRAM, pad and
+#   rule files. Fails, and prints nothing useful, where a tool or folder is
+#   missing, so that no stage runs on a key that leaves it out.
+set -euo pipefail
+
+fail() {
+  echo "flow_key: $*" >&2
+  exit 1
+}
+
+[ -n "${FLOW_HOME:-}" ] && [ -d "$FLOW_HOME" ] || fail "FLOW_HOME is not a folder"
+[ -n "${PDK_ROOT:-}" ] && [ -d "$PDK_ROOT/ihp-sg13g2" ] || fail "no ihp-sg13g2 under PDK_ROOT"
+
+# A tool may be a wrapper script that runs another executable: both count
+tool() {
+  local name=$1 path
+  path=$(command -v "$name") || fail "$name is not on PATH"
+  echo "tool $name $path"
+  sha1sum "$path"
+  local target
+  if [ -L "$path" ]; then
+    sha1sum "$(readlink -f "$path")"
+  fi
+  [ "$(head -c 2 "$path")" = '#!' ] || return 0
+  for target in $(grep -o '/[^ "]*\.bin' "$path" | sort -u); do
+    [ -f "$target" ] || fail "$name runs $target, which is missing"
+    sha1sum "$(readlink -f "$target")"
+  done
+  return 0
+}
+
+tool openroad
+openroad -version 2> /dev/null | head -1
+tool yosys
+yosys -V
+tool yosys-abc
+tool klayout
+klayout -v
+tool python3
+python3 --version
+
+# Every file of the flow's scripts and the platform, by name and content
+tree() {
+  local label=$1; shift
+  local folder
+  for folder in "$@"; do
+    [ -e "$folder" ] || fail "$folder is missing"
+  done
+  echo "$label $(find "$@" -type f | LC_ALL=C sort | xargs sha1sum | sha1sum | cut -d' ' -f1)"
+}
+
+tree flow "$FLOW_HOME/Makefile" "$FLOW_HOME/scripts" "$FLOW_HOME/util" "$FLOW_HOME/platforms/ihp-sg13g2"
+kit=$PDK_ROOT/ihp-sg13g2
+tree kit "$kit/libs.ref/sg13g2_stdcell" "$kit/libs.ref/sg13g2_sram" "$kit/libs.ref/sg13g2_io" \
+  "$kit/libs.tech/klayout" "$kit/libs.tech/librelane"
