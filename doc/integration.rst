@@ -173,7 +173,9 @@ The port is timed against ``res_clk`` at its pin: the data must be valid 9 ns
 before the capturing rising edge and must not change before the launching one
 (output delay 0 to 9 ns). The figures below come from the sign-off of the
 release run ``eco_release``, with extracted parasitics and 5% OCV, after the
-clock uncertainty of section 3 (50 ps for hold). They are the worst of the
+clock uncertainty of section 3 (50 ps for hold). They are the cached
+database's; a build of release 1.0 from an empty folder read -0.0127 ns of
+hold at ``res_d[3]`` at the fast corner (section 12). They are the worst of the
 result paths that sign-off's reports list.
 
 =========  ==============  ==============  ==========================
@@ -354,3 +356,16 @@ project's own checks passing. The chip GDS with seal ring and fill, and every
 view of section 11, are built from that database by ``make views``; their
 checksums at the release are listed in the README. The run is recorded in
 "Release run of the closure changes".
+
+Release 1.0 does not rebuild from its own checkout. Its figures here are
+those of the database that the cache held, whose stages from synthesis to
+routing were not run for the release and were in part made with another core
+count. ``make signoff NUM_CORES=8`` on a clean clone of e7482a1 with an empty
+build folder (run ``rebuild_1_0``, 2026-12-21, 4 h 23 min) gave SIGNOFF FAIL:
+the output hold of ``res_d[3]`` at the fast corner was -0.0127 ns in ``func``
+and ``bist``, and the three committed Liberty views differed from those built
+(118 to 120 entries each; the slow ``clk`` arc's ``cell_rise`` 1.199 ns
+committed, 1.295 ns built), beside the open ``tool:`` row. Setup was
++0.352 ns, power 64.21 mW, drop 0.41% on VDD, and DRC and LVS passed. An
+integrator should not use the timing figures of sections 5 and 11 of release
+1.0 for a build from its sources.

@@ -40,6 +40,7 @@ groute_closure       global route            0.00        0         \-           
 route_closure        detailed route, fill    \-          \-        \-             0         0      cells 604,674 um2     f1b143d
 eco_closure          ECO, GDS, sign-off      +0.238      0         -0.002 port    0         0      cells 605,906 um2     f1b143d
 eco_release          ECO, GDS, sign-off      +0.236      0         +0.005         0         0      cells 606,202 um2     3558524
+rebuild_1_0          empty build, sign-off   +0.352      0         -0.013 port    \-        \-     \-                    e7482a1
 ===================  ======================  ==========  ========  =============  ========  =====  ====================  ========
 
 The area column gives the synthesized logic area for synthesis runs, the die
@@ -65,7 +66,10 @@ clock structure and the ECO changes of commit f1b143d and are recorded in
 "Closure run with the rebuilt clock structure". ``eco_release`` is the ECO
 of commit 3558524 on the routed database of ``route_closure``, judged by the
 release run of ``make signoff`` on commit 6f43b98, and is recorded in
-"Release run of the closure changes".
+"Release run of the closure changes". Its stages up to the routed database
+came from the cache. ``rebuild_1_0`` is ``make signoff`` on a clean clone of
+e7482a1 with an empty build folder; it gave another database and SIGNOFF
+FAIL, and is recorded in the correction of that record.
 
 2 Records
 =========

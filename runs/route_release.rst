@@ -14,6 +14,46 @@ their inputs had not changed. The views of this database were committed as
 whole, on a clean tree of that commit (``git clean -xdf``, with ``build/``
 linked to the cache that holds the stage databases).
 
+Correction: this database does not rebuild
+-------------------------------------------
+
+The figures of this record are those of the database that the cache held.
+Its stages from synthesis to the routed database of ``route_closure`` were
+not run for the release, and the base variant's results from synthesis to
+global placement had been made by a run with another core count, which the
+stage keys did not hold. Run ``rebuild_1_0``, ``make signoff NUM_CORES=8`` on
+a clean clone of e7482a1 with an empty ``build/`` folder, from 09:05 to 13:28
+on 2026-12-21 (4 h 23 min), gave:
+
+=========================  ===============================  ==============================
+Item                       ``eco_release`` (cached)         ``rebuild_1_0`` (empty build)
+=========================  ===============================  ==============================
+Verdict                    SIGNOFF OPEN                     SIGNOFF FAIL
+``slack``                  pass, hold +0.0046 ns            output hold of ``res_d[3]``,
+                           (``res_d[3]``, fast)             fast, -0.0127 ns in ``func``
+                                                            and ``bist`` (1 of 11 endpoints)
+``rebuilt``                pass                             3 Liberty views differ, 118 to
+                                                            120 entries each (slow ``clk``
+                                                            ``cell_rise`` 1.199 committed,
+                                                            1.295 ns built)
+``routing:top_layer``      open, ``tool:`` row              open, ``tool:`` row
+Setup, slow                +0.236 ns                        +0.352 ns
+Power, clock power         64.23 mW, 14.28 mW               64.21 mW, 14.26 mW
+IR drop VDD                0.41%                            0.41%
+``drc``, ``lvs``           pass, 27 of 27                   pass, 27 of 27
+``make signoff`` steps     9 of 9                           8 of 9 (sign-off failed)
+Cells at synthesis         31,264                           31,264
+First ECO round            0.26 ns worst setup, 35          0.36 ns, 37 buffers on 79
+                           buffers, 12 hold buffers, 210    nets, 15 hold buffers, 499
+                           nets routed again                nets routed again
+=========================  ===============================  ==============================
+
+The builds diverge from placement on. The port session read ``res_d[3]`` at
++0.056 ns after its repair in ``rebuild_1_0``, where sign-off read -0.013 ns
+on the same database: the session and sign-off disagree by about 69 ps at
+the fast corner, which its aim of 0.05 ns does not cover. In this run the
+same gap left +4.6 ps.
+
 1 What changed against ``eco_closure``
 ======================================
 

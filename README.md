@@ -40,16 +40,48 @@ LVS included, and so do all nine steps of `make signoff`. The run is recorded
 in "Release run of the closure changes" (runs/), and `runs/signoff.csv` was
 written by it.
 
+**Release 1.0 does not rebuild from its own checkout.** The figures above,
+and those of the table below, are what the cached database gave: the stages
+from synthesis to the routed database of `route_closure` were taken from the
+cache for the release, and the base variant's results from synthesis to
+global placement in that cache had been made by a run with another core
+count. The stage keys of release 1.0 held the content of the inputs but not
+the thread count, so `make` kept results that the committed files do not
+produce. On a clean clone of e7482a1 with an empty `build/` (a plain folder,
+no cache), `make signoff NUM_CORES=8` ran once, whole, from 09:05 to 13:28 on
+2026-12-21 (run `rebuild_1_0`, 4 h 23 min). Its verdict was **SIGNOFF
+FAIL**, and `make signoff` passed 8 of its 9 steps (the sign-off step
+failed):
+
+* `slack`: output hold of `res_d[3]` at the fast corner, -0.0127 ns in `func`
+  and in `bist` (1 of 11 endpoints);
+* `rebuilt`: the three committed Liberty views differ from those built, 118
+  to 120 entries each (at the slow corner the `clk` arc's `cell_rise` is
+  1.199 ns committed against 1.295 ns built);
+* `routing:top_layer` open on its `tool:` row, as in the release run.
+
+Its other figures: setup +0.352 ns, power 64.21 mW, clock power 14.26 mW, IR
+drop VDD 0.41%; `drc`, `lvs` (27 of 27) and `record` pass, and so do the
+project's own checks after sign-off. Synthesis gave the 31,264 cells of the
+record; the builds diverge from placement on. The first ECO round of
+`rebuild_1_0` already differed from that of `eco_release`: worst setup in the
+flow 0.36 ns against 0.26 ns, 37 buffers on 79 nets against 35, 15 hold
+buffers against 12, and 499 nets routed again against 210. The result port's
+hold is a second cause: the ECO's port session read `res_d[3]` at +0.056 ns
+after its repair where sign-off read -0.013 ns on the same database, a gap
+of about 69 ps at the fast corner that the session's aim of 0.05 ns does not
+cover; in `eco_release` the same gap left only +4.6 ps.
+
 ## Targets and results
 
 The RTL is frozen (commit 79b3b4c, with the two changes for the `rtl` check
 listed in the specification), and the outline is frozen at 2,680 um x
 2,933.28 um. The table gives each target of the specification beside the
 result of the release run: the database of `eco_release` (the flow of commit
-3558524: the routed database of `route_closure`, built by the flow of
-f1b143d whose stage inputs are unchanged since, and the ECO of 3558524),
-judged by `make signoff` on commit 6f43b98. Rows that name another run say
-so.
+3558524: the routed database of `route_closure`, taken from the cache, and
+the ECO of 3558524), judged by `make signoff` on commit 6f43b98. Rows that
+name another run say so. These are the cached database's figures: a build of
+release 1.0 from an empty folder gives those of `rebuild_1_0` above.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -127,11 +159,12 @@ Weak points found on the way, not failing any check:
 * The base variant's results from synthesis to global placement were
   overwritten during an earlier session by a stray `make route-picture` with
   another core count, which was stopped; the synthesized netlist that
-  sign-off reads comes from that rerun. Yosys takes no core count, and
-  `equiv` and `rtl` pass on it.
+  sign-off reads comes from that rerun. The stage keys did not hold the core
+  count, so the later stages were kept on those results.
 * The release stages from synthesis to the routed database were taken from
-  the cache, because their inputs had not changed since `route_closure`;
-  `make` on an empty `build/` redoes them (1 h 41 min for `route_closure`).
+  the cache, because their inputs had not changed since `route_closure`.
+  `make` on an empty `build/` redoes them, and gives another database:
+  release 1.0 does not rebuild (run `rebuild_1_0` above).
 
 ## Using the repository
 
