@@ -215,6 +215,10 @@ signoff: $(GDS_STAMP)
 	$(MAKE) --no-print-directory views-build
 	scripts/signoff.sh
 
+# The value of a flow variable as the flow steps see it: make flow-print-NAME
+flow-print-%:
+	@$(ORFS) -s print-$*
+
 # Congestion map of the global route for runs/
 .PHONY: groute-picture
 groute-picture: $(STAMPS)/groute

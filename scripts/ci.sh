@@ -13,6 +13,10 @@ step model python3 -m unittest discover -s model
 step em_check python3 -m unittest tests/test_em_check.py
 step sram_power python3 -m unittest tests/test_sram_power.py
 
+# Stage keys: the thread count enters them, and the caller's environment
+# does not reach the flow
+step stage_keys scripts/key_check.sh
+
 # Function: lock, design, bench, coverage and mutants
 step function signoff run signoff/scs_chip.toml --only lock,design,bench,coverage,mutants -j 8 \
   --out build/signoff/ci_function
