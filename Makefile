@@ -178,7 +178,8 @@ $(ECO_STAMP): $(ECO_ROUNDS_STAMP) FORCE
 	   mv $@.new $@; \
 	 fi
 
-.PHONY: eco
+.PHONY: eco eco-rounds
+eco-rounds: $(ECO_ROUNDS_STAMP)
 eco: $(ECO_STAMP)
 
 # Seal ring and active and poly fill, added to the streamed GDS, then the
