@@ -28,15 +28,59 @@ puts "eco: [dict size $changed] nets routed again"
 
 global_route -end_incremental
 
+# The router can stop with DRT-1231 on a pin of a net that the ECO did not
+# touch, because it takes pin access only for the nets that it routes: in a
+# build from an empty folder, the first round stopped so on an output pin of
+# the u_hist1 macro ten minutes in. Each such net loses its wires too, and
+# the route runs again; any other error, or the same pin twice, stops the
+# session.
+proc scs::detailed_route_eco {arguments} {
+  set block [ord::get_db_block]
+  set retried {}
+  while {1} {
+    utl::teeStringBegin
+    set code [catch {detailed_route {*}$arguments} message]
+    set text [utl::teeStringEnd]
+    if {!$code} return
+    set pins {}
+    foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+      lappend pins $pin
+    }
+    if {![string match *DRT-1231* $message] || ![llength $pins]} {
+      error $message
+    }
+    foreach pin $pins {
+      if {[lsearch -exact $retried $pin] >= 0} {
+        error "eco: $pin still has no access point after its net was routed again"
+      }
+      lappend retried $pin
+      set name  [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst  [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+      }
+      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin]]}]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco: no net on $pin, which DRT-1231 named"
+      }
+      set wire [[$iterm getNet] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts "eco: net [[$iterm getNet] getName] of $pin routed again after DRT-1231"
+    }
+  }
+}
+
 set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 \
   -verbose 1 -drc_report_iter_step 5]
-detailed_route {*}$arguments
+scs::detailed_route_eco $arguments
 
 # Antenna repair, as in the detailed routing stage
 set round 0
 while {[check_antennas] && $round < 5} {
   repair_antennas
-  detailed_route {*}$arguments
+  scs::detailed_route_eco $arguments
   incr round
 }
 
