@@ -30,10 +30,11 @@ global_route -end_incremental
 
 # The router can stop with DRT-1231 on a pin of a net that the ECO did not
 # touch, because it takes pin access only for the nets that it routes: in a
-# build from an empty folder, the first round stopped so on an output pin of
-# the u_hist1 macro ten minutes in. Each such net loses its wires too, and
-# the route runs again; any other error, or the same pin twice, stops the
-# session.
+# build from an empty folder, the first round stopped so on the output pins
+# of the u_hist1 macro, whose pins lie off the routing grid, ten minutes in.
+# Every net on the cell of each pin that the error names loses its wires,
+# and the route runs again; any other error, or the same cell twice, stops
+# the session.
 proc scs::detailed_route_eco {arguments} {
   set block [ord::get_db_block]
   set retried {}
@@ -50,24 +51,29 @@ proc scs::detailed_route_eco {arguments} {
       error $message
     }
     foreach pin $pins {
-      if {[lsearch -exact $retried $pin] >= 0} {
-        error "eco: $pin still has no access point after its net was routed again"
-      }
-      lappend retried $pin
-      set name  [string range $pin 0 [expr {[string last / $pin] - 1}]]
-      set inst  [$block findInst $name]
+      set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst [$block findInst $name]
       if {$inst eq "NULL"} {
         set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
       }
-      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin]]}]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "eco: no net on $pin, which DRT-1231 named"
+      if {$inst eq "NULL"} {
+        error "eco: no cell $name, whose pin DRT-1231 named"
       }
-      set wire [[$iterm getNet] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+      if {[lsearch -exact $retried $name] >= 0} {
+        error "eco: $pin still has no access point after the nets of its cell were routed again"
       }
-      puts "eco: net [[$iterm getNet] getName] of $pin routed again after DRT-1231"
+      lappend retried $name
+      set nets 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+          incr nets
+        }
+      }
+      puts "eco: $nets nets of $name routed again after DRT-1231 on $pin"
     }
   }
 }
