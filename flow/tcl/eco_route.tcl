@@ -18,6 +18,29 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The router takes pin access only for the nets that it routes, and stopped
+# with DRT-1231 (no access point) on an output pin of the u_hist1 macro,
+# whose pins lie off the routing grid, in a build from an empty folder: the
+# round had changed another net of that macro. Running the router again in
+# the same session left 1,673 markers that no iteration changed. Every net
+# of a macro that a changed net reaches is therefore routed again with it.
+set macro_nets 0
+dict for {name net} $changed {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} continue
+    foreach other [$inst getITerms] {
+      set other_net [$other getNet]
+      if {$other_net eq "NULL" || [$other_net isSpecial]} continue
+      if {![dict exists $changed [$other_net getName]]} {
+        dict set changed [$other_net getName] $other_net
+        incr macro_nets
+      }
+    }
+  }
+}
+puts "eco: $macro_nets more nets of the macros that changed nets reach"
+
 dict for {name net} $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -28,65 +51,15 @@ puts "eco: [dict size $changed] nets routed again"
 
 global_route -end_incremental
 
-# The router can stop with DRT-1231 on a pin of a net that the ECO did not
-# touch, because it takes pin access only for the nets that it routes: in a
-# build from an empty folder, the first round stopped so on the output pins
-# of the u_hist1 macro, whose pins lie off the routing grid, ten minutes in.
-# Every net on the cell of each pin that the error names loses its wires,
-# and the route runs again; any other error, or the same cell twice, stops
-# the session.
-proc scs::detailed_route_eco {arguments} {
-  set block [ord::get_db_block]
-  set retried {}
-  while {1} {
-    utl::teeStringBegin
-    set code [catch {detailed_route {*}$arguments} message]
-    set text [utl::teeStringEnd]
-    if {!$code} return
-    set pins {}
-    foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-      lappend pins $pin
-    }
-    if {![string match *DRT-1231* $message] || ![llength $pins]} {
-      error $message
-    }
-    foreach pin $pins {
-      set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-      }
-      if {$inst eq "NULL"} {
-        error "eco: no cell $name, whose pin DRT-1231 named"
-      }
-      if {[lsearch -exact $retried $name] >= 0} {
-        error "eco: $pin still has no access point after the nets of its cell were routed again"
-      }
-      lappend retried $name
-      set nets 0
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-          incr nets
-        }
-      }
-      puts "eco: $nets nets of $name routed again after DRT-1231 on $pin"
-    }
-  }
-}
-
 set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 \
   -verbose 1 -drc_report_iter_step 5]
-scs::detailed_route_eco $arguments
+detailed_route {*}$arguments
 
 # Antenna repair, as in the detailed routing stage
 set round 0
 while {[check_antennas] && $round < 5} {
   repair_antennas
-  scs::detailed_route_eco $arguments
+  detailed_route {*}$arguments
   incr round
 }
 
