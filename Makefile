@@ -120,7 +120,7 @@ ECO_STAMP   := $(WORK)/stamps/eco/eco
 ECO_ROUND_FILES := $(addprefix $(PROJECT)/flow/tcl/,eco_extract.tcl eco.tcl eco_route.tcl \
                      final_names.tcl route_setup.tcl rc.tcl) \
                    $(PROJECT)/flow/sdc/scs_chip.sdc
-ECO_PORT_FILES  := $(addprefix $(PROJECT)/flow/tcl/,eco_extract.tcl eco_port_hold.tcl eco_route.tcl \
+ECO_PORT_FILES  := $(addprefix $(PROJECT)/flow/tcl/,eco_extract.tcl eco_port_hold.tcl eco_port_trim.tcl eco_route.tcl \
                      final_names.tcl route_setup.tcl rc.tcl) \
                    $(PROJECT)/flow/sdc/scs_chip.sdc $(FILL_RULES)
 # Each round extracts the routed database afresh and repairs it, so that the
@@ -167,13 +167,18 @@ $(ECO_STAMP): $(ECO_ROUNDS_STAMP) FORCE
 	@if cmp -s $@.new $@ && [ -f $(ECO_WORK)/6_final.odb ]; then \
 	   rm $@.new; echo "eco: inputs unchanged, 6_final.odb kept"; \
 	 else \
-	   rm -f $@ $(ECO_WORK)/5_4_eco_port* $(ECO_WORK)/5_2_route.odb $(ECO_WORK)/5_3_* \
+	   rm -f $@ $(ECO_WORK)/5_4_eco_port* $(ECO_WORK)/5_4_eco_trim* $(ECO_WORK)/5_2_route.odb $(ECO_WORK)/5_3_* \
 	     $(ECO_WORK)/5_route* $(ECO_WORK)/6_*; \
 	   $(ORFS_ECO) run ECO_SOURCE=$(ECO_LAST) \
 	     RUN_SCRIPT=$(PROJECT)/flow/tcl/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_port; \
 	   $(ORFS_ECO) run CORNERS=fast ECO_SOURCE=$(ECO_LAST) ECO_OUTPUT=$(ECO_WORK)/5_4_eco_port.odb \
 	     RUN_SCRIPT=$(PROJECT)/flow/tcl/eco_port_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_port_hold; \
-	   cp $(ECO_WORK)/5_4_eco_port.odb $(ECO_WORK)/5_2_route.odb; \
+	   $(ORFS_ECO) run ECO_SOURCE=$(ECO_WORK)/5_4_eco_port.odb \
+	     RUN_SCRIPT=$(PROJECT)/flow/tcl/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_trim; \
+	   $(ORFS_ECO) run CORNERS=fast ECO_SOURCE=$(ECO_WORK)/5_4_eco_port.odb \
+	     ECO_OUTPUT=$(ECO_WORK)/5_4_eco_trim.odb \
+	     RUN_SCRIPT=$(PROJECT)/flow/tcl/eco_port_trim.tcl RUN_LOG_NAME_STEM=5_4_eco_port_trim; \
+	   cp $(ECO_WORK)/5_4_eco_trim.odb $(ECO_WORK)/5_2_route.odb; \
 	   $(ORFS_ECO) $(ECO_FINISH); \
 	   mv $@.new $@; \
 	 fi
