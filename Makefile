@@ -100,7 +100,7 @@ $(eval $(call stage,place,global_place,$(PROJECT)/flow/tcl/supply.tcl,Placement,
   do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
 $(eval $(call stage,cts,place,$(addprefix $(PROJECT)/flow/tcl/,clock_prepare.tcl clock_balance.tcl clock_finish.tcl),Clock_tree,4_cts.odb,\
   do-4_1_cts do-4_cts))
-$(eval $(call stage,groute,cts,$(addprefix $(PROJECT)/flow/tcl/,route_setup.tcl antennas.tcl),Global_route,5_1_grt.odb,\
+$(eval $(call stage,groute,cts,$(addprefix $(PROJECT)/flow/tcl/,groute_setup.tcl route_setup.tcl antennas.tcl),Global_route,5_1_grt.odb,\
   do-5_1_grt))
 $(eval $(call stage,route,groute,,Detailed_route,5_route.odb,\
   do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))

@@ -144,7 +144,7 @@ export HOLD_SLACK_MARGIN      = 0.08
 # Global route
 # ==============================================================================
 
-export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/tcl/route_setup.tcl
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/tcl/groute_setup.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/tcl/antennas.tcl
 
 # The stock antenna repair runs without a ratio margin, so antennas.tcl

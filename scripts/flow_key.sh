@@ -48,6 +48,17 @@ klayout -v
 tool python3
 python3 --version
 
+# The flow runs its own installed copies where they exist (OPENROAD_EXE,
+# YOSYS_EXE, OPENSTA_EXE): those count as well
+install=$FLOW_HOME/../tools/install
+for name in OpenROAD/bin/openroad OpenROAD/bin/sta OpenROAD/bin/yosys-abc yosys/bin/yosys; do
+  if [ -e "$install/$name" ]; then
+    tool "$(readlink -f "$install/$name")"
+  else
+    echo "tool $name not installed with the flow"
+  fi
+done
+
 # Every file of the flow's scripts and the platform, by name and content
 tree() {
   local label=$1; shift
