@@ -287,3 +287,36 @@ The cases below were found.
 |      | against 300 fF, which ``repair_design`` left |            | register output still over its limit,    |                                |
 |      | because no larger scan flop fits.            |            | and the buffer takes all of its loads.   |                                |
 +------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
+
+8 Release 1.0 rebuilt from an empty folder
+==========================================
+
+Release 1.0, built from its own checkout with an empty build folder (run
+``rebuild_1_0``), failed sign-off. The cases below were found; each row names
+the run that shows the fix.
+
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
+| No.  | Failing case                                 | Severity   | Fix                                      | Covered by                     |
++======+==============================================+============+==========================================+================================+
+| 38   | A stage key held the content of the inputs   | high       | Each key holds the thread count, the     | ``scripts/key_check.sh`` in    |
+|      | but not the thread count, the tools or the   |            | flow's pinned environment (``env -i``),  | ``make ci``; runs              |
+|      | environment, so ``make`` kept results made   |            | the flow targets and the tools, flow     | ``rebuild_a`` and              |
+|      | with another core count, and release 1.0's   |            | scripts and kit files                    | ``rebuild_b``, equal stage by  |
+|      | committed views did not match a build from   |            | (``scripts/flow_key.sh``).               | stage                          |
+|      | its sources.                                 |            |                                          |                                |
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
+| 39   | The global-route database numbered the pin   | low        | ``pin_access`` runs on one thread        | ``rebuild_b``, global route    |
+|      | access points in the order of the router's   |            | (``flow/tcl/groute_setup.tcl``).         | run twice                      |
+|      | threads, so two builds wrote different       |            |                                          |                                |
+|      | bytes for the same layout.                   |            |                                          |                                |
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
+| 40   | The ECO's detailed route stopped with        | high       | Every net of a macro that a changed net  | ``rebuild_a``, ECO rounds      |
+|      | DRT-1231 on an off-grid pin of ``u_hist1``   |            | reaches is routed again with it.         |                                |
+|      | that no changed net used.                    |            |                                          |                                |
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
+| 41   | The port session timed the net that it       | high       | A second pass times each result port on  | ``rebuild_a``, sign-off        |
+|      | splits ahead of a result pad on placement    |            | the extracted layout, as sign-off does,  | ``--only timing``              |
+|      | estimates (0.060 pF against 0.021 pF         |            | and steps the cell ahead of the pad up a |                                |
+|      | routed): it read +0.058 ns of hold at        |            | ladder of delay cells until +20 ps.      |                                |
+|      | ``res_d[3]`` where sign-off read -0.008 ns.  |            |                                          |                                |
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+

@@ -194,6 +194,13 @@ result pad that needs one, in a session that loads the fast corner alone.
 The board must keep each result net, correlator input included, at or below
 10 pF and match the lengths of ``res_clk`` and the data.
 
+From commit f3d1b6a the ECO times the result port a second time on the
+extracted layout, as sign-off does, and puts the next delay cell ahead of a
+pad whose hold is under 20 ps. In the build ``rebuild_a`` from an empty
+folder, sign-off's timing group read the worst result-port hold at the fast
+corner as +0.0263 ns (``res_d[2]``), the same in ``func`` and ``bist``; the
+release run of 1.0.1, which is to replace the table above, has not been made.
+
 6 SPI and registers
 ===================
 

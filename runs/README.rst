@@ -41,6 +41,8 @@ route_closure        detailed route, fill    \-          \-        \-           
 eco_closure          ECO, GDS, sign-off      +0.238      0         -0.002 port    0         0      cells 605,906 um2     f1b143d
 eco_release          ECO, GDS, sign-off      +0.236      0         +0.005         0         0      cells 606,202 um2     3558524
 rebuild_1_0          empty build, sign-off   +0.352      0         -0.013 port    \-        \-     \-                    e7482a1
+rebuild_a            empty build, ECO        +0.289      0         +0.026 port    \-        0      \-                    f3d1b6a
+rebuild_b            empty build, ECO 1      \-          \-        \-             \-        0      \-                    560c2ef
 ===================  ======================  ==========  ========  =============  ========  =====  ====================  ========
 
 The area column gives the synthesized logic area for synthesis runs, the die
@@ -70,6 +72,13 @@ release run of ``make signoff`` on commit 6f43b98, and is recorded in
 came from the cache. ``rebuild_1_0`` is ``make signoff`` on a clean clone of
 e7482a1 with an empty build folder; it gave another database and SIGNOFF
 FAIL, and is recorded in the correction of that record.
+``rebuild_a`` and ``rebuild_b`` are two builds from empty folders, side by
+side, of the flow with the stage keys of commit 7057dc8: ``rebuild_a``
+through the ECO with the result-port trim pass of f3d1b6a, judged by
+``signoff run --only timing`` alone (DRC, LVS and the rest not run), and
+``rebuild_b`` through the first ECO round, stopped there. They are
+recorded in "Repeatable build from an empty folder" and "Result-port hold
+at its cause".
 
 2 Records
 =========
@@ -95,6 +104,8 @@ File                        Title
 ``clock_tree_closure.rst``  Clock structure at the tree stage
 ``route_closure.rst``       Closure run with the rebuilt clock structure
 ``route_release.rst``       Release run of the closure changes
+``rebuild.rst``             Repeatable build from an empty folder
+``port_hold.rst``           Result-port hold at its cause
 ==========================  ===========================================
 
 The layout pictures ``place_first.png`` and ``place_first_small.png`` are

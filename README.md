@@ -72,6 +72,35 @@ after its repair where sign-off read -0.013 ns on the same database, a gap
 of about 69 ps at the fast corner that the session's aim of 0.05 ns does not
 cover; in `eco_release` the same gap left only +4.6 ps.
 
+## Toward release 1.0.1
+
+Release 1.0.1 is not made yet: its release run, `make signoff` on a clean
+clone of the release commit with an empty build folder (see "Release
+procedure"), has not been run. What has landed for it:
+
+* Stage keys that hold the thread count, the tools, the flow, the kit and a
+  pinned environment, with a check in `make ci` (`scripts/key_check.sh`),
+  and pin access on one thread at global routing. Two builds from empty
+  folders at `NUM_CORES=8` (`rebuild_a`, `rebuild_b`) gave the same
+  databases, byte for byte, from synthesis through detailed routing and the
+  first ECO round (run record "Repeatable build from an empty folder").
+* The ECO's detailed route no longer stops with DRT-1231 on a macro's
+  off-grid pin: every net of a macro that a changed net reaches is routed
+  again with it.
+* The result port's hold at its cause: the port session timed the net that
+  it splits ahead of a pad on placement estimates (0.060 pF against
+  0.021 pF routed), and read +0.058 ns where sign-off read -0.008 ns. A
+  second pass now times each result port on the extracted layout, as
+  sign-off does, and aims at +20 ps (run record "Result-port hold at its
+  cause").
+* `signoff run --only timing` on the final database of `rebuild_a` (the ECO
+  of commit f3d1b6a) passed its eight checks: worst hold +0.0263 ns at
+  `res_d[2]`, fast corner, in `func` and in `bist`; setup +0.289 ns; port
+  skew 0.630 ns; clock slew 123 ps. The other checks of sign-off were not
+  run on it.
+* The committed Liberty views and the pad order are those of `rebuild_a`
+  (the LEF and SDC views did not change).
+
 ## Targets and results
 
 The RTL is frozen (commit 79b3b4c, with the two changes for the `rtl` check
@@ -129,6 +158,11 @@ records are in place.
 
 Open, each in `signoff/pending` or below:
 
+* Release 1.0.1: the whole release run from an empty build folder on a
+  clean clone has not been made. Release 1.0 does not rebuild from its own
+  checkout (run `rebuild_1_0`, SIGNOFF FAIL); its causes are fixed and shown
+  in `rebuild_a` and `rebuild_b` with the timing group of sign-off only.
+
 * `routing:top_layer` is a limitation of the command (`tool:`), tried again
   in the release run with `signoff` 1.6d. `scripts/top_layer_check.py`
   stands in.
@@ -141,8 +175,10 @@ Open, each in `signoff/pending` or below:
 
 Weak points found on the way, not failing any check:
 
-* The worst hold slack of the release is 4.6 ps, at the result port at the
-  fast corner, after the 50 ps hold uncertainty.
+* The worst hold slack of release 1.0 was 4.6 ps in the cached database and
+  -12.7 ps built from an empty folder, at the result port at the fast
+  corner. In `rebuild_a` it is +26.3 ps (`res_d[2]`), after the 50 ps hold
+  uncertainty.
 * The combiner's constant first-stage bits are asserted by the bench only when
   it is built with `STAGE1_CHECK` (86,016 checks in `aligned_close`, all met),
   because the sign-off `design` check allows no reference into the design from
@@ -172,8 +208,9 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the model's unit tests and the tests of the electromigration and SRAM
-power checks, `signoff run signoff/scs_chip.toml --only
+It runs the model's unit tests, the tests of the electromigration and SRAM
+power checks, the check of the stage keys (`scripts/key_check.sh`),
+`signoff run signoff/scs_chip.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement with its
 guard and floorplan check (`make ci-flow`), `signoff run --early` on the placed
 database, and the scan shift simulation of the placed netlist. It ends with a
@@ -184,8 +221,8 @@ The sign-off of the layout:
 
     make signoff
 
-It builds everything from the sources (`make final`, then `make eco` and
-`make gds`), builds the hand-off views, and runs `signoff run
+It builds everything from the sources (the base stages through detailed
+routing, then `make eco` and `make gds`), builds the hand-off views, and runs `signoff run
 signoff/scs_chip.toml` with scan shift through every chain, the four-state
 reset check, the timed memory BIST simulation (`make bist-sim`) and the
 top-layer check of the router's wires beside it. After it come the SRAM
@@ -193,20 +230,46 @@ access power against `power.macro_mw` (`scripts/sram_power.py`),
 electromigration (`scripts/em_check.py`), BIST power
 (`scripts/bist_power.sh`) and the floorplan, clock and macro-hold report
 (`make final-report`). It ends with a line `N passed, N failed`. From an
-empty build the flow took 1 h 41 min to the routed database of
-`route_closure`, and the three-round ECO of `eco_release` took 1 h 12 min
-and the GDS stage 29 min at `NUM_CORES=8`. With the flow's results in
+empty build the base stages took 1 h 50 min to the routed database in run
+`rebuild_a` (a second build beside it), and its three-round ECO 1 h 5 min;
+the GDS stage of `eco_release` took 29 min, at `NUM_CORES=8`. With the flow's results in
 place, the release run of `make signoff` took 1 h 41 min, 1 h 25 min of it
 in the sign-off command (DRC the longest). `SIGNOFF_RECORD=1 make signoff`
 also renews `runs/signoff.csv` from the run.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make groute`, `make route`, `make final`, `make eco`, `make gds` (the flow
-stages, each redone only when the content of its inputs changes),
+`make groute`, `make route`, `make final`, `make eco-rounds`, `make eco`,
+`make gds` (the flow stages), `make key-STAGE` (the key that a stage is run
+or kept by), `make flow-print-NAME` (a flow variable as the stages see it),
 `make groute-picture` and `make route-picture` (pictures for `runs/`),
 `make scan-sim` and `make bist-sim` (netlist simulations at the slow and fast
 corners), `make xcheck` (four-state reset check) and `make clean`. Results go
 to `build/`, which is never committed.
+
+A stage is redone when anything that changes its result changes. Its key
+holds the stamp of the stage before it, its own files and sections of
+`flow/config.mk`, the flow targets it runs, the settings on make's command
+line, the thread count (`NUM_CORES`, 8 unless given), the environment of the
+flow steps and the tools, flow scripts and kit files
+(`scripts/flow_key.sh`). Every flow step runs under `env -i` with a fixed
+list of variables, so no other variable of the caller's reaches a stage.
+The placer's and router's results depend on the thread count: a release is
+built at `NUM_CORES=8`.
+
+## Release procedure
+
+A release is built from nothing but its commit:
+
+1. Build the layout and the views from an empty `build/` at `NUM_CORES=8`
+   (`make views NUM_CORES=8`), and commit the views and the pad order.
+2. On a clean clone of that commit, with an empty `build/` folder (a plain
+   folder, no link to a cache), run `SIGNOFF_RECORD=1 make signoff
+   NUM_CORES=8` once, whole. Its verdict, its open rows and its figures are
+   the release's, and `runs/signoff.csv` is renewed from it.
+
+Release 1.0 was not built so: its stages up to routing came from a cache
+(see its section above). Built from an empty folder, release 1.0 took
+4 h 23 min (run `rebuild_1_0`).
 
 Tools the project needs: the machine's `signoff` command (the project's
 sign-off; only SIGNOFF PASS is signed off), OpenROAD with OpenROAD-flow-scripts
@@ -221,7 +284,9 @@ builds the hand-off views from the final database once the GDS stage has run,
 writes them to `build/views/`, and copies the LEF, Liberty and SDC views into
 `views/` and the pad order into `doc/pad_order.rst`. Sign-off compares the
 committed views with the built ones (`[[rebuilt]]`). The committed views are
-those of `eco_release`, and their checksums at the release are listed below.
+those of `rebuild_a` (its Liberty views differ from those of release 1.0;
+its LEF and SDC views do not). The checksums of release 1.0 are listed
+below.
 
 | View | Files | Committed in |
 |---|---|---|
@@ -270,7 +335,10 @@ where the tools write dates or orders of their own.
 | `views/` | LEF, Liberty and SDC views of the chip, written by `make views` |
 | `runs/` | run table, run records, pictures |
 
-Figures in this file come from the runs named in the table: the layout,
+Figures in this file come from the runs that each names: those of
+"Toward release 1.0.1" from `rebuild_a` (commit f3d1b6a) and its sign-off
+timing group, those of release 1.0 from runs `eco_release` and
+`rebuild_1_0`, and in the table: the layout,
 timing, power and check figures from the release run of `eco_release`
 (`make signoff` on commit 6f43b98, database from the flow of commit
 3558524), the timed scan simulations from `make scan-sim` on the same
