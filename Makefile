@@ -120,7 +120,7 @@ ECO_STAMP   := $(WORK)/stamps/eco/eco
 ECO_ROUND_FILES := $(addprefix $(PROJECT)/flow/tcl/,eco_extract.tcl eco.tcl eco_route.tcl \
                      final_names.tcl route_setup.tcl rc.tcl) \
                    $(PROJECT)/flow/sdc/scs_chip.sdc
-ECO_PORT_FILES  := $(addprefix $(PROJECT)/flow/tcl/,eco_extract.tcl eco_port_hold.tcl eco_port_trim.tcl eco_route.tcl \
+ECO_PORT_FILES  := $(addprefix $(PROJECT)/flow/tcl/,eco_extract.tcl eco_load.tcl eco_port_hold.tcl eco_port_trim.tcl eco_route.tcl \
                      final_names.tcl route_setup.tcl rc.tcl) \
                    $(PROJECT)/flow/sdc/scs_chip.sdc $(FILL_RULES)
 # Each round extracts the routed database afresh and repairs it, so that the

@@ -8,11 +8,7 @@
 # (CORNERS=fast), where the generated clock's latency is the fast one, and
 # repairs hold there with the result port included. The extracted SPEF
 # times every net, and the few new ones are estimated from placement.
-source $::env(SCRIPTS_DIR)/util.tcl
-source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_SOURCE)
-source [file join [file dirname [info script]] final_names.tcl]
+source [file join [file dirname [info script]] eco_load.tcl]
 
 set block [ord::get_db_block]
 

@@ -14,11 +14,7 @@
 # the new timing is read from them. A port with no such cell gets one as in
 # the port session. Only func is timed: its result-port constraints and the
 # paths to the port are those of bist (the SDC differs only for shift).
-source $::env(SCRIPTS_DIR)/util.tcl
-source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_SOURCE)
-source [file join [file dirname [info script]] final_names.tcl]
+source [file join [file dirname [info script]] eco_load.tcl]
 
 set block [ord::get_db_block]
 set aim   0.02
