@@ -79,11 +79,14 @@ clone of the release commit with an empty build folder (see "Release
 procedure"), has not been run. What has landed for it:
 
 * Stage keys that hold the thread count, the tools, the flow, the kit and a
-  pinned environment, with a check in `make ci` (`scripts/key_check.sh`),
-  and pin access on one thread at global routing. Two builds from empty
-  folders at `NUM_CORES=8` (`rebuild_a`, `rebuild_b`) gave the same
-  databases, byte for byte, from synthesis through detailed routing and the
-  first ECO round (run record "Repeatable build from an empty folder").
+  pinned environment, with a check in `make ci` (`scripts/key_check.sh`).
+  Two builds from empty folders at `NUM_CORES=8` (`rebuild_a`,
+  `rebuild_b`) gave the same databases, byte for byte, from synthesis
+  through detailed routing and the first ECO round, but for the global-route
+  database, which differed in the numbers of its pin access points alone.
+  Pin access now runs on one thread, and two runs of that stage then wrote
+  the same bytes, those of `rebuild_a` (run record "Repeatable build from
+  an empty folder").
 * The ECO's detailed route no longer stops with DRT-1231 on a macro's
   off-grid pin: every net of a macro that a changed net reaches is routed
   again with it.
