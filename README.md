@@ -167,7 +167,8 @@ Open, each in `signoff/pending` or below:
   in `rebuild_a` and `rebuild_b` with the timing group of sign-off only.
 
 * `routing:top_layer` is a limitation of the command (`tool:`), tried again
-  in the release run with `signoff` 1.6d. `scripts/top_layer_check.py`
+  in the release run with `signoff` 1.6d and with `--only routing` on the
+  final database of `rebuild_a`, where the other five routing items pass. `scripts/top_layer_check.py`
   stands in.
 * The kit's extra DRC rule parts were not run on the release database.
   The sign-off configuration leaves them out (`[decks] extra_rules = false`),
@@ -217,8 +218,8 @@ power checks, the check of the stage keys (`scripts/key_check.sh`),
 lock,design,bench,coverage,mutants`, the flow through global placement with its
 guard and floorplan check (`make ci-flow`), `signoff run --early` on the placed
 database, and the scan shift simulation of the placed netlist. It ends with a
-line `N passed, N failed`, and took 27 minutes on a clean clone of 8c204f4 with an empty HOME (7 passed,
-0 failed).
+line `N passed, N failed`, and took 17 minutes on a clean clone of a082a93
+with an empty HOME (8 passed, 0 failed).
 
 The sign-off of the layout:
 
