@@ -186,18 +186,22 @@ set_case_analysis 0 [get_ports test_mode]
 set_disable_timing -from A1 -to X $clock_muxes
 
 proc scs::port_registers {args} {
-  set cells [list]
+  set cells [dict create]
   foreach path [find_timing_paths {*}$args -path_delay max -group_path_count 10000 \
       -endpoint_path_count 1] {
     foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
       if {[string first / [get_full_name $pin]] < 0} continue
       set cell [get_cells -of_objects $pin]
       if {[string match sg13g2_sdf* [get_property $cell ref_name]]} {
-        lappend cells [sta::sta_to_db_inst $cell]
+        set inst [sta::sta_to_db_inst $cell]
+        dict set cells [$inst getName] $inst
       }
     }
   }
-  return [lsort -unique $cells]
+  # In the order of their names: an order of handles would follow the
+  # addresses that the session gave them, and the tree built from the list
+  # would change from run to run.
+  return [lmap name [lsort [dict keys $cells]] {dict get $cells $name}]
 }
 
 # Removes tree cells left without loads, from a net upwards
@@ -275,15 +279,20 @@ foreach {kind master clocks} [list rise sg13g2_buf_4 $rising fall sg13g2_inv_4 $
       set net [scs::new_clock_cell $master link_capture_${kind}_[incr part] $link_clock \
         [scs::site_of $some]]
       foreach clock $some {
-        lappend old_nets [$clock getNet]
+        lappend old_nets [[$clock getNet] getName]
         $clock disconnect
         $clock connect $net
       }
     }
   }
 }
-foreach net [lsort -unique $old_nets] {
-  scs::prune $net
+# By name, in the order of the names, so that nets are removed in the same
+# order in every run; a net that an earlier prune removed is passed over.
+foreach name [lsort -unique $old_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    scs::prune $net
+  }
 }
 detailed_placement
 estimate_parasitics -placement
@@ -544,7 +553,7 @@ foreach {interface ports} {
   foreach {direction names} $ports {
     lappend cells {*}[scs::port_registers $direction [get_ports $names]]
   }
-  set pins [lmap cell [lsort -unique $cells] {string cat [$cell getName] /CLK}]
+  set pins [lsort -unique [lmap cell $cells {string cat [$cell getName] /CLK}]]
   puts $report [format "%-34s %s" $interface [scs::spread $pins]]
 }
 
