@@ -292,8 +292,9 @@ The cases below were found.
 ==========================================
 
 Release 1.0, built from its own checkout with an empty build folder (run
-``rebuild_1_0``), failed sign-off. The cases below were found; each row names
-the run that shows the fix.
+``rebuild_1_0``), failed sign-off, and the release run of 3e478a9 (run
+``rebuild_c``) built another layout than ``rebuild_a``. The cases below were
+found; each row names the run that shows the fix.
 
 +------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
 | No.  | Failing case                                 | Severity   | Fix                                      | Covered by                     |
@@ -319,4 +320,10 @@ the run that shows the fix.
 |      | estimates (0.060 pF against 0.021 pF         |            | and steps the cell ahead of the pad up a |                                |
 |      | routed): it read +0.058 ns of hold at        |            | ladder of delay cells until +20 ps.      |                                |
 |      | ``res_d[3]`` where sign-off read -0.008 ns.  |            |                                          |                                |
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
+| 42   | The link capture tree took its registers in  | high       | Registers and old nets in the order of   | ``scripts/cts_repeat.sh`` on   |
+|      | the order of the session's handles, so the   |            | their names (``clock_finish.tcl``).      | ec2d397; run ``rebuild_d``     |
+|      | clock tree database changed with the         |            |                                          |                                |
+|      | checkout's path, and the release run of      |            |                                          |                                |
+|      | 3e478a9 routed another layout.               |            |                                          |                                |
 +------+----------------------------------------------+------------+------------------------------------------+--------------------------------+

@@ -130,3 +130,60 @@ database or metrics file. It was seen to fail on a copy of the first two
 stages of ``rebuild_a`` with one metric changed by 0.001
 (``floorplan__timing__hold__ws``: DIFFERENT, exit 1) and on the same copy
 with ``1_synth.odb`` removed (1 missing).
+
+7 The clock tree stage followed the session's addresses
+=======================================================
+
+The release run of commit 3e478a9 (run ``rebuild_c``: ``SIGNOFF_RECORD=1
+make signoff NUM_CORES=8`` on a clean clone with an empty ``build/``
+folder, from 19:28 on 2026-12-21) wrote the databases of ``rebuild_a``
+through ``3_place.odb`` (6a6d8a86a201), and another clock tree database:
+
+* ``4_cts.odb`` b4eceb1d9278 against bd918accccb9, with the same metrics.
+  Its DEF differs in one net alone, ``link_capture_rise_1``, whose eight
+  register clock pins are listed in another order, and its netlist lists
+  the same wires in another order.
+* ``5_1_grt.odb``: the same DEF but for that net, and the same route
+  guides, that net's in another order.
+* ``5_route.odb``: detailed routing took another course from there (its
+  first iteration 11,988 markers in ``rebuild_a``, 12,007 here) and ended
+  with no marker, 2,672,831 um of wire against 2,672,816 um, and
+  561,459 components against 561,454 (antenna and filler cells).
+
+The cause is in ``flow/tcl/clock_finish.tcl``. The link capture tree took
+its registers from ``scs::port_registers``, which returned them by
+``lsort -unique`` on the session's handles, whose text holds the address of
+each object; it also removed the old clock nets in the order of their
+handles. The order of the sinks on the new nets, and the numbers of the
+nets made after the removal, then followed the addresses that the session
+gave its objects, which changed with the checkout's path. Commit ec2d397
+sorts the registers and the nets by name.
+
+The clock tree steps (``do-4_1_cts do-4_cts``) were run from that same
+``3_place.odb`` in several checkouts at ``NUM_CORES=8``:
+
+==============================================  ========  ======================
+Checkout path                                   Commit    ``4_cts.odb``
+==============================================  ========  ======================
+``/work/main`` (``rebuild_a``)                  7057dc8   bd918accccb9
+``/var/cache/jabiru-scs/twin/main``             7057dc8   bd918accccb9
+(``rebuild_b``)
+``/var/cache/jabiru-scs/release/main``          3e478a9   b4eceb1d9278
+(``rebuild_c``)
+``/var/cache/jabiru-scs/probe/main``, 3 runs    3e478a9   fa00e57112d4 each time
+``/tmp/p2/main``                                3e478a9   8a2743dbaec1
+``/var/cache/jabiru-scs/probe/main``, 2 runs    ec2d397   450e4c9cf545 each time
+``/tmp/p2/main``                                ec2d397   450e4c9cf545
+``/var/cache/jabiru-scs/x101/main``             ec2d397   450e4c9cf545
+(``rebuild_d``)
+==============================================  ========  ======================
+
+Before the fix a checkout repeated its own result, and checkouts at other
+paths gave four different databases; after it, three paths gave one.
+
+``scripts/cts_repeat.sh BUILD [REV]`` makes that comparison: it clones a
+revision twice at paths of different lengths, runs the clock tree steps in
+both from BUILD's placed database, and fails unless the two databases are
+the same. It failed on 3e478a9 (8a2743dbaec1 against bd918accccb9,
+DIFFERENT, exit 1) and passed on ec2d397 (450e4c9cf545 in both, same). It is not part
+of ``make ci``, whose flow ends at global placement.
