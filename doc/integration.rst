@@ -198,8 +198,11 @@ From commit f3d1b6a the ECO times the result port a second time on the
 extracted layout, as sign-off does, and puts the next delay cell ahead of a
 pad whose hold is under 20 ps. In the build ``rebuild_a`` from an empty
 folder, sign-off's timing group read the worst result-port hold at the fast
-corner as +0.0263 ns (``res_d[2]``), the same in ``func`` and ``bist``; the
-release run of 1.0.1, which is to replace the table above, has not been made.
+corner as +0.0263 ns (``res_d[2]``), the same in ``func`` and ``bist``. In
+the build ``rebuild_d`` of commit ec2d397, whose views are committed, the
+pass itself read the worst result-port hold on its extracted layout as
++0.0223 ns (``res_d[1]``). The release run of 1.0.1, which is to replace the
+table above, has not been made.
 
 6 SPI and registers
 ===================

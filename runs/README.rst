@@ -43,6 +43,9 @@ eco_release          ECO, GDS, sign-off      +0.236      0         +0.005       
 rebuild_1_0          empty build, sign-off   +0.352      0         -0.013 port    \-        \-     \-                    e7482a1
 rebuild_a            empty build, ECO        +0.289      0         +0.026 port    \-        0      \-                    f3d1b6a
 rebuild_b            empty build, ECO 1      \-          \-        \-             \-        0      \-                    560c2ef
+rebuild_c            empty build, ECO 2      \-          \-        \-             \-        0      \-                    3e478a9
+rebuild_d            empty build, views      \-          \-        +0.022 port    \-        0      \-                    ec2d397
+rebuild_e            empty build, route      \-          \-        \-             \-        0      \-                    ec2d397
 ===================  ======================  ==========  ========  =============  ========  =====  ====================  ========
 
 The area column gives the synthesized logic area for synthesis runs, the die
@@ -78,7 +81,16 @@ through the ECO with the result-port trim pass of f3d1b6a, judged by
 ``signoff run --only timing`` alone (DRC, LVS and the rest not run), and
 ``rebuild_b`` through the first ECO round, stopped there. They are
 recorded in "Repeatable build from an empty folder" and "Result-port hold
-at its cause".
+at its cause". ``rebuild_c`` is the release run of 3e478a9 (``make
+signoff`` on a clean clone with an empty build folder): its clock tree
+database differed from that of ``rebuild_a``, and it was stopped in its
+third ECO round with no verdict (section 7 of "Repeatable build from an
+empty folder"). ``rebuild_d`` is ``make signoff`` on a clean clone of
+ec2d397 with an empty build folder, whose views are committed (f4cabe9); its
+hold figure is that of the ECO's port pass on its extracted layout, since its
+sign-off step had not ended when this table was written. ``rebuild_e`` is a
+second build of ec2d397 at another path, through detailed routing, for the
+comparison of section 8 of that record.
 
 2 Records
 =========

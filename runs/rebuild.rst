@@ -150,6 +150,13 @@ through ``3_place.odb`` (6a6d8a86a201), and another clock tree database:
   with no marker, 2,672,831 um of wire against 2,672,816 um, and
   561,459 components against 561,454 (antenna and filler cells).
 
+The first ECO round then differed too: worst setup in the flow 0.26 ns
+against 0.29 ns, 35 buffers on 79 nets against 37 on 80, 12 hold buffers
+against 31, and 2,550 nets routed again against 2,937. Its layout could not
+give the committed views, which are those of ``rebuild_a``, so ``rebuild_c``
+was stopped at 22:22 in its third ECO round, to leave the cores to the
+build of the fix (run ``rebuild_d``). It gave no sign-off verdict.
+
 The cause is in ``flow/tcl/clock_finish.tcl``. The link capture tree took
 its registers from ``scs::port_registers``, which returned them by
 ``lsort -unique`` on the session's handles, whose text holds the address of
@@ -187,3 +194,64 @@ both from BUILD's placed database, and fails unless the two databases are
 the same. It failed on 3e478a9 (8a2743dbaec1 against bd918accccb9,
 DIFFERENT, exit 1) and passed on ec2d397 (450e4c9cf545 in both, same). It is not part
 of ``make ci``, whose flow ends at global placement.
+
+8 The build of the fix from an empty folder
+===========================================
+
+Run ``rebuild_d`` is ``make signoff NUM_CORES=8`` on a clean clone of
+ec2d397 with an empty ``build/`` folder, from 20:58 on 2026-12-21; until
+22:22 ``rebuild_c`` ran beside it, and from 23:13 ``rebuild_e`` at a lower
+priority. Its stages:
+
+=============================================  ========  ==============================
+Stage                                          Ended     Result
+=============================================  ========  ==============================
+synthesis to clock tree                        21:14     ``4_cts.odb`` 450e4c9cf545
+global route (pin access on one thread)        22:04     no overflow
+detailed route, filler                         22:59     no marker
+ECO round 1                                    23:26     worst setup in the flow 0.23 ns;
+                                                         40 buffers on 73 nets, 41 hold
+                                                         buffers, 3,272 nets routed again
+ECO round 2                                    23:44     0.23 ns; 8 buffers on 54 nets,
+                                                         2 hold buffers, 2,272 nets
+ECO round 3                                    00:02     0.22 ns; 3 buffers on 44 nets,
+                                                         2 hold buffers, 703 nets
+port session, port pass, filler, fill, report  00:32     see below
+GDS stream, seal ring, fill, density check     00:57     density check passed
+views                                          00:59     committed as f4cabe9
+=============================================  ========  ==============================
+
+The port pass timed each result port on the extracted layout after the port
+session, and stepped three cells ahead of pads up the ladder:
+
+==============  =====================  =======================================
+Port            Before the pass        After
+==============  =====================  =======================================
+``res_d[3]``    -0.0149 ns             +0.0360 ns, ``sg13g2_dlygate4sd1_1``
+``res_d[2]``    +0.0185 ns             +0.0621 ns, ``sg13g2_dlygate4sd2_1``
+``res_valid``   +0.0023 ns             +0.0537 ns, ``sg13g2_dlygate4sd1_1``
+``res_d[1]``    +0.0223 ns             kept (over the aim of +0.020 ns)
+``res_d[4]``    +0.0331 ns             kept
+==============  =====================  =======================================
+
+The other result pins read +0.0477 ns and more. The views differ from those
+of ``rebuild_a`` in the three Liberty files (the LEF and SDC views are the
+same); at the typical corner the ``clk`` arc's first ``cell_rise`` entry is
+0.86415 ns in ``rebuild_a`` and 0.87931 ns here. The sign-off step of this
+run compares against the views of ``rebuild_a`` that its checkout held, so
+its ``rebuilt`` check fails there by construction (65 entries of the typical
+view alone); the rest of its verdict had not come when this record was
+written.
+
+Run ``rebuild_e`` built ec2d397 from an empty folder at
+``/var/cache/jabiru-scs/e/main``, a path of another length, at
+``NUM_CORES=8``. ``scripts/build_compare.py`` with ``--def`` gave the same
+databases, DEF and metrics as ``rebuild_d`` from synthesis through the clock
+tree. The global-route databases differ in 692 bytes (a3062c094b7e against
+d16a02b93c8c), while their DEF (88b5b47506c3), route guides and metrics are
+the same. From there the detailed-route databases are the same, byte for
+byte (``5_2_route.odb`` 6e3dd8cd46f4, ``5_route.odb`` 884ac7f0a3b4), so the
+bytes that differ in the global-route database do not reach the layout.
+Where they lie was not found. The comparison went no further than detailed
+routing when this record was written; ``rebuild_e``'s ECO was still
+running.

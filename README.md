@@ -74,9 +74,39 @@ cover; in `eco_release` the same gap left only +4.6 ps.
 
 ## Toward release 1.0.1
 
-Release 1.0.1 is not made yet: its release run, `make signoff` on a clean
+Release 1.0.1 is not made yet: no release run, `make signoff` on a clean
 clone of the release commit with an empty build folder (see "Release
-procedure"), has not been run. What has landed for it:
+procedure"), has given its verdict.
+
+The release run of commit 3e478a9 (run `rebuild_c`, from 19:28 on
+2026-12-21) built the databases of `rebuild_a` through placement, and then
+another clock tree database from the same placed one: the same cells in the
+same places, with the eight clock pins of one net of the link capture tree
+in another order. Detailed routing and the ECO took another course from
+there, so the committed views, those of `rebuild_a`, could not match; the
+run was stopped in its third ECO round, with no verdict. The link capture
+tree took its registers in the order of the session's handles, which follow
+the addresses of the session and changed with the checkout's path. Since
+commit ec2d397 it takes them, and removes the old nets, in the order of
+their names. `scripts/cts_repeat.sh` runs the clock tree stage in two
+checkouts at different paths: it failed on 3e478a9 and passed on ec2d397
+(run record "Repeatable build from an empty folder", section 7).
+
+Run `rebuild_d`, `make signoff NUM_CORES=8` on a clean clone of ec2d397
+with an empty build folder (from 20:58, the first hours beside `rebuild_c`),
+built the flow to the GDS and the views; the committed views and the pad
+order are its own (commit f4cabe9). Its ECO's port pass read the worst
+result-port hold on the extracted layout at +0.0223 ns (`res_d[1]`) after
+three cells ahead of pads were stepped up. Its sign-off step had not ended
+when this was written, and its `rebuilt` check compares against the views
+of `rebuild_a` that its checkout held. A second build of ec2d397 at another
+path (`rebuild_e`) gave the same databases through detailed routing, byte
+for byte, but for the global-route database, which differs in 692 bytes
+with the same DEF and route guides (run record "Repeatable build from an
+empty folder", section 8). The release run of a commit that holds these
+views, which is to give release 1.0.1 its verdict, has not been made.
+
+What had landed before:
 
 * Stage keys that hold the thread count, the tools, the flow, the kit and a
   pinned environment, with a check in `make ci` (`scripts/key_check.sh`).
@@ -101,8 +131,8 @@ procedure"), has not been run. What has landed for it:
   `res_d[2]`, fast corner, in `func` and in `bist`; setup +0.289 ns; port
   skew 0.630 ns; clock slew 123 ps. The other checks of sign-off were not
   run on it.
-* The committed Liberty views and the pad order are those of `rebuild_a`
-  (the LEF and SDC views did not change).
+* The Liberty views and the pad order of `rebuild_a` were committed; those
+  of `rebuild_d` replace them (f4cabe9).
 
 ## Targets and results
 
@@ -161,10 +191,14 @@ records are in place.
 
 Open, each in `signoff/pending` or below:
 
-* Release 1.0.1: the whole release run from an empty build folder on a
-  clean clone has not been made. Release 1.0 does not rebuild from its own
+* Release 1.0.1: no release run from an empty build folder on a clean
+  clone has given a verdict. Release 1.0 does not rebuild from its own
   checkout (run `rebuild_1_0`, SIGNOFF FAIL); its causes are fixed and shown
-  in `rebuild_a` and `rebuild_b` with the timing group of sign-off only.
+  in `rebuild_a` and `rebuild_b` with the timing group of sign-off only. The
+  release run of 3e478a9 (`rebuild_c`) showed one more cause, a clock tree
+  stage that followed the checkout's path, fixed in ec2d397; the views of
+  its build from an empty folder (`rebuild_d`) are committed, and the
+  release run of that commit has not been made.
 
 * `routing:top_layer` is a limitation of the command (`tool:`), tried again
   in the release run with `signoff` 1.6d and with `--only routing` on the
@@ -178,6 +212,14 @@ Open, each in `signoff/pending` or below:
   had not ended when this was written.
 
 Weak points found on the way, not failing any check:
+
+* Two builds of ec2d397 from empty folders at different paths (`rebuild_d`,
+  `rebuild_e`) wrote global-route databases that differ in 692 bytes, with
+  the same DEF, route guides and metrics and the same detailed-route
+  databases after them. Where those bytes lie was not found. Builds from
+  empty folders have been compared through detailed routing and, for
+  `rebuild_a` and `rebuild_b`, the first ECO round; the rest of the ECO, the
+  GDS stage and the views have not been compared between two builds.
 
 * The worst hold slack of release 1.0 was 4.6 ps in the cached database and
   -12.7 ps built from an empty folder, at the result port at the fast
@@ -271,6 +313,8 @@ A release is built from nothing but its commit:
    NUM_CORES=8` once, whole. Its verdict, its open rows and its figures are
    the release's, and `runs/signoff.csv` is renewed from it.
 
+The build of step 1 took 4 h 1 min from the empty folder to the views in
+run `rebuild_d` (with other builds beside it for part of the time).
 Release 1.0 was not built so: its stages up to routing came from a cache
 (see its section above). Built from an empty folder, release 1.0 took
 4 h 23 min (run `rebuild_1_0`).
@@ -288,9 +332,9 @@ builds the hand-off views from the final database once the GDS stage has run,
 writes them to `build/views/`, and copies the LEF, Liberty and SDC views into
 `views/` and the pad order into `doc/pad_order.rst`. Sign-off compares the
 committed views with the built ones (`[[rebuilt]]`). The committed views are
-those of `rebuild_a` (its Liberty views differ from those of release 1.0;
-its LEF and SDC views do not). The checksums of release 1.0 are listed
-below.
+those of `rebuild_d`, the build of commit ec2d397 from an empty folder
+(its Liberty views differ from those of `rebuild_a`; its LEF and SDC views
+do not). The checksums of release 1.0 are listed below.
 
 | View | Files | Committed in |
 |---|---|---|
@@ -341,7 +385,8 @@ where the tools write dates or orders of their own.
 
 Figures in this file come from the runs that each names: those of
 "Toward release 1.0.1" from `rebuild_a` (commit f3d1b6a) and its sign-off
-timing group, those of release 1.0 from runs `eco_release` and
+timing group, from `rebuild_c` (commit 3e478a9), `rebuild_d` (ec2d397) and
+`rebuild_e` (ec2d397), those of release 1.0 from runs `eco_release` and
 `rebuild_1_0`, and in the table: the layout,
 timing, power and check figures from the release run of `eco_release`
 (`make signoff` on commit 6f43b98, database from the flow of commit
