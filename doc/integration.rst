@@ -201,7 +201,8 @@ folder, sign-off's timing group read the worst result-port hold at the fast
 corner as +0.0263 ns (``res_d[2]``), the same in ``func`` and ``bist``. In
 the build ``rebuild_d`` of commit ec2d397, whose views are committed, the
 pass itself read the worst result-port hold on its extracted layout as
-+0.0223 ns (``res_d[1]``). The release run of 1.0.1, which is to replace the
++0.0223 ns (``res_d[1]``), and its sign-off read +0.0223 ns as the worst
+hold of the chip. The release run of 1.0.1, which is to replace the
 table above, has not been made.
 
 6 SPI and registers

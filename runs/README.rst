@@ -44,8 +44,8 @@ rebuild_1_0          empty build, sign-off   +0.352      0         -0.013 port  
 rebuild_a            empty build, ECO        +0.289      0         +0.026 port    \-        0      \-                    f3d1b6a
 rebuild_b            empty build, ECO 1      \-          \-        \-             \-        0      \-                    560c2ef
 rebuild_c            empty build, ECO 2      \-          \-        \-             \-        0      \-                    3e478a9
-rebuild_d            empty build, views      \-          \-        +0.022 port    \-        0      \-                    ec2d397
-rebuild_e            empty build, route      \-          \-        \-             \-        0      \-                    ec2d397
+rebuild_d            empty build, sign-off   +0.221      0         +0.022 port    \-        0      \-                    ec2d397
+rebuild_e            empty build, ECO 2      \-          \-        \-             \-        0      \-                    ec2d397
 ===================  ======================  ==========  ========  =============  ========  =====  ====================  ========
 
 The area column gives the synthesized logic area for synthesis runs, the die
@@ -87,10 +87,10 @@ database differed from that of ``rebuild_a``, and it was stopped in its
 third ECO round with no verdict (section 7 of "Repeatable build from an
 empty folder"). ``rebuild_d`` is ``make signoff`` on a clean clone of
 ec2d397 with an empty build folder, whose views are committed (f4cabe9); its
-hold figure is that of the ECO's port pass on its extracted layout, since its
-sign-off step had not ended when this table was written. ``rebuild_e`` is a
-second build of ec2d397 at another path, through detailed routing, for the
-comparison of section 8 of that record.
+sign-off gave SIGNOFF FAIL on ``rebuilt`` alone, since its checkout held the
+views of ``rebuild_a``. ``rebuild_e`` is a
+second build of ec2d397 at another path, compared through its second ECO
+round in section 8 of that record.
 
 2 Records
 =========

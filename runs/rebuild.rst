@@ -238,10 +238,29 @@ The other result pins read +0.0477 ns and more. The views differ from those
 of ``rebuild_a`` in the three Liberty files (the LEF and SDC views are the
 same); at the typical corner the ``clk`` arc's first ``cell_rise`` entry is
 0.86415 ns in ``rebuild_a`` and 0.87931 ns here. The sign-off step of this
-run compares against the views of ``rebuild_a`` that its checkout held, so
-its ``rebuilt`` check fails there by construction (65 entries of the typical
-view alone); the rest of its verdict had not come when this record was
-written.
+run compared against the views of ``rebuild_a`` that its checkout held, so
+its ``rebuilt`` check failed by construction (65 entries of the typical view
+alone). Its verdict, at 02:06 on 2026-12-22:
+
+.. code-block:: text
+
+   SIGNOFF FAIL scs_chip (not signed off): 28 passed; failed: rebuilt;
+   open: routing; not applicable: lock, frozen, levels, faults
+
+=====================================  =========================================
+Figure                                 ``rebuild_d``
+=====================================  =========================================
+Hold, fast corner, ``func``, ``bist``  +0.022297 ns; ``shift`` +0.056202 ns
+Setup, slow corner                     +0.221396 ns; ``shift`` +2.788 ns
+Port skew, clock slew                  0.613 ns, 129 ps
+Power, clock power                     64.23 mW, 14.28 mW
+IR drop                                0.41% (4.39 mV)
+``drc``, ``lvs``                       pass, 27 of 27
+Cells (``size``)                       29,554
+``make signoff`` steps                 8 of 9 (the sign-off step failed)
+=====================================  =========================================
+
+The whole ``make signoff`` ran from 20:58 to 02:10.
 
 Run ``rebuild_e`` built ec2d397 from an empty folder at
 ``/var/cache/jabiru-scs/e/main``, a path of another length, at
@@ -252,6 +271,7 @@ d16a02b93c8c), while their DEF (88b5b47506c3), route guides and metrics are
 the same. From there the detailed-route databases are the same, byte for
 byte (``5_2_route.odb`` 6e3dd8cd46f4, ``5_route.odb`` 884ac7f0a3b4), so the
 bytes that differ in the global-route database do not reach the layout.
-Where they lie was not found. The comparison went no further than detailed
-routing when this record was written; ``rebuild_e``'s ECO was still
-running.
+Where they lie was not found. The first two ECO rounds of both builds
+wrote the same databases too (``5_4_eco_1.odb`` 1aaf4638581b,
+``5_4_eco_2.odb`` 595882dacda8). The comparison went no further when this
+record was written; ``rebuild_e``'s ECO was still running.

@@ -97,11 +97,18 @@ with an empty build folder (from 20:58, the first hours beside `rebuild_c`),
 built the flow to the GDS and the views; the committed views and the pad
 order are its own (commit f4cabe9). Its ECO's port pass read the worst
 result-port hold on the extracted layout at +0.0223 ns (`res_d[1]`) after
-three cells ahead of pads were stepped up. Its sign-off step had not ended
-when this was written, and its `rebuilt` check compares against the views
-of `rebuild_a` that its checkout held. A second build of ec2d397 at another
-path (`rebuild_e`) gave the same databases through detailed routing, byte
-for byte, but for the global-route database, which differs in 692 bytes
+three cells ahead of pads were stepped up. Its sign-off step (20:58 to
+02:10 for the whole `make signoff`) gave SIGNOFF FAIL with `rebuilt` alone
+failed, as it had to, since its checkout held the views of `rebuild_a`, and
+`routing:top_layer` open on its `tool:` row; 28 checks passed, among them
+`slack` (worst hold +0.0223 ns at the fast corner in `func` and `bist`,
+setup +0.221 ns), `drc`, `lvs` (27 of 27) and `record`, and `lock` was not
+applicable in that clone. Its power was 64.23 mW (clock 14.28 mW), IR drop
+0.41%, port skew 0.613 ns, clock slew 129 ps, and the project's own checks
+after sign-off passed (8 of the 9 steps of `make signoff`, the sign-off step
+failed). A second build of ec2d397 at another
+path (`rebuild_e`) gave the same databases through its second ECO round,
+byte for byte, but for the global-route database, which differs in 692 bytes
 with the same DEF and route guides (run record "Repeatable build from an
 empty folder", section 8). The release run of a commit that holds these
 views, which is to give release 1.0.1 its verdict, has not been made.
@@ -217,9 +224,9 @@ Weak points found on the way, not failing any check:
   `rebuild_e`) wrote global-route databases that differ in 692 bytes, with
   the same DEF, route guides and metrics and the same detailed-route
   databases after them. Where those bytes lie was not found. Builds from
-  empty folders have been compared through detailed routing and, for
-  `rebuild_a` and `rebuild_b`, the first ECO round; the rest of the ECO, the
-  GDS stage and the views have not been compared between two builds.
+  empty folders have been compared through the second ECO round; the rest
+  of the ECO, the GDS stage and the views have not been compared between
+  two builds.
 
 * The worst hold slack of release 1.0 was 4.6 ps in the cached database and
   -12.7 ps built from an empty folder, at the result port at the fast
