@@ -305,25 +305,37 @@ found; each row names the run that shows the fix.
 |      | with another core count, and release 1.0's   |            | scripts and kit files                    | ``rebuild_b``, equal stage by  |
 |      | committed views did not match a build from   |            | (``scripts/flow_key.sh``).               | stage                          |
 |      | its sources.                                 |            |                                          |                                |
+|      |                                              |            |                                          | release run                    |
+|      |                                              |            |                                          | ``release_1_0_1``              |
 +------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
 | 39   | The global-route database numbered the pin   | low        | ``pin_access`` runs on one thread        | ``rebuild_b``, global route    |
 |      | access points in the order of the router's   |            | (``flow/tcl/groute_setup.tcl``).         | run twice                      |
 |      | threads, so two builds wrote different       |            |                                          |                                |
 |      | bytes for the same layout.                   |            |                                          |                                |
+|      |                                              |            |                                          | not in full: ``rebuild_d`` and |
+|      |                                              |            |                                          | ``rebuild_e`` still differ in  |
+|      |                                              |            |                                          | 692 bytes (README, weak        |
+|      |                                              |            |                                          | points)                        |
 +------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
 | 40   | The ECO's detailed route stopped with        | high       | Every net of a macro that a changed net  | ``rebuild_a``, ECO rounds      |
 |      | DRT-1231 on an off-grid pin of ``u_hist1``   |            | reaches is routed again with it.         |                                |
 |      | that no changed net used.                    |            |                                          |                                |
+|      |                                              |            |                                          | release run                    |
+|      |                                              |            |                                          | ``release_1_0_1``              |
 +------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
 | 41   | The port session timed the net that it       | high       | A second pass times each result port on  | ``rebuild_a``, sign-off        |
 |      | splits ahead of a result pad on placement    |            | the extracted layout, as sign-off does,  | ``--only timing``              |
 |      | estimates (0.060 pF against 0.021 pF         |            | and steps the cell ahead of the pad up a |                                |
 |      | routed): it read +0.058 ns of hold at        |            | ladder of delay cells until +20 ps.      |                                |
 |      | ``res_d[3]`` where sign-off read -0.008 ns.  |            |                                          |                                |
+|      |                                              |            |                                          | release run                    |
+|      |                                              |            |                                          | ``release_1_0_1``              |
 +------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
 | 42   | The link capture tree took its registers in  | high       | Registers and old nets in the order of   | ``scripts/cts_repeat.sh`` on   |
 |      | the order of the session's handles, so the   |            | their names (``clock_finish.tcl``).      | ec2d397; run ``rebuild_d``     |
 |      | clock tree database changed with the         |            |                                          |                                |
 |      | checkout's path, and the release run of      |            |                                          |                                |
 |      | 3e478a9 routed another layout.               |            |                                          |                                |
+|      |                                              |            |                                          | release run                    |
+|      |                                              |            |                                          | ``release_1_0_1``              |
 +------+----------------------------------------------+------------+------------------------------------------+--------------------------------+

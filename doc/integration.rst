@@ -171,39 +171,32 @@ each other, because they are of one type and see one load.
 
 The port is timed against ``res_clk`` at its pin: the data must be valid 9 ns
 before the capturing rising edge and must not change before the launching one
-(output delay 0 to 9 ns). The figures below come from the sign-off of the
-release run ``eco_release``, with extracted parasitics and 5% OCV, after the
-clock uncertainty of section 3 (50 ps for hold). They are the cached
-database's; a build of release 1.0 from an empty folder read -0.0127 ns of
-hold at ``res_d[3]`` at the fast corner (section 12). They are the worst of the
-result paths that sign-off's reports list.
+(output delay 0 to 9 ns). The figures below come from the sign-off of
+release 1.0.1 (run ``release_1_0_1``, section 12), with extracted parasitics
+and 5% OCV, after the clock uncertainty of section 3 (50 ps for hold). They
+are the worst of the result paths that sign-off's reports list.
 
 =========  ==============  ==============  ==========================
 Corner     Setup slack     Hold slack      Worst pin (setup, hold)
 =========  ==============  ==============  ==========================
-slow       8.295 ns        0.604 ns        ``res_d[0]``, ``res_d[3]``
-typical    9.237 ns        0.195 ns        ``res_d[0]``, ``res_d[3]``
-fast       9.769 ns        0.0046 ns       ``res_d[0]``, ``res_d[3]``
+slow       8.309 ns        0.654 ns        ``res_d[0]``, ``res_d[1]``
+typical    9.248 ns        0.224 ns        ``res_d[0]``, ``res_d[1]``
+fast       9.777 ns        0.0223 ns       ``res_d[0]``, ``res_d[1]``
 =========  ==============  ==============  ==========================
 
 The correlator samples on the rising edge of ``res_clk`` that follows the
 launching one, so at its pins it sees at least 17 ns of setup. The hold margin
-at the fast corner is 4.6 ps above the 50 ps hold uncertainty, the smallest
+at the fast corner is 22.3 ps above the 50 ps hold uncertainty, the smallest
 hold slack of the chip. The ECO puts a buffer or a delay cell ahead of each
-result pad that needs one, in a session that loads the fast corner alone.
-The board must keep each result net, correlator input included, at or below
-10 pF and match the lengths of ``res_clk`` and the data.
+result pad that needs one, in a session that loads the fast corner alone,
+then times each result port a second time on the extracted layout, as
+sign-off does, and puts the next delay cell ahead of a pad whose hold is
+under 20 ps. The board must keep each result net, correlator input included,
+at or below 10 pF and match the lengths of ``res_clk`` and the data.
 
-From commit f3d1b6a the ECO times the result port a second time on the
-extracted layout, as sign-off does, and puts the next delay cell ahead of a
-pad whose hold is under 20 ps. In the build ``rebuild_a`` from an empty
-folder, sign-off's timing group read the worst result-port hold at the fast
-corner as +0.0263 ns (``res_d[2]``), the same in ``func`` and ``bist``. In
-the build ``rebuild_d`` of commit ec2d397, whose views are committed, the
-pass itself read the worst result-port hold on its extracted layout as
-+0.0223 ns (``res_d[1]``), and its sign-off read +0.0223 ns as the worst
-hold of the chip. The release run of 1.0.1, which is to replace the
-table above, has not been made.
+In release 1.0 the same table read 0.0046 ns of hold at ``res_d[3]`` at the
+fast corner on the cached database, and -0.0127 ns in a build of it from an
+empty folder (section 12).
 
 6 SPI and registers
 ===================
@@ -270,19 +263,19 @@ the seal ring, against 25 um in rule Pad.dR. The fill is made in three parts:
   rules,
 * Metal1 and Metal2 fill in 5 um squares around the core.
 
-The densities that the kit's rules measured on the GDS of the run
-``eco_release`` (``scripts/density_check.sh``) are listed below. Every layer
-lies within its limits.
+The densities that the kit's rules measured on the GDS of release 1.0.1
+(run ``release_1_0_1``, ``scripts/density_check.sh``) are listed below.
+Every layer lies within its limits.
 
 =========  =======  ===============
 Layer      Density  Limits
 =========  =======  ===============
-Activ      38.41%   35% to 55%
+Activ      38.42%   35% to 55%
 GatPoly    16.53%   15% at least
-Metal1     47.37%   35% to 60%
-Metal2     36.87%   35% to 60%
-Metal3     38.99%   35% to 60%
-Metal4     41.84%   35% to 60%
+Metal1     47.34%   35% to 60%
+Metal2     36.88%   35% to 60%
+Metal3     39.02%   35% to 60%
+Metal4     41.86%   35% to 60%
 Metal5     41.78%   35% to 60%
 TopMetal1  43.63%   25% to 70%
 TopMetal2  36.64%   25% to 70%
@@ -291,8 +284,8 @@ TopMetal2  36.64%   25% to 70%
 10 Open items
 =============
 
-Release 1.0 is not signed off: its sign-off verdict is SIGNOFF OPEN, with
-one open item, on the run ``eco_release`` on the frozen outline of 2,680 by
+Release 1.0.1 is not signed off: its sign-off verdict is SIGNOFF OPEN, with
+one open item, in the run ``release_1_0_1`` on the frozen outline of 2,680 by
 2,933.28 um (section 12). The items below are open.
 
 ===============================  ==================================================
@@ -305,17 +298,17 @@ Top routing layer                the sign-off check counts the 30 pad to bond pa
 Extra DRC rule parts             left out of the release run, as sign-off leaves
                                  them out at a release of over 10,000 cells; on
                                  the GDS of ``eco_closure`` four of the six parts
-                                 gave no marker and two had not ended after 90
-                                 minutes
+                                 gave no marker and two had not ended after four
+                                 hours
 Surviving mutants                three, which no behaviour at the pins can show
 ===============================  ==================================================
 
-Every other item of sign-off passes in ``eco_release``: setup and hold in
+Every other item of sign-off passes in ``release_1_0_1``: setup and hold in
 every mode at every corner, port skew, clock slew, slew, capacitance and
-fanout, power, drop, DRC with the kit's main and density rules, and LVS. The
-figures of the other sections come from the run that each names. The pad
-positions and the committed hand-off views are those of ``eco_release``
-(section 11).
+fanout, power, drop, DRC with the kit's main and density rules, LVS, and the
+comparison of the committed views with those built. The figures of the
+other sections come from the run that each names. The pad positions and the
+committed hand-off views are those of ``release_1_0_1`` (section 11).
 
 11 Hand-off views
 =================
@@ -356,8 +349,17 @@ the run ``eco_first`` equal those of its sign-off run, apart from the path
 divider character. Views built from a database that is not signed off carry its
 open items.
 
-12 Release 1.0
-==============
+12 Releases
+===========
+
+Release 1.0.1 is commit e16eafd, built from nothing but its commit. On a
+clean clone of it with an empty build folder, ``SIGNOFF_RECORD=1 make signoff
+NUM_CORES=8`` ran once, whole (run ``release_1_0_1``, 2026-12-22, 2 h 9 min),
+and ended with SIGNOFF OPEN (29 checks passed, ``routing`` open on its
+``tool:`` row) and with all nine of the project's own checks passing. The
+views that it built equal the committed ones. The chip GDS with seal ring and
+fill, and every view of section 11, are built from that database by ``make
+views``; their checksums at the release are listed in the README.
 
 Release 1.0 is the database of the run ``eco_release`` with the views of
 commit 6f43b98. On a clean tree of that commit, ``SIGNOFF_RECORD=1 make

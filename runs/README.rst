@@ -46,6 +46,7 @@ rebuild_b            empty build, ECO 1      \-          \-        \-           
 rebuild_c            empty build, ECO 2      \-          \-        \-             \-        0      \-                    3e478a9
 rebuild_d            empty build, sign-off   +0.221      0         +0.022 port    \-        0      \-                    ec2d397
 rebuild_e            empty build, ECO 2      \-          \-        \-             \-        0      \-                    ec2d397
+release_1_0_1        release, sign-off       +0.221      0         +0.022 port    \-        0      cells 607,900 um2     e16eafd
 ===================  ======================  ==========  ========  =============  ========  =====  ====================  ========
 
 The area column gives the synthesized logic area for synthesis runs, the die
@@ -90,7 +91,10 @@ ec2d397 with an empty build folder, whose views are committed (f4cabe9); its
 sign-off gave SIGNOFF FAIL on ``rebuilt`` alone, since its checkout held the
 views of ``rebuild_a``. ``rebuild_e`` is a
 second build of ec2d397 at another path, compared through its second ECO
-round in section 8 of that record.
+round in section 8 of that record. ``release_1_0_1`` is the release run of
+release 1.0.1, ``SIGNOFF_RECORD=1 make signoff NUM_CORES=8`` on a clean
+clone of e16eafd with an empty build folder, recorded in section 9 of that
+record; its cell area is sign-off's.
 
 2 Records
 =========
@@ -131,3 +135,9 @@ flow's ``run`` target on the ECO variant (what ``make route-picture`` runs),
 and ``route_release_small.png`` is scaled from it in the same way. The drop
 maps ``route_release_drop_vdd.png`` and ``route_release_drop_vss.png`` were
 written by ``scripts/drop_map.py`` from the ``ir`` files of the release run.
+``route_release_101.png``, ``route_release_101_small.png``,
+``route_release_101_drop_vdd.png`` and ``route_release_101_drop_vss.png``
+were written in the same ways: the two layout pictures from the final
+database of ``rebuild_d``, which is that of ``release_1_0_1`` byte for byte
+(c79762c02624), and the drop maps from the ``ir`` files of
+``release_1_0_1``.

@@ -273,5 +273,114 @@ byte (``5_2_route.odb`` 6e3dd8cd46f4, ``5_route.odb`` 884ac7f0a3b4), so the
 bytes that differ in the global-route database do not reach the layout.
 Where they lie was not found. The first two ECO rounds of both builds
 wrote the same databases too (``5_4_eco_1.odb`` 1aaf4638581b,
-``5_4_eco_2.odb`` 595882dacda8). The comparison went no further when this
-record was written; ``rebuild_e``'s ECO was still running.
+``5_4_eco_2.odb`` 595882dacda8). ``rebuild_e`` was stopped in its third ECO
+round and not finished, so the comparison went no further; section 9
+compares the whole build with another.
+
+9 The release run of 1.0.1
+==========================
+
+Run ``release_1_0_1`` is ``SIGNOFF_RECORD=1 make signoff NUM_CORES=8`` on a
+clean clone of e16eafd, the commit that holds the views of ``rebuild_d``, at
+``/var/cache/jabiru-scs/rel/main``, with an empty ``build/`` folder (a plain
+folder) and the specification's lock beside the clone, so that ``lock``
+applies. It started at 13:18 on 2026-12-22 and ended at 15:27:18 (2 h 9 min),
+with ``make ci`` on another clone beside it from 14:15 to 14:23 and no other
+build. A first release run of e16eafd, started at 02:29 the same day on
+another machine, was cut off in its sign-off step when that machine was shut
+down; its build folder and log are lost, and the run was made again from the
+start on this machine. Its stages:
+
+=============================================  ========  ==================================
+Stage                                          Ended     Result
+=============================================  ========  ==================================
+synthesis to clock tree                        13:24     ``4_cts.odb`` 450e4c9cf545
+global route                                   13:43     no overflow
+detailed route, filler                         14:02     no marker
+ECO rounds 1, 2 and 3                          14:28     ``5_4_eco_3.odb`` e9792c0e7e8f
+port session, port pass, filler, fill, report  14:38     ``6_final.odb`` c79762c02624
+GDS stream, seal ring, fill, density check     14:42     density check passed
+views                                          14:53     1 h 35 min from the empty folder
+sign-off command                               15:20     SIGNOFF OPEN, ``routing`` open
+the project's steps after sign-off             15:27     9 passed, 0 failed
+=============================================  ========  ==================================
+
+The SHA-1 of its databases against those of ``rebuild_d``, whose checksums
+were taken from its build folder on the machine of the first attempt before
+that machine was shut down:
+
+======================================  ==============  ==============  =============================
+Item                                    ``rebuild_d``   this run        Equal
+======================================  ==============  ==============  =============================
+``4_cts.odb``                           450e4c9cf545    450e4c9cf545    yes
+``5_1_grt.odb``                         a3062c094b7e    a3062c094b7e    yes
+``5_route.odb``                         884ac7f0a3b4    884ac7f0a3b4    yes
+``5_4_eco_1.odb``, ``_2``, ``_3``       1aaf4638581b,   the same        yes
+                                        595882dacda8,
+                                        e9792c0e7e8f
+``5_4_eco_port.odb``                    8318a3d2aef2    8318a3d2aef2    yes
+``6_final.odb``                         c79762c02624    c79762c02624    yes
+``6_final.def``, ``6_final.v``          26bf6618b6b5,   the same        yes
+                                        1720068955c6
+``6_final.gds``, dates blanked          59a4dc78e25d    59a4dc78e25d    yes
+``build/gds/scs_chip.gds``, dates       970a1f958ef2    970a1f958ef2    yes
+blanked
+Liberty, SDC and LEF views              committed       built           yes, byte for byte
+======================================  ==============  ==============  =============================
+
+The GDS streams were compared by ``scripts/gds_compare.py``, which blanks
+the dates that the stream writers put into the header of the library and of
+each structure (400 headers here) and gives the SHA-1 of the rest. On this
+run's files it gave DIFFERENT (exit 1) for ``6_final.gds`` against the
+finished ``build/gds/scs_chip.gds``, which adds the seal ring and fill, and
+failed (exit 2) on the finished stream cut off after 1 MB. The pad order
+that the run built holds the same table as ``doc/pad_order.rst``; the two
+differ in the sentence that names the database, which the committed file
+gives as the run ``rebuild_d``.
+
+The global-route database of this run is that of ``rebuild_d``
+(a3062c094b7e); that of ``rebuild_e`` differs from it in 692 bytes, and so
+did that of the first attempt (d16a02b93c8c in both). Read back in
+OpenROAD, the two databases give the same preferred access points for every
+instance pin and the same flags for every net and instance. The bytes that
+differ lie in 110 records of 131 bytes, each differing in one flag bit,
+twice over, and in 472 bytes further on, whose values look like rising lists
+of ids; of which kind of object these are was not found. They do not reach
+the routed layout.
+
+Its verdict, at 15:20:
+
+.. code-block:: text
+
+   SIGNOFF OPEN scs_chip (not signed off): 29 passed; open: routing; not applicable: frozen, levels, faults, record
+
+``routing`` is open on ``top_layer`` alone (30 bond-pad nets on TopMetal2,
+the ``tool:`` row); the other five routing items pass. ``record`` is not
+applicable because the run writes ``runs/signoff.csv`` instead of comparing
+it. ``make signoff`` ended with ``9 passed, 0 failed``.
+
+Figures of the run, from sign-off's ``report.json`` and the project's steps:
+
+======================================  ==========================================
+Figure                                  Value
+======================================  ==========================================
+Setup, ``func`` and ``bist``, slow      +0.2214 ns, ``u_acc2/sum[18]`` to
+                                        ``u_acc2/best_value[13]``
+Hold, ``func`` and ``bist``, fast       +0.0223 ns, ``res_d[1]``
+Hold and setup, ``shift``               +0.0562 ns (fast), +2.788 ns (slow)
+Result port, slow / typical / fast      setup 8.309 / 9.248 / 9.777 ns at
+                                        ``res_d[0]``; hold 0.654 / 0.224 /
+                                        0.0223 ns at ``res_d[1]``
+Port skew, ``func`` / ``shift``         0.327 ns / 0.613 ns
+Clock slew, typical                     129 ps
+Power, aligned close                    64.23 mW, clock 14.28 mW, pads 16.83 mW
+Core with SRAM accesses counted         47.41 mW
+Static IR drop                          VDD 0.41% (4.39 mV), VSS 0.34% (3.67 mV)
+Electromigration, worst                 39.0% (VDD Metal1 rail)
+BIST power                              35.07 mW, 49.77 mW with SRAM accesses
+Cells, cell area, utilization           29,554, 607,900 um2, 52.6%
+Routed signal nets above Metal5         0 of 39,828 (``scripts/top_layer_check.py``)
+DRC, LVS                                0 counted markers; 27 of 27
+======================================  ==========================================
+
+All of these equal the figures of ``rebuild_d``'s sign-off.

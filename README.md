@@ -10,13 +10,46 @@ magnitudes over up to 64 windows and returns the best phase of each cell on an
 SPI. The chip is one flat level, `scs_chip`, with 48 pads, 12 SRAM macros and
 about 30,000 standard cells, clocked at 117.5 MHz.
 
-<img src="runs/route_release_small.png" width="400" alt="Routed layout of scs_chip">
+<img src="runs/route_release_101_small.png" width="400" alt="Routed layout of scs_chip">
 
-The picture is the routed design of the run `eco_release`, the database of
-release 1.0, on the frozen outline of 2,680 um x 2,933.28 um, without the
-supply grid and fill: the history macros in the west column, the record and
-accumulator macros in the east column, each pair facing across its channel,
-and the combiner in the spine between them.
+The picture is the routed design of release 1.0.1 (run `release_1_0_1`) on
+the frozen outline of 2,680 um x 2,933.28 um, without the supply grid and
+fill: the history macros in the west column, the record and accumulator
+macros in the east column, each pair facing across its channel, and the
+combiner in the spine between them.
+
+## Release 1.0.1
+
+Release 1.0.1 is commit e16eafd, built from nothing but its commit. On a
+clean clone of e16eafd, with an empty `build/` folder (a plain folder, no
+link to a cache) and the specification's lock beside it,
+`SIGNOFF_RECORD=1 make signoff NUM_CORES=8` ran once, whole, from 13:18 to
+15:27 on 2026-12-22 (run `release_1_0_1`, 2 h 9 min):
+
+    SIGNOFF OPEN scs_chip (not signed off): 29 passed; open: routing; not applicable: frozen, levels, faults, record
+    ...
+    9 passed, 0 failed
+
+The design is **not signed off**: SIGNOFF OPEN is not SIGNOFF PASS. The one
+open item is `routing:top_layer`, a limitation of the sign-off command
+(`tool:` row in `signoff/pending`): it counts the 30 signal ports, which lie
+on the bond pads in TopMetal2 as in every padded chip, as nets above Metal5.
+`scripts/top_layer_check.py` stands in and finds none of the router's
+39,828 signal nets above Metal5. Every other check of the command passes,
+`rebuilt` (the committed views equal those built), `lock`, DRC and LVS
+included, and so do all nine steps of `make signoff`.
+
+The worst hold of the chip is +0.0223 ns, at the result pin `res_d[1]` at
+the fast corner in `func` and `bist`; setup is met by +0.221 ns. The run
+built the same databases as `rebuild_d`, the build of ec2d397 from an empty
+folder whose views the release commit holds, byte for byte from synthesis
+to the final database, and the same views and GDS (run record "Repeatable
+build from an empty folder", section 9). `runs/signoff.csv` was written by
+this run; `record` is not applicable in a run that writes the figures
+instead of comparing them. A first release run of e16eafd, started at
+02:29 the same day on another machine, was cut off in its sign-off step
+when that machine was shut down; its results are lost, and the run above
+was made again from the start.
 
 ## Release 1.0
 
@@ -72,11 +105,9 @@ after its repair where sign-off read -0.013 ns on the same database, a gap
 of about 69 ps at the fast corner that the session's aim of 0.05 ns does not
 cover; in `eco_release` the same gap left only +4.6 ps.
 
-## Toward release 1.0.1
+## From release 1.0 to release 1.0.1
 
-Release 1.0.1 is not made yet: no release run, `make signoff` on a clean
-clone of the release commit with an empty build folder (see "Release
-procedure"), has given its verdict.
+The builds and changes below led from release 1.0 to release 1.0.1.
 
 The release run of commit 3e478a9 (run `rebuild_c`, from 19:28 on
 2026-12-21) built the databases of `rebuild_a` through placement, and then
@@ -110,8 +141,8 @@ failed). A second build of ec2d397 at another
 path (`rebuild_e`) gave the same databases through its second ECO round,
 byte for byte, but for the global-route database, which differs in 692 bytes
 with the same DEF and route guides (run record "Repeatable build from an
-empty folder", section 8). The release run of a commit that holds these
-views, which is to give release 1.0.1 its verdict, has not been made.
+empty folder", section 8). The release run of e16eafd, which holds these
+views, is release 1.0.1 (above).
 
 What had landed before:
 
@@ -146,40 +177,40 @@ What had landed before:
 The RTL is frozen (commit 79b3b4c, with the two changes for the `rtl` check
 listed in the specification), and the outline is frozen at 2,680 um x
 2,933.28 um. The table gives each target of the specification beside the
-result of the release run: the database of `eco_release` (the flow of commit
-3558524: the routed database of `route_closure`, taken from the cache, and
-the ECO of 3558524), judged by `make signoff` on commit 6f43b98. Rows that
-name another run say so. These are the cached database's figures: a build of
-release 1.0 from an empty folder gives those of `rebuild_1_0` above.
+result of release 1.0.1: run `release_1_0_1`, `SIGNOFF_RECORD=1 make signoff
+NUM_CORES=8` on a clean clone of e16eafd with an empty build folder. Rows
+that name another run say so. The figures of release 1.0 are in the run
+record "Release run of the closure changes" (runs/); they are the cached
+database's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, `func` and `bist`, slow corner, 5% OCV | slack >= 0 at 8.51 ns | met, worst +0.236 ns (`u_acc4` `sum` to `best_value`) | `eco_release` |
-| Hold, every mode, all corners | slack >= 0 | met, worst +0.0046 ns at `res_d[3]` at the fast corner | `eco_release` |
-| Hold, `shift` | slack >= 0 | met, worst +0.080 ns at the fast corner | `eco_release` |
-| Setup, `shift` at 25 MHz | slack >= 0 | met, +2.80 ns | `eco_release` |
-| Port skew, `func` (link registers) | <= 0.6 ns | 0.322 ns | `eco_release` |
-| Port skew, `shift` (every port register on `clk`) | <= 1.2 ns | 0.657 ns (`eco_closure`: 1.258 ns) | `eco_release` |
-| Clock slew at register pins, typical | <= 150 ps | 122 ps | `eco_release` |
-| Slew, capacitance and fanout | Liberty and SDC limits | no miss (`eco_closure`: 1 capacitance miss) | `eco_release` |
-| Signal layers | Metal1 to Metal5 | router's wires on Metal2 to Metal5; the 30 port connections on the bond pads are on TopMetal2 | `eco_release`, `scripts/top_layer_check.py` |
-| Power, aligned close, slow corner | recorded | 64.23 mW: 47.40 mW of core with the SRAM accesses counted (12.54 mW of it as `power.macro_mw`) and 16.83 mW in the pads; clock power 14.28 mW | `eco_release` |
-| Static IR drop at the aligned-close power | <= 1.6% (2% at 1.25 times) | VDD 0.41% (4.39 mV), VSS 0.34% (3.67 mV); 0.51% and 0.43% at 1.25 times | `eco_release` |
-| Electromigration | < 70% of the LEF DC limit at 1.25 times | pass: worst 38.7% (VDD Metal1 rail), SRAMs at their counted power | `eco_release`, `scripts/em_check.py` |
-| BIST power, four groups of three macros | below the aligned close | 49.79 mW with the SRAM accesses counted (35.09 mW as sign-off prices them), against 64.23 mW | `eco_release`, `scripts/bist_power.sh` |
+| Setup, `func` and `bist`, slow corner, 5% OCV | slack >= 0 at 8.51 ns | met, worst +0.221 ns (`u_acc2` `sum` to `best_value`) | `release_1_0_1` |
+| Hold, every mode, all corners | slack >= 0 | met, worst +0.0223 ns at `res_d[1]` at the fast corner, after the 50 ps hold uncertainty; inside the core +0.056 ns | `release_1_0_1` |
+| Hold, `shift` | slack >= 0 | met, worst +0.056 ns at the fast corner | `release_1_0_1` |
+| Setup, `shift` at 25 MHz | slack >= 0 | met, +2.79 ns | `release_1_0_1` |
+| Port skew, `func` (link registers) | <= 0.6 ns | 0.327 ns | `release_1_0_1` |
+| Port skew, `shift` (every port register on `clk`) | <= 1.2 ns | 0.613 ns | `release_1_0_1` |
+| Clock slew at register pins, typical | <= 150 ps | 129 ps | `release_1_0_1` |
+| Slew, capacitance and fanout | Liberty and SDC limits | no miss | `release_1_0_1` |
+| Signal layers | Metal1 to Metal5 | router's wires on Metal2 to Metal5; the 30 port connections on the bond pads are on TopMetal2 | `release_1_0_1`, `scripts/top_layer_check.py` |
+| Power, aligned close, slow corner | recorded | 64.23 mW: 47.41 mW of core with the SRAM accesses counted (12.54 mW of it as `power.macro_mw`) and 16.83 mW in the pads; clock power 14.28 mW | `release_1_0_1` |
+| Static IR drop at the aligned-close power | <= 1.6% (2% at 1.25 times) | VDD 0.41% (4.39 mV), VSS 0.34% (3.67 mV); a static drop scales with the current, so 0.51% and 0.42% at 1.25 times | `release_1_0_1` |
+| Electromigration | < 70% of the LEF DC limit at 1.25 times | pass: worst 39.0% (VDD Metal1 rail), SRAMs at their counted power | `release_1_0_1`, `scripts/em_check.py` |
+| BIST power, four groups of three macros | below the aligned close | 49.77 mW with the SRAM accesses counted (35.07 mW as sign-off prices them), against 64.23 mW | `release_1_0_1`, `scripts/bist_power.sh` |
 | Aligned-close deadline, last result after last subsum | <= 25,000 ns | 20,578 ns (L1), 10,579 ns (L5) | bench `test=aligned_close`, `test=aligned_close_l5` |
 | Closing latency, FIFO read to result queue | <= 20 cycles | 18 (L1), 16 (L5); RTL assertion holds in every bench run | bench, all runs |
 | Access in the first cycle after each reset | refused in reset, taken after | refused up to the first `lnk_clk` edge, taken from the second, at every release | bench `test=reset_*` |
-| Size | about 30,000 cells | 29,554 cells (sign-off `size`); 29,624 logic cells at the first synthesis | `eco_release`, `synth_h6` |
-| Core utilization | 53% (51% to 55%) | 52.6% (606,202 um2 of cells and 1,669,226 um2 of macros) | `eco_release`, `make final-report` |
-| Outline | 2,680 um x 2,933.28 um | applied | `eco_release` |
-| DRC and LVS | clean | pass: the kit's main and density rules give no counted marker (the extra rule parts were left out, see below); LVS 27 of 27 | `eco_release` |
-| Density with fill | the kit's rules | pass: Metal2 36.87%, every layer within its bounds | `eco_release`, `scripts/density_check.sh` |
-| Scan shift, eight chains | every bit through | pass untimed (in `make signoff`) and at the slow and fast corners (`make scan-sim`) | `eco_release` |
-| Memory BIST on the final netlist | all twelve macros pass, a fault is reported on its macro | pass at both corners; a stuck read bit of `u_acc2` flags `u_acc2` alone | `eco_release`, `make bist-sim` |
-| Testbench coverage | 90% lines and branches | pass: 99.5% of lines, 99.1% of branches | `eco_release` |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30 (one more equivalent), 19 of 20 control; the survivors are first stages of synchronizers | `eco_release` |
-| Netlist against RTL (`rtl`) | proved equal | pass (3,722 of 3,728 next states proved, the rest over random cycles) | `eco_release` |
+| Size | about 30,000 cells | 29,554 cells (sign-off `size`); 29,624 logic cells at the first synthesis | `release_1_0_1`, `synth_h6` |
+| Core utilization | 53% (51% to 55%) | 52.6% (607,900 um2 of cells and 1,669,226 um2 of macros) | `release_1_0_1`, `make final-report` |
+| Outline | 2,680 um x 2,933.28 um | applied | `release_1_0_1` |
+| DRC and LVS | clean | pass: the kit's main and density rules give no counted marker (the extra rule parts were left out, see below); LVS 27 of 27 | `release_1_0_1` |
+| Density with fill | the kit's rules | pass: Metal2 36.88%, every layer within its bounds | `release_1_0_1`, `scripts/density_check.sh` |
+| Scan shift, eight chains | every bit through | pass untimed (in `make signoff`), and at the slow and fast corners (`make scan-sim` on the final database of `rebuild_d`, byte for byte that of `release_1_0_1`); `res_d` settles at most 9.385 ns (slow) and 4.030 ns (fast) after `clk` | `release_1_0_1` |
+| Memory BIST on the final netlist | all twelve macros pass, a fault is reported on its macro | pass at the slow and fast corners; a stuck read bit of `u_acc2` flags `u_acc2` alone | `release_1_0_1` |
+| Testbench coverage | 90% lines and branches | pass: 99.5% of lines, 99.1% of branches | `release_1_0_1` |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30 (one more equivalent), 19 of 20 control; the survivors are first stages of synchronizers | `release_1_0_1` |
+| Netlist against RTL (`rtl`) | proved equal | pass: 14,364 of 14,370 compare points proved, 6 over 20,000 random cycles (`u_sign_gen` counters) | `release_1_0_1` |
 
 ## What is closed and what is open
 
@@ -190,48 +221,44 @@ passing on the RTL and on the synthesized and final netlists), the
 constraints of the three modes, and the flow from synthesis to a routed,
 filled and sealed GDS on the frozen outline with the rebuilt clock
 structure, a scripted ECO of three extraction and repair rounds and a
-fast-corner session for the result port. Every timing, clock, electrical,
-power, drop, DRC and LVS item of sign-off passes, as do the project's own
-checks of electromigration, SRAM access power, BIST power, scan, BIST and
-the final layout. The hand-off views, the pad order and the power-integrity
-records are in place.
+fast-corner session for the result port and a port pass on the extracted
+layout. Release 1.0.1 rebuilds from its own commit: built from an empty
+folder on a clean clone, it equals the committed views. Every timing, clock,
+electrical, power, drop, DRC and LVS item of sign-off passes, as do the
+project's own checks of electromigration, SRAM access power, BIST power,
+scan, BIST and the final layout. The hand-off views, the pad order and the
+power-integrity records are in place.
 
 Open, each in `signoff/pending` or below:
 
-* Release 1.0.1: no release run from an empty build folder on a clean
-  clone has given a verdict. Release 1.0 does not rebuild from its own
-  checkout (run `rebuild_1_0`, SIGNOFF FAIL); its causes are fixed and shown
-  in `rebuild_a` and `rebuild_b` with the timing group of sign-off only. The
-  release run of 3e478a9 (`rebuild_c`) showed one more cause, a clock tree
-  stage that followed the checkout's path, fixed in ec2d397; the views of
-  its build from an empty folder (`rebuild_d`) are committed, and the
-  release run of that commit has not been made.
-
 * `routing:top_layer` is a limitation of the command (`tool:`), tried again
-  in the release run with `signoff` 1.6d and with `--only routing` on the
-  final database of `rebuild_a`, where the other five routing items pass. `scripts/top_layer_check.py`
-  stands in.
+  with `signoff` 1.6d in the release run of 1.0.1 and with `--only routing`
+  on the final database of `rebuild_d`, where the other five routing items
+  pass. `scripts/top_layer_check.py` stands in.
 * The kit's extra DRC rule parts were not run on the release database.
   The sign-off configuration leaves them out (`[decks] extra_rules = false`),
   as sign-off does at a release of over 10,000 cells. On `eco_closure` parts
-  1, 2, 3 and 5 gave no marker after 30 to 60 minutes each, and parts 0 and
-  4 had not ended after 90 minutes; both were started again on that GDS and
-  had not ended when this was written.
+  1, 2, 3 and 5 gave no marker after 30 to 60 minutes each; parts 0 and 4
+  (part 4 holds the latch-up rules) had not ended after four hours on that
+  GDS, and no result of them exists.
 
 Weak points found on the way, not failing any check:
 
-* Two builds of ec2d397 from empty folders at different paths (`rebuild_d`,
-  `rebuild_e`) wrote global-route databases that differ in 692 bytes, with
-  the same DEF, route guides and metrics and the same detailed-route
-  databases after them. Where those bytes lie was not found. Builds from
-  empty folders have been compared through the second ECO round; the rest
-  of the ECO, the GDS stage and the views have not been compared between
-  two builds.
-
+* The global-route database is not the same, byte for byte, in every build
+  from an empty folder: `rebuild_d` and `release_1_0_1` wrote one
+  (a3062c094b7e), `rebuild_e` another (d16a02b93c8c), with the same DEF,
+  route guides and metrics and the same detailed-route databases after
+  them. The pins' preferred access points and the nets' and instances'
+  flags are the same in both; the differing 692 bytes lie in records of
+  131 bytes that differ in one flag bit, and in 472 bytes that look like
+  lists of ids; of which kind of object these are was not found. They do
+  not reach the routed layout (`5_route.odb` 884ac7f0a3b4 in all three
+  builds), and `release_1_0_1` equals `rebuild_d` from synthesis to the
+  views.
 * The worst hold slack of release 1.0 was 4.6 ps in the cached database and
   -12.7 ps built from an empty folder, at the result port at the fast
-  corner. In `rebuild_a` it is +26.3 ps (`res_d[2]`), after the 50 ps hold
-  uncertainty.
+  corner. In release 1.0.1 it is +22.3 ps (`res_d[1]`), after the 50 ps
+  hold uncertainty: above the aim of +20 ps by 2.3 ps.
 * The combiner's constant first-stage bits are asserted by the bench only when
   it is built with `STAGE1_CHECK` (86,016 checks in `aligned_close`, all met),
   because the sign-off `design` check allows no reference into the design from
@@ -245,13 +272,13 @@ Weak points found on the way, not failing any check:
   macro's paths, and the macros' input hold keeps it as early as its trunk
   gives. The final report lists each lead with its read, write and hold
   slacks, all positive.
-* The base variant's results from synthesis to global placement were
-  overwritten during an earlier session by a stray `make route-picture` with
+* Release 1.0: the base variant's results from synthesis to global
+  placement were overwritten during an earlier session by a stray `make route-picture` with
   another core count, which was stopped; the synthesized netlist that
   sign-off reads comes from that rerun. The stage keys did not hold the core
   count, so the later stages were kept on those results.
-* The release stages from synthesis to the routed database were taken from
-  the cache, because their inputs had not changed since `route_closure`.
+* Release 1.0: its stages from synthesis to the routed database were taken
+  from the cache, because their inputs had not changed since `route_closure`.
   `make` on an empty `build/` redoes them, and gives another database:
   release 1.0 does not rebuild (run `rebuild_1_0` above).
 
@@ -267,8 +294,9 @@ power checks, the check of the stage keys (`scripts/key_check.sh`),
 lock,design,bench,coverage,mutants`, the flow through global placement with its
 guard and floorplan check (`make ci-flow`), `signoff run --early` on the placed
 database, and the scan shift simulation of the placed netlist. It ends with a
-line `N passed, N failed`, and took 17 minutes on a clean clone of a082a93
-with an empty HOME (8 passed, 0 failed).
+line `N passed, N failed`, and took 8 minutes on a clean clone of e16eafd with
+the records of release 1.0.1 and an empty HOME (8 passed, 0 failed),
+beside the release run.
 
 The sign-off of the layout:
 
@@ -283,11 +311,14 @@ access power against `power.macro_mw` (`scripts/sram_power.py`),
 electromigration (`scripts/em_check.py`), BIST power
 (`scripts/bist_power.sh`) and the floorplan, clock and macro-hold report
 (`make final-report`). It ends with a line `N passed, N failed`. From an
-empty build the base stages took 1 h 50 min to the routed database in run
-`rebuild_a` (a second build beside it), and its three-round ECO 1 h 5 min;
-the GDS stage of `eco_release` took 29 min, at `NUM_CORES=8`. With the flow's results in
-place, the release run of `make signoff` took 1 h 41 min, 1 h 25 min of it
-in the sign-off command (DRC the longest). `SIGNOFF_RECORD=1 make signoff`
+From an empty build folder, in run `release_1_0_1` at `NUM_CORES=8`,
+the base stages took 44 min to the routed database (13:18 to 14:02), the
+three ECO rounds 26 min, the port session, port pass and final report
+10 min, the GDS stage with its density check and the views 15 min (views at
+14:53), and the sign-off step 34 min (to 15:27), 27 min of it in the
+sign-off command (DRC the longest); `make ci` ran beside it from 14:15 to
+14:23. `rebuild_d`, the same build on another machine, took 4 h 1 min to
+the views. `SIGNOFF_RECORD=1 make signoff`
 also renews `runs/signoff.csv` from the run.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
@@ -320,11 +351,13 @@ A release is built from nothing but its commit:
    NUM_CORES=8` once, whole. Its verdict, its open rows and its figures are
    the release's, and `runs/signoff.csv` is renewed from it.
 
-The build of step 1 took 4 h 1 min from the empty folder to the views in
-run `rebuild_d` (with other builds beside it for part of the time).
-Release 1.0 was not built so: its stages up to routing came from a cache
-(see its section above). Built from an empty folder, release 1.0 took
-4 h 23 min (run `rebuild_1_0`).
+The release run of 1.0.1 (`release_1_0_1`) started from an empty build
+folder and took 2 h 9 min at `NUM_CORES=8`, 1 h 35 min of it to the views,
+with only `make ci` beside it for 8 minutes. The build of step 1 took
+4 h 1 min to the views in run `rebuild_d` on another machine, with other
+builds beside it for part of the time. Release 1.0 was not built so: its
+stages up to routing came from a cache (see its section above). Built from
+an empty folder, release 1.0 took 4 h 23 min (run `rebuild_1_0`).
 
 Tools the project needs: the machine's `signoff` command (the project's
 sign-off; only SIGNOFF PASS is signed off), OpenROAD with OpenROAD-flow-scripts
@@ -339,9 +372,9 @@ builds the hand-off views from the final database once the GDS stage has run,
 writes them to `build/views/`, and copies the LEF, Liberty and SDC views into
 `views/` and the pad order into `doc/pad_order.rst`. Sign-off compares the
 committed views with the built ones (`[[rebuilt]]`). The committed views are
-those of `rebuild_d`, the build of commit ec2d397 from an empty folder
-(its Liberty views differ from those of `rebuild_a`; its LEF and SDC views
-do not). The checksums of release 1.0 are listed below.
+those of `rebuild_d`, the build of commit ec2d397 from an empty folder, and
+the release run of 1.0.1 built the same (`rebuilt` passed). The checksums
+of release 1.0.1 are listed below.
 
 | View | Files | Committed in |
 |---|---|---|
@@ -354,23 +387,23 @@ do not). The checksums of release 1.0 are listed below.
 | Pad order | `pad_order.rst` | `doc/pad_order.rst` |
 
 The checksums of every view, the GDS included, are checked from the project's
-root with `sha256sum -c build/views/SHA256SUMS`. At release 1.0 (run
-`eco_release`) they were:
+root with `sha256sum -c build/views/SHA256SUMS`. At release 1.0.1 (run
+`release_1_0_1`) they were:
 
-    b26407d91867734148456c995e99ce47dab4eaee89b99aa6cc25b46f99309afc  build/gds/scs_chip.gds
-    ed509d45df1d122e4c30fe382f765036acbae9152491cc845bdd34defdde865a  build/views/scs_chip_slow_1p08V_125C.spef
-    61d17749b7fa4d46a27a66e6f8fa67cf8708e494b0372241e1e44b49026d8742  build/views/scs_chip_typ_1p20V_25C.spef
-    9b2e699ec1f13f6411e6246f39c251bd74e4f4fac2f33b01cdfe26f05eb9d97e  build/views/scs_chip_fast_1p32V_m40C.spef
-    3853f8b0244bd25653debe2cbb52a674c82de596abb85a538a4e558bbd58aa34  build/views/scs_chip_slow_1p08V_125C.lib
-    db20c481d037c07de224f9d26bb55ee0b0cff8134e7b64931003f909a9c4135e  build/views/scs_chip_typ_1p20V_25C.lib
-    134c76c9ec52593b95f80b99dd10ad298c397fed58a9528ab1baaf8a47b46b70  build/views/scs_chip_fast_1p32V_m40C.lib
+    58f80d401f931bde4f04721a5da5d84bb60d61af5d11894a7d0bebd54120d310  build/gds/scs_chip.gds
+    fb96928cacbc8f5668e20ee07298f81087a680fc17fdfdba1a86d2a47bb9ce78  build/views/scs_chip_slow_1p08V_125C.spef
+    5ecc0d18c51a7e6f0237d8864a531950dd4ff60d46a0247593708593dabec006  build/views/scs_chip_typ_1p20V_25C.spef
+    2ab6ff5eb97061130dedc08cac9d6d4df39b8cb1e6df0fe67bb6eb59a2b8da75  build/views/scs_chip_fast_1p32V_m40C.spef
+    e2c023e820bb295928497b944040892de712b2105dd8c6c3166528700cb11bb6  build/views/scs_chip_slow_1p08V_125C.lib
+    fec25e779ef79b7a129c5b8cae6ff0c4a9ca20da668a612b411e61984186c553  build/views/scs_chip_typ_1p20V_25C.lib
+    f798704d9a381e10d90edbb156befdbca2bb0715152a4522eb50124d8f08872e  build/views/scs_chip_fast_1p32V_m40C.lib
     2d172ef92f2c08181f1554d533abaa82f40a8e287e5fc3dc464bcd5735e7b3ef  build/views/scs_chip_func.sdc
     04adbc2785eed79bd30172227ba9b9b2e9881a1e58aaeecd4f302facb7939c4a  build/views/scs_chip_shift.sdc
     19a0e38b332795c7e1b9ffeb19d3278a0313a735b88125928bbcbb470c2deb56  build/views/scs_chip_bist.sdc
     a96e8b4645dbc64142e5fddef0378d4c79f8f0f62b7d1785dc1c14af46cf134f  build/views/scs_chip.lef
-    8fbcbdb8e65936fa0a1a0db1d4d8241cc11937385469028ba1e40023fa700ab2  build/views/scs_chip.v
-    866cc2337c4b74be9bf45366929940b976a5a61dc08cb710763131fdc5e91adc  build/views/scs_chip.pg.v
-    e3bc829652f2a8ab19c86dab887a77d97eba8a9fab85cbf17da1ae0e73902fc4  build/views/pad_order.rst
+    1d31ecabe5179aff9bd8cec7c27f8ffa65d38b9803225a5973a2b832e855bdda  build/views/scs_chip.v
+    341baef9fba92306f2279090ef28cecb727cacf1ba5e373dd233bce4147a1e24  build/views/scs_chip.pg.v
+    c066f57c0fbc2226272323d82d6f9910d9b6ac516e28e91bfe60b6b490434365  build/views/pad_order.rst
 
 The GDS, the netlists and the SPEF are rebuilt by `make gds` and
 `make views`; a rebuild on another machine may differ in these checksums
@@ -390,12 +423,12 @@ where the tools write dates or orders of their own.
 | `views/` | LEF, Liberty and SDC views of the chip, written by `make views` |
 | `runs/` | run table, run records, pictures |
 
-Figures in this file come from the runs that each names: those of
-"Toward release 1.0.1" from `rebuild_a` (commit f3d1b6a) and its sign-off
-timing group, from `rebuild_c` (commit 3e478a9), `rebuild_d` (ec2d397) and
-`rebuild_e` (ec2d397), those of release 1.0 from runs `eco_release` and
-`rebuild_1_0`, and in the table: the layout,
-timing, power and check figures from the release run of `eco_release`
-(`make signoff` on commit 6f43b98, database from the flow of commit
-3558524), the timed scan simulations from `make scan-sim` on the same
-database, and the synthesis count from c1adbde.
+Figures in this file come from the runs that each names. Those of
+"Release 1.0.1", of the table and of the hand-off checksums come from run
+`release_1_0_1`, `SIGNOFF_RECORD=1 make signoff NUM_CORES=8` on a clean
+clone of commit e16eafd with an empty build folder; later commits change
+only records. Those of "From release 1.0 to release 1.0.1" come from
+`rebuild_a` (commit f3d1b6a) and its sign-off timing group, from
+`rebuild_c` (commit 3e478a9), `rebuild_d` (ec2d397) and `rebuild_e`
+(ec2d397); those of release 1.0 from runs `eco_release` and `rebuild_1_0`;
+the synthesis count from c1adbde.
