@@ -98,7 +98,7 @@ $(eval $(call stage,global_place,pdn,$(addprefix $(PROJECT)/flow/tcl/,place_setu
   do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
 $(eval $(call stage,place,global_place,$(PROJECT)/flow/tcl/supply.tcl,Placement,3_place.odb,\
   do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
-$(eval $(call stage,cts,place,$(addprefix $(PROJECT)/flow/tcl/,clock_prepare.tcl clock_balance.tcl clock_finish.tcl),Clock_tree,4_cts.odb,\
+$(eval $(call stage,cts,place,$(addprefix $(PROJECT)/flow/tcl/,clock_prepare.tcl clock_resize.tcl clock_balance.tcl clock_finish.tcl),Clock_tree,4_cts.odb,\
   do-4_1_cts do-4_cts))
 $(eval $(call stage,groute,cts,$(addprefix $(PROJECT)/flow/tcl/,groute_setup.tcl route_setup.tcl antennas.tcl),Global_route,5_1_grt.odb,\
   do-5_1_grt))
@@ -118,7 +118,7 @@ ECO_WORK    := $(WORK)/results/ihp-sg13g2/scs_chip/eco
 ECO_ROUNDS_STAMP := $(WORK)/stamps/eco/rounds
 ECO_STAMP   := $(WORK)/stamps/eco/eco
 ECO_ROUND_FILES := $(addprefix $(PROJECT)/flow/tcl/,eco_extract.tcl eco.tcl eco_route.tcl \
-                     final_names.tcl route_setup.tcl rc.tcl) \
+                     final_names.tcl route_setup.tcl rc.tcl clock_resize.tcl) \
                    $(PROJECT)/flow/sdc/scs_chip.sdc
 ECO_PORT_FILES  := $(addprefix $(PROJECT)/flow/tcl/,eco_extract.tcl eco_load.tcl eco_port_hold.tcl eco_port_trim.tcl eco_route.tcl \
                      final_names.tcl route_setup.tcl rc.tcl) \
@@ -248,6 +248,53 @@ final-report:
 	  FINAL_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	  FINAL_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
 	  FINAL_SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json
+
+# Clock network and hold-fixing cells of the signed-off database at the
+# typical corner, with sign-off's parasitics where its run left them, and
+# the sign-off power table split by part (scripts/power_split.py)
+POWER_OUT   := $(PROJECT)/build/power
+SURVEY_SPEF  = $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/typ*.spef))
+
+.PHONY: clock-survey power-split hold-correlation
+clock-survey:
+	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT)/flow/tcl/clock_survey.tcl RUN_LOG_NAME_STEM=6_clock_survey \
+	  SURVEY_CORNER=typ SURVEY_DB=$(ECO_WORK)/6_final.odb SURVEY_SPEF=$(SURVEY_SPEF) \
+	  SURVEY_OUT=$(POWER_OUT)
+
+power-split: clock-survey
+	python3 scripts/power_split.py $(SIGNOFF_OUT)/power/instances.tsv $(POWER_OUT)/clock_cells.tsv \
+	  $(POWER_OUT)/hold_cells.tsv | tee $(POWER_OUT)/power_split.txt
+
+# Hold of the signed-off database as the ECO reads it (its own extraction,
+# both corners, the flow's mode) and as sign-off reads it (the fast corner
+# alone, sign-off's parasitics, each mode), compared by endpoint group
+HOLD_OUT := $(PROJECT)/build/hold
+CORR_WORK = $(WORK)/results/ihp-sg13g2/scs_chip/corr
+ORFS_CORR = $(FLOW_ENV) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+            DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(WORK) FLOW_VARIANT=corr NUM_CORES=$(NUM_CORES) \
+            FILL_CONFIG=$(FILL_RULES)
+
+hold-correlation:
+	mkdir -p $(HOLD_OUT) $(CORR_WORK)
+	$(ORFS_CORR) run ECO_SOURCE=$(ECO_WORK)/6_final.odb \
+	  RUN_SCRIPT=$(PROJECT)/flow/tcl/eco_extract.tcl RUN_LOG_NAME_STEM=hold_extract
+	$(ORFS_CORR) run RUN_SCRIPT=$(PROJECT)/flow/tcl/hold_read.tcl RUN_LOG_NAME_STEM=hold_read_eco \
+	  HOLD_READ_KIND=eco HOLD_READ_DB=$(ECO_WORK)/6_final.odb HOLD_READ_SPEF_DIR=$(CORR_WORK) \
+	  HOLD_READ_BELOW=0.3 HOLD_READ_OUT=$(HOLD_OUT)/eco.tsv
+	$(ORFS_CORR) run RUN_SCRIPT=$(PROJECT)/flow/tcl/hold_read.tcl RUN_LOG_NAME_STEM=hold_read_estimate \
+	  HOLD_READ_KIND=estimate HOLD_READ_DB=$(ECO_WORK)/6_final.odb \
+	  HOLD_READ_BELOW=0.3 HOLD_READ_OUT=$(HOLD_OUT)/estimate.tsv
+	for mode in func shift bist; do \
+	  $(ORFS_CORR) run RUN_SCRIPT=$(PROJECT)/flow/tcl/hold_read.tcl RUN_LOG_NAME_STEM=hold_read_$$mode \
+	    HOLD_READ_KIND=signoff HOLD_READ_MODE=$$mode HOLD_READ_DB=$(ECO_WORK)/6_final.odb \
+	    HOLD_READ_SPEF=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
+	    HOLD_READ_BELOW=0.3 HOLD_READ_OUT=$(HOLD_OUT)/$$mode.tsv; \
+	done
+	for reading in eco estimate; do \
+	  echo "$$reading reading against sign-off's"; \
+	  python3 scripts/hold_correlation.py $(HOLD_OUT)/$$reading.tsv $(HOLD_OUT)/func.tsv \
+	    $(HOLD_OUT)/shift.tsv $(HOLD_OUT)/bist.tsv; \
+	done | tee $(HOLD_OUT)/correlation.txt
 
 # ==============================================================================
 # Targets

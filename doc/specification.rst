@@ -958,3 +958,39 @@ bist      0              0            as func, with ``bist_enable`` held at 1 by
 The clock uncertainty is 0.25 ns for setup and 50 ps for hold in all modes. The
 link and result port budgets of the interface specification, section 1, hold in
 func and bist, because BIST clocks the same ports.
+
+13 Power targets of release 1.1
+===============================
+
+Release 1.1 recovers power at the function, speed, outline and pads of
+release 1.0.1. Each target is measured by the whole sign-off run of the
+release, with the workload, mode and corner of release 1.0.1 (the aligned
+close, ``func``, slow corner for power). The release 1.0.1 figures are those
+of run ``release_1_0_1`` (README, section "Release 1.0.1").
+
+============================================  ==============  ====================
+Item                                          Release 1.0.1   Release 1.1
+============================================  ==============  ====================
+Clock power (``clock_power_mw``)              14.28 mW        at most 9.0 mW
+Power at the aligned close (``power_mw``,     64.23 mW        at most 58.0 mW
+SRAM accesses counted)
+Worst hold slack, every mode and corner       +0.0223 ns      at least +0.020 ns
+Worst setup slack, ``func`` and ``bist``,     +0.221 ns       at least +0.200 ns
+slow corner
+Power of the cells that fix hold (hold        not measured    recorded, lower than
+repair, port hold cells, clock delay cells)                   release 1.0.1
+Every other target of the README's table      as in the       still met, same
+                                              README          verdict
+============================================  ==============  ====================
+
+The setup floor gives up 21 ps of the released margin for the skew that a
+resized clock tree moves; power recovery itself keeps every path it touches
+at +0.200 ns or more. Cells that fix hold are judged by their power in the
+sign-off power table (``power/instances.tsv``), not by a count: the final
+report counts only the hold repair cells (``hold*``), while clock delay cells
+that stand in for hold buffers switch every cycle and count in the clock
+power. Clock slew at register pins stays at most 150 ps at the typical
+corner, port skew within its bars (0.6 ns in ``func``, 1.2 ns in
+``shift``), utilization 51% to 55%, and IR drop, electromigration, density, DRC and LVS as in release
+1.0.1. The pads' power is set by the loads of the interface specification
+and is not a target.

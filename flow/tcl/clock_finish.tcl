@@ -171,6 +171,10 @@ puts "clock_finish: $split buffers to keep clock fanout within 8"
 detailed_placement
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] clock_resize.tcl]
+detailed_placement
+estimate_parasitics -placement
+
 source [file join [file dirname [info script]] clock_balance.tcl]
 
 # ------------------------------------------------------------------------------
@@ -563,7 +567,8 @@ set cells [dict create]
 set area  0.0
 foreach inst [$block getInsts] {
   set name [lindex [split [$inst getName] /] end]
-  if {![regexp {^(clkbuf|clkload|clock_|link_capture|sram_)|_pad_buffer|_tap$} $name]} continue
+  if {![regexp {^(clkbuf|clkload|clock_|link_capture|sram_)|_pad_buffer|_tap$} $name] &&
+      ![regexp {^(clkbuf|clkload)} [$inst getName]]} continue
   set master [$inst getMaster]
   dict incr cells [$master getName]
   set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
@@ -571,6 +576,33 @@ foreach inst [$block getInsts] {
 puts $report [format "\nClock tree cells: %d, %.0f um2" [tcl::mathop::+ {*}[dict values $cells]] $area]
 dict for {master count} [lsort -stride 2 $cells] {
   puts $report [format "  %-24s %5d" $master $count]
+}
+
+# Power of the clock tree cells and clock gates at the slow corner, on the
+# estimated parasitics, with the clocks of the SDC as activity: the driving
+# cell carries its net's switching power, register and SRAM clock pins
+# included, so the sum follows the tree's sizes. Sign-off's figure comes
+# from the simulated workload at the typical corner.
+set scene [sta::find_scene slow]
+set parts [dict create]
+foreach inst [$block getInsts] {
+  set name   [lindex [split [$inst getName] /] end]
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_*lgcp* $master]} {
+    set kind "clock gates"
+  } elseif {[regexp {^(clkbuf|clkload|clock_|link_capture|sram_)|_pad_buffer|_tap$} $name] ||
+            [regexp {^(clkbuf|clkload)} [$inst getName]]} {
+    set kind [expr {[regexp {^(clock|sram_clock|link_capture)_delay} $name] ? "delay cells" : "buffers and inverters"}]
+  } else {
+    continue
+  }
+  lassign [sta::instance_power [get_cells [$inst getName]] $scene] internal switching leakage
+  dict set parts $kind [lmap a [expr {[dict exists $parts $kind] ? [dict get $parts $kind] : {0 0 0}}] \
+    b [list $internal $switching $leakage] {expr {$a + $b}}]
+}
+puts $report "\nClock tree power, slow corner, estimated parasitics (mW): internal, switching, leakage"
+dict for {kind values} [lsort -stride 2 $parts] {
+  puts $report [format "  %-24s %8.3f %8.3f %8.5f" $kind {*}[lmap v $values {expr {$v * 1e3}}]]
 }
 
 puts $report "\nSRAM clock taps (ns): lead over the registers of the macro's own paths, worst slack"
