@@ -59,14 +59,18 @@ for name in OpenROAD/bin/openroad OpenROAD/bin/sta OpenROAD/bin/yosys-abc yosys/
   fi
 done
 
-# Every file of the flow's scripts and the platform, by name and content
+# Every file of the flow's scripts and the platform, by name and content.
+# Python's byte-code caches are left out: KLayout writes them into the kit
+# the first time a GDS step loads its Python modules, which changed every
+# stage's key in the middle of a build and ran it again from synthesis.
 tree() {
   local label=$1; shift
   local folder
   for folder in "$@"; do
     [ -e "$folder" ] || fail "$folder is missing"
   done
-  echo "$label $(find "$@" -type f | LC_ALL=C sort | xargs sha1sum | sha1sum | cut -d' ' -f1)"
+  echo "$label $(find "$@" -type d -name __pycache__ -prune -o -type f ! -name '*.pyc' -print |
+    LC_ALL=C sort | xargs sha1sum | sha1sum | cut -d' ' -f1)"
 }
 
 tree flow "$FLOW_HOME/Makefile" "$FLOW_HOME/scripts" "$FLOW_HOME/util" "$FLOW_HOME/platforms/ihp-sg13g2"

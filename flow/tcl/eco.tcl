@@ -117,8 +117,16 @@ puts "eco: $split clock nets split"
 # Slow clock edges
 # ------------------------------------------------------------------------------
 
-# A clock buffer whose register pins see more than 0.3 ns of slew at the
-# slow corner is given the next drive strength
+# A clock buffer whose loads see more slew at the slow corner than the aim
+# that clock_resize.tcl sized the tree to is given the next drive strength,
+# so that the extracted wires of the routed tree keep the clock slew bar of
+# the typical corner. The aim is read from that script, which states it once.
+set source [open [file join [file dirname [info script]] clock_resize.tcl]]
+set text [read $source]
+close $source
+if {![regexp -line {^set ::scs::clock_slew_aim ([0-9.]+)$} $text -> clock_slew_aim]} {
+  error "eco: no clock slew aim in clock_resize.tcl"
+}
 set upsized 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -132,10 +140,12 @@ foreach net [$block getNets] {
     set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
-  if {$worst < 0.3} continue
+  if {$worst <= $clock_slew_aim} continue
   set next [dict get {1 2 2 4 4 8 8 16 16 16} $strength]
   if {$next == $strength} continue
-  $source swapMaster [[ord::get_db] findMaster sg13g2_buf_$next]
+  # replace_cell keeps the parasitics read from the SPEF consistent, where
+  # swapMaster left them so that insert_buffer stopped with EST-0104
+  replace_cell [get_cells [$source getName]] sg13g2_buf_$next
   incr upsized
 }
 puts "eco: $upsized clock buffers upsized"
@@ -264,10 +274,20 @@ foreach line [split $violators \n] {
 }
 puts "eco: $cap_buffers drivers over their capacitance limit buffered"
 
-# The parasitics are extracted and scaled as sign-off's. Setup aims 0.1 ns
-# above zero for the nets that this round routes anew, which it times on
-# estimates; the next round times them extracted.
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+# The parasitics are extracted and scaled as sign-off's. Setup aims 0.22 ns
+# above zero, 20 ps over the release's floor of +0.200 ns, for the nets that
+# this round routes anew, which it times on estimates; the next round times
+# them extracted.
+repair_timing -setup -setup_margin 0.22 -repair_tns 100 -verbose
+
+# Power recovery in the first round: the resizer takes cells down a size
+# on paths whose slack stays at 0.25 ns or more, so that every path it
+# touches keeps the release's floor of +0.200 ns with room for the reroute.
+# The later rounds time its changes extracted and repair what fell short.
+if {[regexp {5_4_eco_1\.odb$} $::env(ECO_OUTPUT)]} {
+  repair_timing -recover_power 100 -setup_margin 0.25 -verbose
+  report_worst_slack -max
+}
 
 # The forwarded res_clk brings its slow latency into the fast hold check
 # while both corners are loaded, so the result port keeps out of this repair
