@@ -249,21 +249,24 @@ final-report:
 	  FINAL_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
 	  FINAL_SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json
 
-# Clock network and hold-fixing cells of the signed-off database at the
-# typical corner, with sign-off's parasitics where its run left them, and
-# the sign-off power table split by part (scripts/power_split.py)
-POWER_OUT   := $(PROJECT)/build/power
-SURVEY_SPEF  = $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/typ*.spef))
+# Clock network and hold-fixing cells of the signed-off database with
+# sign-off's parasitics: at the typical corner for the clock slew bar, and
+# at the slow corner, where sign-off takes the power, for the sign-off power
+# table split by part (scripts/power_split.py)
+POWER_OUT := $(PROJECT)/build/power
 
 .PHONY: clock-survey power-split hold-correlation
 clock-survey:
-	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT)/flow/tcl/clock_survey.tcl RUN_LOG_NAME_STEM=6_clock_survey \
-	  SURVEY_CORNER=typ SURVEY_DB=$(ECO_WORK)/6_final.odb SURVEY_SPEF=$(SURVEY_SPEF) \
-	  SURVEY_OUT=$(POWER_OUT)
+	for corner in typ slow; do \
+	  spef=$$(ls $(SIGNOFF_OUT)/parasitics/$${corner}_*.spef); \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(PROJECT)/flow/tcl/clock_survey.tcl \
+	    RUN_LOG_NAME_STEM=6_clock_survey_$$corner SURVEY_CORNER=$$corner \
+	    SURVEY_DB=$(ECO_WORK)/6_final.odb SURVEY_SPEF=$$spef SURVEY_OUT=$(POWER_OUT)/$$corner; \
+	done
 
 power-split: clock-survey
-	python3 scripts/power_split.py $(SIGNOFF_OUT)/power/instances.tsv $(POWER_OUT)/clock_cells.tsv \
-	  $(POWER_OUT)/hold_cells.tsv | tee $(POWER_OUT)/power_split.txt
+	python3 scripts/power_split.py $(SIGNOFF_OUT)/power/instances.tsv $(POWER_OUT)/slow/clock_cells.tsv \
+	  $(POWER_OUT)/slow/hold_cells.tsv | tee $(POWER_OUT)/power_split.txt
 
 # Hold of the signed-off database as the ECO reads it (its own extraction,
 # both corners, the flow's mode) and as sign-off reads it (the fast corner

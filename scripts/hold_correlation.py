@@ -41,8 +41,10 @@ def read_table(path):
             value = float(slack)
         except ValueError as error:
             raise InputError(f"{path}:{number}: slack {slack!r}") from error
-        if pin in rows:
-            raise InputError(f"{path}:{number}: {pin} twice")
+        # A pin that two clocks reach, such as a port of the FIFO behind
+        # the clock mux, has a row for each: the worst counts
+        if pin in rows and rows[pin][1] <= value:
+            continue
         rows[pin] = (group, value)
     if not rows:
         raise InputError(f"{path}: no endpoints")

@@ -143,12 +143,20 @@ foreach net [$block getNets] {
   if {$worst <= $clock_slew_aim} continue
   set next [dict get {1 2 2 4 4 8 8 16 16 16} $strength]
   if {$next == $strength} continue
-  # replace_cell keeps the parasitics read from the SPEF consistent, where
-  # swapMaster left them so that insert_buffer stopped with EST-0104
   replace_cell [get_cells [$source getName]] sg13g2_buf_$next
   incr upsized
 }
 puts "eco: $upsized clock buffers upsized"
+
+# A resized cell leaves the parasitics read from the SPEF in a state that
+# stops the next insert_buffer with EST-0104, so they are estimated and read
+# again as at the start
+if {$upsized} {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_$corner.spef
+  }
+}
 
 # ------------------------------------------------------------------------------
 # Clock muxes
