@@ -65,6 +65,7 @@ proc scs::clock_role {inst} {
   if {[$inst isPad] || [string match sg13g2_IOPad* $master]} { return "clock pad" }
   if {[string match sg13g2_*lgcp* $master]} { return "clock gate" }
   if {[string match sg13g2_mux* $master]}   { return "clock mux" }
+  if {[string match sg13g2_antenna* $master]} { return "antenna diode" }
   if {[regexp {^clkload} $full]}            { return "dummy load" }
   if {[regexp {^clkbuf_} $full]}            { return "tree buffer" }
   if {[regexp {^clock_delay} $name]}        { return "balance delay" }
