@@ -15,6 +15,7 @@
 # missing figure never reads as zero.
 
 source $::env(PLATFORM_TCL)
+source [file join [file dirname [info script]] pin_group.tcl]
 
 set corner $::env(SURVEY_CORNER)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
@@ -135,87 +136,64 @@ proc scs::is_sink {inst} {
   return [expr {[$master isBlock] || [$master isSequential]}]
 }
 
-# From each clock pad's core-side net downwards, through every cell that is
-# not a register or a macro. A cell whose output is a data net, such as the
-# output pad of the forwarded clock, ends the walk.
+# Driver of a net, or NULL
+proc scs::driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# From the given nets downwards, through every cell that is not a register
+# or a macro, each cell one level below its driver (::level); the register
+# and macro pins reached go to ::sinks. A cell whose output is a data net,
+# such as the output pad of the forwarded clock, ends the walk.
+proc scs::walk_clock {queue} {
+  while {[llength $queue]} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set depth [expr {[dict get $::level [[scs::driver_inst $net] getName]] + 1}]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[scs::is_sink $inst]} {
+        lappend ::sinks $iterm
+        continue
+      }
+      if {[dict exists $::level [$inst getName]] ||
+          [regexp {^sg13g2_IOPad} [[$inst getMaster] getName]]} continue
+      dict set ::level [$inst getName] $depth
+      set output [scs::output_iterm $inst]
+      if {$output ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+}
+
+# From each clock pad's core-side net
 set level [dict create]
+set sinks [list]
 set queue [list]
 foreach port {clk lnk_clk} {
   set pad [scs::pad $port]
   dict set level [$pad getName] 0
   lappend queue [[$pad findITerm p2c] getNet]
 }
-set sinks [list]
-while {[llength $queue]} {
-  set net   [lindex $queue 0]
-  set queue [lrange $queue 1 end]
-  set driver NULL
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  set depth [expr {[dict get $level [$driver getName]] + 1}]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst   [$iterm getInst]
-    set master [$inst getMaster]
-    if {[scs::is_sink $inst]} {
-      lappend sinks $iterm
-      continue
-    }
-    if {[dict exists $level [$inst getName]]} continue
-    set output [scs::output_iterm $inst]
-    if {[regexp {^sg13g2_IOPad} [$master getName]]} continue
-    dict set level [$inst getName] $depth
-    if {$output ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
-      lappend queue [$output getNet]
-    }
-  }
-}
+scs::walk_clock $queue
 
 # Clocks that a register divides, such as the serial clock, start at the
 # register's output. They are found by the CLOCK nets that the walk above
 # did not reach.
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
-  set driver NULL
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq "NULL" || [dict exists $level [$driver getName]]} continue
-  if {[scs::is_sink $driver]} {
-    dict set level [$driver getName] 0
-    set queue [list $net]
-    while {[llength $queue]} {
-      set here  [lindex $queue 0]
-      set queue [lrange $queue 1 end]
-      set from NULL
-      foreach iterm [$here getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set from [$iterm getInst]
-        }
-      }
-      set depth [expr {[dict get $level [$from getName]] + 1}]
-      foreach iterm [$here getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[scs::is_sink $inst]} {
-          lappend sinks $iterm
-          continue
-        }
-        if {[dict exists $level [$inst getName]]} continue
-        dict set level [$inst getName] $depth
-        set output [scs::output_iterm $inst]
-        if {$output ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
-          lappend queue [$output getNet]
-        }
-      }
-    }
-    dict set level [$driver getName] divider
-  }
+  set driver [scs::driver_inst $net]
+  if {$driver eq "NULL" || [dict exists $level [$driver getName]] || ![scs::is_sink $driver]} continue
+  dict set level [$driver getName] 0
+  scs::walk_clock [list $net]
+  dict set level [$driver getName] divider
 }
 
 set tsv [open $out/clock_cells.tsv w]
@@ -389,25 +367,7 @@ proc scs::is_buffer {inst} {
 }
 
 proc scs::group_of_pin {iterm} {
-  set inst [$iterm getInst]
-  set pin  [[$iterm getMTerm] getName]
-  if {[[$inst getMaster] isBlock]} {
-    return "SRAM inputs"
-  }
-  if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
-    return "result port"
-  }
-  if {$pin eq "SCD"} {
-    return "scan inputs"
-  }
-  set clock [$inst findITerm CLK]
-  if {$clock ne "NULL" && [$clock getNet] ne "NULL" &&
-      [regexp {link_capture} [[$clock getNet] getName]]} {
-    return "link capture"
-  }
-  set parts [split [$inst getName] /]
-  set unit [expr {[lindex $parts 0] eq "u_core" && [llength $parts] > 2 ? [lindex $parts 1] : "top"}]
-  return "other: $unit"
+  return [scs::pin_group [$iterm getInst] [[$iterm getMTerm] getName]]
 }
 
 proc scs::hold_groups {inst} {

@@ -50,31 +50,14 @@ if {$kind in {eco estimate}} {
 
 set block [ord::get_db_block]
 
-# Endpoint group of a pin: the result port, SRAM inputs, scan inputs of
-# registers, the link capture registers, or other register inputs by unit
+# Endpoint group of a pin (pin_group.tcl), ports being the result port
+source [file join [file dirname [info script]] pin_group.tcl]
 proc scs::endpoint_group {pin} {
   if {[get_property $pin is_port]} {
     return "result port"
   }
-  set cell [get_cells -of_objects $pin]
-  set inst [sta::sta_to_db_inst $cell]
-  if {[[$inst getMaster] isBlock]} {
-    return "SRAM inputs"
-  }
-  if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
-    return "result port"
-  }
-  if {[get_property $pin lib_pin_name] in {SCD SCE}} {
-    return "scan inputs"
-  }
-  set clock [$inst findITerm CLK]
-  if {$clock ne "NULL" && [$clock getNet] ne "NULL" &&
-      [regexp {link_capture} [[$clock getNet] getName]]} {
-    return "link capture"
-  }
-  set parts [split [$inst getName] /]
-  return [expr {[lindex $parts 0] eq "u_core" && [llength $parts] > 2 ?
-                "other: [lindex $parts 1]" : "other: top"}]
+  return [scs::pin_group [sta::sta_to_db_inst [get_cells -of_objects $pin]] \
+    [get_property $pin lib_pin_name]]
 }
 
 set below $::env(HOLD_READ_BELOW)
