@@ -122,12 +122,16 @@ export POST_RESIZE_TCL        = $(FLOW_DIR)/tcl/supply.tcl
 # deep in place of 12 to 16, and leaf clusters of 100 um at most hold the
 # ungated leaves within about 0.45 ns of each other before balancing. The
 # few roots that the tree builder leaves above 8 loads are split in
-# clock_finish.tcl.
+# clock_finish.tcl. The tree builder's dummy loads (227 inverters on the
+# leaves) cost 0.44 mW at sign-off in release 1.0.1 and balanced nothing that
+# clock_balance.tcl does not: without them the tree stage read 0.6 mW less
+# clock power and the same skew (0.264 against 0.258 ns).
 export CTS_CLUSTER_SIZE       = 8
 export CTS_CLUSTER_DIAMETER   = 100
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-                                -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER)
+                                -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+                                -dont_use_dummy_load
 
 export PRE_CTS_TCL            = $(FLOW_DIR)/tcl/clock_prepare.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/tcl/clock_finish.tcl
@@ -136,8 +140,12 @@ export POST_CTS_TCL           = $(FLOW_DIR)/tcl/clock_finish.tcl
 # again on the built tree
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Repair works on estimated parasitics, so it aims 80 ps above the sign-off
-# bar to leave room for the extracted layout
+# Repair works on estimated parasitics, so it aims 80 ps above zero to leave
+# room for the extracted layout. On the final database of release 1.0.1 the
+# estimates read from 0.155 ns less to 0.192 ns more hold than sign-off, by
+# endpoint, with medians of 0 to 0.08 ns by endpoint group (run record
+# "Power recovery", hold correlation); the ECO repairs the rest on the
+# extracted layout.
 export HOLD_SLACK_MARGIN      = 0.08
 
 # ==============================================================================

@@ -298,9 +298,15 @@ if {[regexp {5_4_eco_1\.odb$} $::env(ECO_OUTPUT)]} {
 }
 
 # The forwarded res_clk brings its slow latency into the fast hold check
-# while both corners are loaded, so the result port keeps out of this repair
+# while both corners are loaded, so the result port keeps out of this repair.
+# The aim is 20 ps above zero plus the largest offset between the hold that
+# the last round read on its input and sign-off's on the final database of
+# release 1.0.1, by endpoint group: 29 ps at the SRAM inputs, 22 ps in the
+# history rows, 9 ps or less elsewhere (run record "Power recovery"). On one
+# database the rounds' reading equals sign-off's within 0.1 ps. repair_timing
+# takes one margin, so the largest group's aim serves all.
 set_false_path -hold -to [get_ports {res_d[*] res_valid}]
-repair_timing -hold -hold_margin 0.08 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
 
 detailed_placement
 check_placement -verbose
