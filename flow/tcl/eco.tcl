@@ -289,11 +289,17 @@ puts "eco: $cap_buffers drivers over their capacitance limit buffered"
 repair_timing -setup -setup_margin 0.22 -repair_tns 100 -verbose
 
 # Power recovery in the first round: the resizer takes cells down a size
-# on paths whose slack stays at 0.25 ns or more, so that every path it
-# touches keeps the release's floor of +0.200 ns with room for the reroute.
-# The later rounds time its changes extracted and repair what fell short.
+# on paths with slack. It does not hold the setup margin that it is given:
+# in the first trial it took the worst slack of the round from +0.426 to
+# -0.056 ns over 990 cells. Setup repair therefore runs again at once with
+# the same aim of 0.22 ns, so that the round leaves every path that the
+# recovery touched at the release's floor of +0.200 ns or more with room
+# for the reroute; the later rounds time the changes extracted and repair
+# what fell short.
 if {[regexp {5_4_eco_1\.odb$} $::env(ECO_OUTPUT)]} {
   repair_timing -recover_power 100 -setup_margin 0.25 -verbose
+  report_worst_slack -max
+  repair_timing -setup -setup_margin 0.22 -repair_tns 100 -verbose
   report_worst_slack -max
 }
 
