@@ -311,8 +311,13 @@ if {[regexp {5_4_eco_1\.odb$} $::env(ECO_OUTPUT)]} {
 # history rows, 9 ps or less elsewhere (run record "Power recovery"). On one
 # database the rounds' reading equals sign-off's within 0.1 ps. repair_timing
 # takes one margin, so the largest group's aim serves all.
+# Hold repair keeps setup at the round's aim of 0.22 ns: without a setup
+# margin it may take setup slack down to zero, and in the first trial of
+# release 1.1 the third round started at +0.22 ns and the final layout
+# ended at +0.149 ns, with a 0.65 ns hold delay cell on the worst path
+# (u_acc4 sum to best_value).
 set_false_path -hold -to [get_ports {res_d[*] res_valid}]
-repair_timing -hold -hold_margin 0.05 -verbose
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.22 -verbose
 
 detailed_placement
 check_placement -verbose
