@@ -148,10 +148,11 @@ foreach net [$block getNets] {
 }
 puts "eco: $upsized clock buffers upsized"
 
-# A resized cell leaves the parasitics read from the SPEF in a state that
-# stops the next insert_buffer with EST-0104, so they are estimated and read
-# again as at the start
-if {$upsized} {
+# A resized cell or a split net leaves the parasitics read from the SPEF in
+# a state that stops the next insert_buffer or repair_design with EST-0104
+# (two split nets in a third round with no resized cell did), so they are
+# estimated and read again as at the start
+if {$upsized || $split} {
   estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_$corner.spef
