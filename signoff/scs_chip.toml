@@ -239,3 +239,23 @@ built     = "build/views/*.sdc"
 # 60 minutes, and parts 0 and 4 had not ended after 90 minutes.
 [decks]
 extra_rules = false
+
+# ----------------------------------------------------------------------------
+# Power targets of release 1.1 (specification, section 13)
+# ----------------------------------------------------------------------------
+
+[[goal]]
+figure = "clock_power_mw"
+max    = 9.0
+
+[[goal]]
+figure = "power_mw"
+max    = 58.0
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.020
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.200

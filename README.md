@@ -289,7 +289,8 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs the model's unit tests, the tests of the electromigration and SRAM
-power checks, the check of the stage keys (`scripts/key_check.sh`),
+power checks and of the power split and hold correlation scripts, the check
+of the stage keys (`scripts/key_check.sh`),
 `signoff run signoff/scs_chip.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement with its
 guard and floorplan check (`make ci-flow`), `signoff run --early` on the placed
@@ -327,7 +328,11 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 or kept by), `make flow-print-NAME` (a flow variable as the stages see it),
 `make groute-picture` and `make route-picture` (pictures for `runs/`),
 `make scan-sim` and `make bist-sim` (netlist simulations at the slow and fast
-corners), `make xcheck` (four-state reset check) and `make clean`. Results go
+corners), `make xcheck` (four-state reset check), `make clock-survey` and
+`make power-split` (the clock network, the cells that fix hold and the
+sign-off power split by part, after `make signoff`), `make
+hold-correlation` (the ECO's and the tree stage's hold readings against
+sign-off's by endpoint group) and `make clean`. Results go
 to `build/`, which is never committed.
 
 A stage is redone when anything that changes its result changes. Its key
