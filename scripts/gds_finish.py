@@ -3,7 +3,7 @@
 # ==============================================================================
 #
 # Usage: klayout -b -r scripts/gds_finish.py -rd input=IN.gds -rd output=OUT.gds
-#          [-rd metal_fill=Metal1,Metal2] [-rd tile=400]
+#          [-rd metal_fill=Metal1,Metal2] [-rd core_metal_fill=Metal3] [-rd tile=400]
 #        $PYTHON_EXE scripts/gds_finish.py IN.gds OUT.gds takes the defaults.
 
 import json
@@ -100,6 +100,7 @@ GATPOLY_FILL = (5, 22)
 PASSIV, DFPAD = (9, 0), (41, 0)
 EDGESEAL, EDGESEAL_BOUNDARY = (39, 0), (39, 4)
 NO_METAL_FILL = (160, 0)
+TRANS = (26, 0)
 
 # Shapes on these never make a cell a device: the router's vias and the
 # flow's metal fill
@@ -374,6 +375,58 @@ for name in metal_fill:
     sites, tiles = fill(area, metal_site, metal_site, [((number, 22), metal_box)])
     log(f"{name} fill: {area_mm2(area.area()):.3f} mm2 open, {sites} squares of {metal_side} um "
         f"in {tiles} tiles, {100 * sites * metal_box.area() / die_area:.2f}% of the die")
+
+# ------------------------------------------------------------------------------
+# Metal fill over cells that hold none of the layer
+# ------------------------------------------------------------------------------
+
+# ORFS's fill in the core places the kit's 2 x 5 um figure only where it
+# fits between the router's wires, and in one 800 um window over the spine
+# Metal3 then covered 24.93% against the 25% of MFil.h. For the layers
+# named here, squares of the smallest fill width (MFil.a1) go wherever the
+# layer is free: over every standard cell, since those hold none of it, and
+# never over a cell that holds it (SRAM macros, pads). They keep the same
+# distance as the squares above from any shape of the layer, the router's
+# wires and ORFS's fill included, and from TRANS (MFil.d).
+core_metal_fill = [name for name in str(given.get("core_metal_fill", "Metal3")).split(",") if name]
+for name in core_metal_fill:
+    if name not in METALS or name in metal_fill:
+        fail(f"core_metal_fill layer {name} unknown or also in metal_fill")
+small_side = rule("MFil_a1")
+small_site = small_side + metal_space
+small_box = centred(small_site, small_site, small_side, small_side)
+trans_keep_out = flat(TRANS).sized(um(rule("MFil_d")))
+holds_layer = {}
+
+
+def holds(cell_index, number):
+    key = (cell_index, number)
+    if key not in holds_layer:
+        cell = layout.cell(cell_index)
+        holds_layer[key] = any(
+            layout.get_info(index).layer == number and not cell.begin_shapes_rec(index).at_end()
+            for index in layout.layer_indexes())
+    return holds_layer[key]
+
+
+for name in core_metal_fill:
+    number = METALS[name]
+    keep_out = no_metal_fill + trans_keep_out
+    holders = db.Region()
+    for instance in top.each_inst():
+        if is_device(instance.cell_index) and holds(instance.cell_index, number):
+            holders.insert(instance.bbox())
+    keep_out += holders.sized(um(metal_space))
+    for index in layout.layer_indexes():
+        if layout.get_info(index).layer == number:
+            shapes = top.begin_shapes_rec(index)
+            shapes.unselect_cells(devices)
+            keep_out += db.Region(shapes).sized(um(metal_space))
+    area = core_side - keep_out
+    area.merge()
+    sites, tiles = fill(area, small_site, small_site, [((number, 22), small_box)])
+    log(f"{name} fill over cells: {area_mm2(area.area()):.3f} mm2 open, {sites} squares of "
+        f"{small_side} um in {tiles} tiles, {100 * sites * small_box.area() / die_area:.2f}% of the die")
 
 # ------------------------------------------------------------------------------
 # Output
