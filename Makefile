@@ -249,6 +249,26 @@ final-report:
 	  FINAL_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
 	  FINAL_SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json
 
+# The scan_en trace of the floorplan check on a bad input: the final
+# database with an inverter ahead of one clock gate's test pin. The check
+# must fail, and name that gate.
+PROBE_DIR := $(PROJECT)/build/probe
+.PHONY: probe-scan-enable
+probe-scan-enable:
+	@mkdir -p $(PROBE_DIR)
+	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT)/flow/tcl/probe_scan_enable.tcl RUN_LOG_NAME_STEM=6_probe_scan_enable \
+	  PROBE_DB=$(ECO_WORK)/6_final.odb PROBE_OUT=$(PROBE_DIR)/scan_enable.odb > $(PROBE_DIR)/probe.log 2>&1
+	@gate=$$(sed -n 's/^probe_scan_enable: GATE //p' $(PROBE_DIR)/probe.log); \
+	 [ -n "$$gate" ] || { echo "probe-scan-enable: FAIL, no gate was changed"; exit 1; }; \
+	 if $(ORFS_ECO) run RUN_SCRIPT=$(PROJECT)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=6_probe_check \
+	      CHECK_DB=$(PROBE_DIR)/scan_enable.odb > $(PROBE_DIR)/check.log 2>&1; then \
+	   echo "probe-scan-enable: FAIL, the check passed with $$gate inverted"; exit 1; \
+	 elif grep -qF "FAIL  clock gate $$gate does not take scan_en" $(PROBE_DIR)/check.log; then \
+	   echo "probe-scan-enable: PASS, the check names $$gate"; \
+	 else \
+	   echo "probe-scan-enable: FAIL, the check failed without naming $$gate (see $(PROBE_DIR)/check.log)"; exit 1; \
+	 fi
+
 # Clock network and hold-fixing cells of the signed-off database with
 # sign-off's parasitics: at the typical corner for the clock slew bar, and
 # at the slow corner, where sign-off takes the power, for the sign-off power

@@ -326,7 +326,10 @@ if {[llength $plain_flops] || $scan_flops == 0} {
   pass "$scan_flops flops, every one a scan flop"
 }
 
-# Clock gates take scan_en on their test pin, through buffers at most
+# Clock gates take scan_en on their test pin, through buffers at most. The
+# kit's delay gates are buffers too: the ECO's power recovery swaps a repair
+# buffer of the scan_en tree for sg13g2_dlygate4sd3_1, the same function at
+# less drive. Inverters, logic gates and anything else stop the trace.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set enable_nets [list]
 foreach iterm [$scan_enable getITerms] {
@@ -339,7 +342,9 @@ foreach iterm [$scan_enable getITerms] {
 for {set k 0} {$k < [llength $enable_nets]} {incr k} {
   foreach iterm [[lindex $enable_nets $k] getITerms] {
     set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+    set master [[$inst getMaster] getName]
+    if {([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate4sd*_1 $master])
+        && [$iterm isInputSignal]} {
       set out [$inst findITerm X]
       if {[$out getNet] ni $enable_nets} {
         lappend enable_nets [$out getNet]
