@@ -52,9 +52,12 @@ $(VIEWS_OUT)/scs_chip_%.sdc: $(VIEWS_DB) $(VIEWS_TCL)/views_sdc.tcl $(PROJECT)/f
 # Timing models, one session per corner
 # ==============================================================================
 
+# write_timing_model orders a pin's timing groups differently from one
+# session to the next; scripts/liberty_order.py puts them in one order.
 $(VIEWS_OUT)/scs_chip_%.lib: $(VIEWS_OUT)/scs_chip_%.spef $(VIEWS_OUT)/scs_chip_func.sdc \
-                             $(VIEWS_TCL)/views_liberty.tcl
+                             $(VIEWS_TCL)/views_liberty.tcl $(PROJECT)/scripts/liberty_order.py
 	$(call views-openroad,views_liberty.tcl,7_views_liberty_$*,$@,VIEW_CORNER=$*)
+	python3 $(PROJECT)/scripts/liberty_order.py $@ || { rm -f $@; exit 1; }
 
 # ==============================================================================
 # Abstract, netlists and pad order

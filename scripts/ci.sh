@@ -14,6 +14,7 @@ step em_check python3 -m unittest tests/test_em_check.py
 step sram_power python3 -m unittest tests/test_sram_power.py
 step power_split python3 -m unittest tests/test_power_split.py
 step hold_correlation python3 -m unittest tests/test_hold_correlation.py
+step liberty_order python3 -m unittest tests/test_liberty_order.py
 
 # Stage keys: the thread count enters them, and the caller's environment
 # does not reach the flow
