@@ -977,8 +977,8 @@ SRAM accesses counted)
 Worst hold slack, every mode and corner       +0.0223 ns      at least +0.020 ns
 Worst setup slack, ``func`` and ``bist``,     +0.221 ns       at least +0.200 ns
 slow corner
-Power of the cells that fix hold (hold        not measured    recorded, lower than
-repair, port hold cells, clock delay cells)                   release 1.0.1
+Power of the cells that fix hold (hold        0.572 mW (run   recorded, lower than
+repair, port hold cells, clock delay cells)   split_1_0_1)    release 1.0.1
 Every other target of the README's table      as in the       still met, same
                                               README          verdict
 ============================================  ==============  ====================

@@ -47,6 +47,13 @@ rebuild_c            empty build, ECO 2      \-          \-        \-           
 rebuild_d            empty build, sign-off   +0.221      0         +0.022 port    \-        0      \-                    ec2d397
 rebuild_e            empty build, ECO 2      \-          \-        \-             \-        0      \-                    ec2d397
 release_1_0_1        release, sign-off       +0.221      0         +0.022 port    \-        0      cells 607,900 um2     e16eafd
+split_1_0_1          empty build, sign-off   +0.221      0         +0.022 port    \-        0      cells 607,900 um2     c82af3d
+exp0                 clock tree              -0.017      \-        +0.080         \-        \-     clock 48,102 um2      c82af3d
+exp1                 clock tree              +0.090      \-        +0.080         \-        \-     clock 16,516 um2      24d98d1
+exp2                 clock tree              +0.086      \-        +0.076         \-        \-     clock 13,873 um2      77862f0
+recovery_a           ECO, sign-off stopped   +0.149      0         +0.032 port    \-        \-     \-                    24d98d1
+recovery_b           empty build, sign-off   +0.309      0         +0.039 port    \-        0      cells 573,437 um2     c4dd883
+release_1_1          release, sign-off       +0.309      0         +0.039 port    \-        0      cells 573,437 um2     a3c2c22
 ===================  ======================  ==========  ========  =============  ========  =====  ====================  ========
 
 The area column gives the synthesized logic area for synthesis runs, the die
@@ -95,6 +102,17 @@ round in section 8 of that record. ``release_1_0_1`` is the release run of
 release 1.0.1, ``SIGNOFF_RECORD=1 make signoff NUM_CORES=8`` on a clean
 clone of e16eafd with an empty build folder, recorded in section 9 of that
 record; its cell area is sign-off's.
+``split_1_0_1`` is ``make signoff`` on a clean clone of c82af3d (the
+records of release 1.0.1) with an empty build folder, run to split the
+power of release 1.0.1; ``exp0`` to ``exp2`` are scratch runs of the tree
+stage alone on its placement, with the flow's estimated parasitics, whose
+setup and hold are the flow's after the repair that follows the tree and
+whose area is that of the clock tree cells; their commit is the one whose
+tree stage builds the same database. ``recovery_a`` and ``recovery_b`` are
+the two attempts of the power recovery and ``release_1_1`` the release run
+of release 1.1, whose verdict was SIGNOFF FAIL on ``rebuilt`` (the order of
+the Liberty timing groups). All of these are recorded in "Power
+recovery".
 
 2 Records
 =========
@@ -122,6 +140,7 @@ File                        Title
 ``route_release.rst``       Release run of the closure changes
 ``rebuild.rst``             Repeatable build from an empty folder
 ``port_hold.rst``           Result-port hold at its cause
+``power_recovery.rst``      Power recovery
 ==========================  ===========================================
 
 The layout pictures ``place_first.png`` and ``place_first_small.png`` are
@@ -141,3 +160,10 @@ were written in the same ways: the two layout pictures from the final
 database of ``rebuild_d``, which is that of ``release_1_0_1`` byte for byte
 (c79762c02624), and the drop maps from the ``ir`` files of
 ``release_1_0_1``.
+``clock_tree_release_11.png`` is the flow's picture of the ``clk`` tree of
+the final database of ``release_1_1`` (``cts_clk.webp.png`` of the ECO
+variant's reports), and ``route_release_11.png`` and
+``route_release_11_small.png`` are its routed layout from ``make
+route-picture``, scaled as above; ``route_release_11_drop_vdd.png`` and
+``route_release_11_drop_vss.png`` were written by ``scripts/drop_map.py``
+from the ``ir`` files of ``release_1_1``.

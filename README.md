@@ -10,13 +10,89 @@ magnitudes over up to 64 windows and returns the best phase of each cell on an
 SPI. The chip is one flat level, `scs_chip`, with 48 pads, 12 SRAM macros and
 about 30,000 standard cells, clocked at 117.5 MHz.
 
-<img src="runs/route_release_101_small.png" width="400" alt="Routed layout of scs_chip">
+<img src="runs/route_release_11_small.png" width="400" alt="Routed layout of scs_chip">
 
-The picture is the routed design of release 1.0.1 (run `release_1_0_1`) on
+The picture is the routed design of release 1.1 (run `release_1_1`) on
 the frozen outline of 2,680 um x 2,933.28 um, without the supply grid and
 fill: the history macros in the west column, the record and accumulator
 macros in the east column, each pair facing across its channel, and the
 combiner in the spine between them.
+
+## Release 1.1
+
+Release 1.1 recovers power at the function, speed, outline and pads of
+release 1.0.1 (specification, section 13; run record "Power recovery").
+Its release run, `SIGNOFF_RECORD=1 make signoff NUM_CORES=8` on a clean
+clone of commit a3c2c22 with an empty `build/` folder (a plain folder, no
+link to a cache) and the specification's lock beside it, ran once, whole,
+from 03:28 to 05:57 on 2026-12-23 (run `release_1_1`, 2 h 29 min):
+
+    SIGNOFF FAIL scs_chip (not signed off): 28 passed; failed: rebuilt; open: routing; not applicable: frozen, levels, faults, record
+    ...
+    7 passed, 2 failed
+
+The design is **not signed off**. Two items of the sign-off command are
+not passed:
+
+* `rebuilt` failed: the run built the same final database as `recovery_b`,
+  whose views a3c2c22 holds, byte for byte (`6_final.odb` b1ee26698a8b),
+  but the three Liberty views held the timing groups of some pins in
+  another order (102 entries a view, the `rising_edge` and `falling_edge`
+  arcs of `res_clk` first among them), with the same values: OpenROAD's
+  `write_timing_model` orders them differently from one session to the
+  next. Since commit 8c9dfe6, `scripts/liberty_order.py` sorts each pin's
+  timing groups after the model is written; with it, the views of both
+  builds are equal byte for byte, and are committed. On the release
+  database, `make views-build` with 8c9dfe6 and `signoff run --only
+  rebuilt` pass (7 of 7). **A whole release run of 8c9dfe6 or later from an
+  empty folder has not been made**, so no commit of release 1.1 has yet
+  passed `rebuilt` in one run from nothing but its commit.
+* `routing:top_layer`, the `tool:` row of release 1.0.1, tried again in
+  this run: it counts the 30 signal ports on the bond pads in TopMetal2 as
+  nets above Metal5, and `scripts/top_layer_check.py` stands in and finds
+  none of the router's 40,121 signal nets above Metal5.
+
+Every other check of the command passes, `lock`, DRC, LVS and the four
+goals of release 1.1 included. Of the nine steps of `make signoff`, the
+sign-off step failed as above and the final report failed on its outline
+proposal (below); SRAM access power, electromigration, BIST power, scan
+shift, the reset check, the timed BIST simulation and the top-layer check
+passed.
+
+Against release 1.0.1 (same workload, mode and corner):
+
+| Target of release 1.1 | Release 1.0.1 | Release 1.1 | Verdict |
+|---|---|---|---|
+| Clock power (`clock_power_mw`), at most 9.0 mW | 14.28 mW | 6.97 mW | met |
+| Power at the aligned close (`power_mw`, SRAM accesses counted), at most 58.0 mW | 64.23 mW | 56.67 mW | met |
+| Worst hold, every mode and corner, at least +0.020 ns | +0.0223 ns | +0.0394 ns (`res_valid`, fast) | met |
+| Worst setup, `func` and `bist`, slow corner, at least +0.200 ns | +0.221 ns | +0.309 ns | met |
+| Power of the cells that fix hold, lower than 1.0.1 | 0.572 mW | 0.651 mW | **missed** |
+| Everything else in the target table | as in the table | see the table | met, but for the outline proposal and `rebuilt` (above) |
+
+The clock tree is sized to its loads: of its 942 tree buffers 45 stay
+`sg13g2_buf_16`, where release 1.0.1 had 940 at 16x, and the tree is built
+without dummy loads. The tree buffers' power fell from 12.25 to 5.66 mW.
+The ECO's first round runs the resizer's power recovery (1,095 cells a size
+down) and repairs setup at once to +0.22 ns; hold repair aims at 0.05 ns,
+from the correlation of the ECO's readings with sign-off's by endpoint
+group, and keeps setup at 0.22 ns. No SRAM access is left to stop, so the
+RTL and `power.macro_mw` are unchanged.
+
+Two targets are missed, after two attempts (`recovery_a`, `recovery_b`):
+
+* The cells that fix hold cost 0.651 mW against 0.572 mW. The hold repair
+  cells fell from 954 to 789, but the clock delay cells of the balance pass
+  rose from 135 to 257 (0.437 to 0.532 mW): with smaller buffers the
+  ungated tree arrives later, and more gated branches are delayed to meet
+  it. A third attempt was not started.
+* The final report (`make final-report`, a step of `make signoff`) sizes a
+  core for 53% utilization from the cell area, for comparison with the
+  frozen outline, and fails where that core would leave less than a
+  channel under the macro columns: 175.7 um against 180 um, with 34,000 um2
+  less cell area than in release 1.0.1. The outline is frozen by the
+  specification and kept; the layout's utilization is 51.8%, inside 51% to
+  55%.
 
 ## Release 1.0.1
 
@@ -105,6 +181,55 @@ after its repair where sign-off read -0.013 ns on the same database, a gap
 of about 69 ps at the fast corner that the session's aim of 0.05 ns does not
 cover; in `eco_release` the same gap left only +4.6 ps.
 
+## From release 1.0.1 to release 1.1
+
+The runs and changes below led from release 1.0.1 to release 1.1; each is
+recorded in the run record "Power recovery".
+
+* Run `split_1_0_1`, `make signoff` on a clean clone of c82af3d with an
+  empty build folder, rebuilt release 1.0.1 (every database but the
+  global-route one with the SHA-1 of `release_1_0_1`) and split its power by
+  part (`make power-split`): 14.28 mW of clock power, 12.25 mW of it in 940
+  tree buffers that were all `sg13g2_buf_16`, leaves with 36 fF of load
+  included; 227 dummy loads (0.44 mW); cells that fix hold 0.572 mW, three
+  quarters of it in 135 clock delay cells; every SRAM enabled for the
+  accesses that the function asks and no more.
+* The tree stage sizes every buffer of the register tree to its loads
+  (`flow/tcl/clock_resize.tcl`), by depth and then by name, before the
+  balance pass and before the SRAM taps are aimed, and builds the tree
+  without dummy loads. Scratch runs of the tree stage (`exp0` to `exp2`)
+  took the clock tree from 48,102 to 13,873 um2 and its estimated power
+  from 14.65 to 7.18 mW, with typical clock slew 117 ps at register pins.
+* The ECO steps a clock buffer one size up where its routed load sees more
+  than the slew aim, and reads the parasitics again after a resize or a
+  split; it runs the resizer's power recovery in its first round and
+  repairs setup to 0.22 ns at once; hold repair aims at 0.05 ns, from the
+  correlation of its readings with sign-off's by endpoint group (`make
+  hold-correlation`: within 0.1 ps on one database, and up to 29 ps lost at
+  SRAM inputs between the last round and the final layout), and keeps
+  setup at 0.22 ns.
+* Attempt 1 (`recovery_a`, 24d98d1, sign-off stopped by hand before DRC and
+  LVS): clock power 7.74 mW, power 57.49 mW, but setup +0.149 ns, below the
+  floor of +0.200 ns, through a hold delay cell with no setup margin, and
+  cells that fix hold 0.660 mW.
+* Attempt 2 (`recovery_b`): a first build was lost with its machine; the
+  build of e90a649 from an empty folder failed the kit's density rule
+  MFil.h in one window over the spine (Metal3 24.935% against 25%).
+  `scripts/gds_finish.py` now adds 2 um Metal3 filler squares over the
+  standard cells (c4dd883, 25.04% in that window). Its sign-off met the
+  four goals of release 1.1 (clock power 6.97 mW, power 56.67 mW, hold
+  +0.0394 ns, setup +0.309 ns); `rebuilt` and `record` failed, as they had
+  to, on the views and figures of release 1.0.1. Its final report found 31
+  clock gates "not taking scan_en": the power recovery had swapped a
+  repair buffer of the `scan_en` tree for a delay gate, which the trace did
+  not follow. It follows the kit's delay gates now, and `make
+  probe-scan-enable` shows it failing on an inverted test pin (a3c2c22).
+  Its views and pad order are committed (caf96b3).
+* The release run of a3c2c22 (`release_1_1`, see "Release 1.1") built the
+  same databases as `recovery_b` and failed `rebuilt` on the order of the
+  Liberty timing groups alone; `scripts/liberty_order.py` puts them in one
+  order (8c9dfe6).
+
 ## From release 1.0 to release 1.0.1
 
 The builds and changes below led from release 1.0 to release 1.0.1.
@@ -177,40 +302,47 @@ What had landed before:
 The RTL is frozen (commit 79b3b4c, with the two changes for the `rtl` check
 listed in the specification), and the outline is frozen at 2,680 um x
 2,933.28 um. The table gives each target of the specification beside the
-result of release 1.0.1: run `release_1_0_1`, `SIGNOFF_RECORD=1 make signoff
-NUM_CORES=8` on a clean clone of e16eafd with an empty build folder. Rows
-that name another run say so. The figures of release 1.0 are in the run
+results of release 1.1 (run `release_1_1`, `SIGNOFF_RECORD=1 make signoff
+NUM_CORES=8` on a clean clone of a3c2c22 with an empty build folder) and of
+release 1.0.1 (run `release_1_0_1`, the same on e16eafd). Rows that name
+another run say so; the last five rows are the power targets of release
+1.1 (specification, section 13). The figures of release 1.0 are in the run
 record "Release run of the closure changes" (runs/); they are the cached
 database's.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Setup, `func` and `bist`, slow corner, 5% OCV | slack >= 0 at 8.51 ns | met, worst +0.221 ns (`u_acc2` `sum` to `best_value`) | `release_1_0_1` |
-| Hold, every mode, all corners | slack >= 0 | met, worst +0.0223 ns at `res_d[1]` at the fast corner, after the 50 ps hold uncertainty; inside the core +0.056 ns | `release_1_0_1` |
-| Hold, `shift` | slack >= 0 | met, worst +0.056 ns at the fast corner | `release_1_0_1` |
-| Setup, `shift` at 25 MHz | slack >= 0 | met, +2.79 ns | `release_1_0_1` |
-| Port skew, `func` (link registers) | <= 0.6 ns | 0.327 ns | `release_1_0_1` |
-| Port skew, `shift` (every port register on `clk`) | <= 1.2 ns | 0.613 ns | `release_1_0_1` |
-| Clock slew at register pins, typical | <= 150 ps | 129 ps | `release_1_0_1` |
-| Slew, capacitance and fanout | Liberty and SDC limits | no miss | `release_1_0_1` |
-| Signal layers | Metal1 to Metal5 | router's wires on Metal2 to Metal5; the 30 port connections on the bond pads are on TopMetal2 | `release_1_0_1`, `scripts/top_layer_check.py` |
-| Power, aligned close, slow corner | recorded | 64.23 mW: 47.41 mW of core with the SRAM accesses counted (12.54 mW of it as `power.macro_mw`) and 16.83 mW in the pads; clock power 14.28 mW | `release_1_0_1` |
-| Static IR drop at the aligned-close power | <= 1.6% (2% at 1.25 times) | VDD 0.41% (4.39 mV), VSS 0.34% (3.67 mV); a static drop scales with the current, so 0.51% and 0.42% at 1.25 times | `release_1_0_1` |
-| Electromigration | < 70% of the LEF DC limit at 1.25 times | pass: worst 39.0% (VDD Metal1 rail), SRAMs at their counted power | `release_1_0_1`, `scripts/em_check.py` |
-| BIST power, four groups of three macros | below the aligned close | 49.77 mW with the SRAM accesses counted (35.07 mW as sign-off prices them), against 64.23 mW | `release_1_0_1`, `scripts/bist_power.sh` |
-| Aligned-close deadline, last result after last subsum | <= 25,000 ns | 20,578 ns (L1), 10,579 ns (L5) | bench `test=aligned_close`, `test=aligned_close_l5` |
-| Closing latency, FIFO read to result queue | <= 20 cycles | 18 (L1), 16 (L5); RTL assertion holds in every bench run | bench, all runs |
-| Access in the first cycle after each reset | refused in reset, taken after | refused up to the first `lnk_clk` edge, taken from the second, at every release | bench `test=reset_*` |
-| Size | about 30,000 cells | 29,554 cells (sign-off `size`); 29,624 logic cells at the first synthesis | `release_1_0_1`, `synth_h6` |
-| Core utilization | 53% (51% to 55%) | 52.6% (607,900 um2 of cells and 1,669,226 um2 of macros) | `release_1_0_1`, `make final-report` |
-| Outline | 2,680 um x 2,933.28 um | applied | `release_1_0_1` |
-| DRC and LVS | clean | pass: the kit's main and density rules give no counted marker (the extra rule parts were left out, see below); LVS 27 of 27 | `release_1_0_1` |
-| Density with fill | the kit's rules | pass: Metal2 36.88%, every layer within its bounds | `release_1_0_1`, `scripts/density_check.sh` |
-| Scan shift, eight chains | every bit through | pass untimed (in `make signoff`), and at the slow and fast corners (`make scan-sim` on the final database of `rebuild_d`, byte for byte that of `release_1_0_1`); `res_d` settles at most 9.385 ns (slow) and 4.030 ns (fast) after `clk` | `release_1_0_1` |
-| Memory BIST on the final netlist | all twelve macros pass, a fault is reported on its macro | pass at the slow and fast corners; a stuck read bit of `u_acc2` flags `u_acc2` alone | `release_1_0_1` |
-| Testbench coverage | 90% lines and branches | pass: 99.5% of lines, 99.1% of branches | `release_1_0_1` |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30 (one more equivalent), 19 of 20 control; the survivors are first stages of synchronizers | `release_1_0_1` |
-| Netlist against RTL (`rtl`) | proved equal | pass: 14,364 of 14,370 compare points proved, 6 over 20,000 random cycles (`u_sign_gen` counters) | `release_1_0_1` |
+| Target | Specification | Release 1.1 | Release 1.0.1 | Run (1.1) |
+|---|---|---|---|---|
+| Setup, `func` and `bist`, slow corner, 5% OCV | slack >= 0 at 8.51 ns | met, worst +0.309 ns (`u_acc2` `sum` to `best_value`) | met, worst +0.221 ns (`u_acc2` `sum` to `best_value`) | release_1_1 |
+| Hold, every mode, all corners | slack >= 0 | met, worst +0.0394 ns at `res_valid` at the fast corner, after the 50 ps hold uncertainty; inside the core +0.0444 ns | met, worst +0.0223 ns at `res_d[1]` at the fast corner, after the 50 ps hold uncertainty; inside the core +0.056 ns | release_1_1 |
+| Hold, `shift` | slack >= 0 | met, worst +0.0444 ns at the fast corner | met, worst +0.056 ns at the fast corner | release_1_1 |
+| Setup, `shift` at 25 MHz | slack >= 0 | met, +2.92 ns | met, +2.79 ns | release_1_1 |
+| Port skew, `func` (link registers) | <= 0.6 ns | 0.120 ns | 0.327 ns | release_1_1 |
+| Port skew, `shift` (every port register on `clk`) | <= 1.2 ns | 0.389 ns | 0.613 ns | release_1_1 |
+| Clock slew at register pins, typical | <= 150 ps | 137 ps | 129 ps | release_1_1 |
+| Slew, capacitance and fanout | Liberty and SDC limits | no miss | no miss | release_1_1 |
+| Signal layers | Metal1 to Metal5 | router's wires on Metal2 to Metal5; the 30 port connections on the bond pads are on TopMetal2 | router's wires on Metal2 to Metal5; the 30 port connections on the bond pads are on TopMetal2 | release_1_1, `scripts/top_layer_check.py` |
+| Power, aligned close, slow corner | recorded | 56.67 mW: 39.84 mW of core with the SRAM accesses counted (12.54 mW of it as `power.macro_mw`) and 16.83 mW in the pads; clock power 6.97 mW | 64.23 mW: 47.41 mW of core with the SRAM accesses counted (12.54 mW of it as `power.macro_mw`) and 16.83 mW in the pads; clock power 14.28 mW | release_1_1 |
+| Static IR drop at the aligned-close power | <= 1.6% (2% at 1.25 times) | VDD 0.34% (3.68 mV), VSS 0.27% (2.96 mV); 0.43% and 0.34% at 1.25 times | VDD 0.41% (4.39 mV), VSS 0.34% (3.67 mV); a static drop scales with the current, so 0.51% and 0.42% at 1.25 times | release_1_1 |
+| Electromigration | < 70% of the LEF DC limit at 1.25 times | pass: worst 30.4% (VDD Metal1 rail), SRAMs at their counted power | pass: worst 39.0% (VDD Metal1 rail), SRAMs at their counted power | release_1_1, `scripts/em_check.py` |
+| BIST power, four groups of three macros | below the aligned close | 44.87 mW with the SRAM accesses counted (30.18 mW as sign-off prices them), against 56.67 mW | 49.77 mW with the SRAM accesses counted (35.07 mW as sign-off prices them), against 64.23 mW | release_1_1, `scripts/bist_power.sh` |
+| Aligned-close deadline, last result after last subsum | <= 25,000 ns | 20,578 ns (L1), 10,579 ns (L5) | 20,578 ns (L1), 10,579 ns (L5) | bench `test=aligned_close`, `test=aligned_close_l5` |
+| Closing latency, FIFO read to result queue | <= 20 cycles | 18 (L1), 16 (L5); RTL assertion holds in every bench run | 18 (L1), 16 (L5); RTL assertion holds in every bench run | bench, all runs |
+| Access in the first cycle after each reset | refused in reset, taken after | refused up to the first `lnk_clk` edge, taken from the second, at every release | refused up to the first `lnk_clk` edge, taken from the second, at every release | bench `test=reset_*` |
+| Size | about 30,000 cells | 29,554 cells (sign-off `size`) | 29,554 cells (sign-off `size`); 29,624 logic cells at the first synthesis | release_1_1 |
+| Core utilization | 53% (51% to 55%) | 51.8% (573,437 um2 of cells and 1,669,226 um2 of macros) | 52.6% (607,900 um2 of cells and 1,669,226 um2 of macros) | release_1_1, `make final-report` |
+| Outline | 2,680 um x 2,933.28 um | applied; the final report's core for 53% would leave 175.7 um under the macro columns, against 180 um (listed miss) | applied | release_1_1 |
+| DRC and LVS | clean | pass: the kit's main and density rules give no counted marker (the extra rule parts were left out, see below); LVS 27 of 27 | pass: the kit's main and density rules give no counted marker (the extra rule parts were left out, see below); LVS 27 of 27 | release_1_1 |
+| Density with fill | the kit's rules | pass: Metal2 36.87%, every layer within its bounds; Metal3 25.04% in the window at (800, 1200) um, against 25% | pass: Metal2 36.88%, every layer within its bounds | release_1_1, `scripts/density_check.sh` |
+| Scan shift, eight chains | every bit through | pass untimed (in `make signoff`), and at the slow and fast corners (`make scan-sim` on the final database of `recovery_b`, byte for byte that of `release_1_1`); `res_d` settles at most 10.017 ns (slow) and 4.092 ns (fast) after `clk` | pass untimed (in `make signoff`), and at the slow and fast corners (`make scan-sim` on the final database of `rebuild_d`, byte for byte that of `release_1_0_1`); `res_d` settles at most 9.385 ns (slow) and 4.030 ns (fast) after `clk` | release_1_1 |
+| Memory BIST on the final netlist | all twelve macros pass, a fault is reported on its macro | pass at the slow and fast corners; a stuck read bit of `u_acc2` flags `u_acc2` alone | pass at the slow and fast corners; a stuck read bit of `u_acc2` flags `u_acc2` alone | release_1_1 |
+| Testbench coverage | 90% lines and branches | pass: 99.5% of lines, 99.1% of branches | pass: 99.5% of lines, 99.1% of branches | release_1_1 |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30 (one more equivalent), 19 of 20 control; the survivors are first stages of synchronizers | 28 of 30 (one more equivalent), 19 of 20 control; the survivors are first stages of synchronizers | release_1_1 |
+| Netlist against RTL (`rtl`) | proved equal | pass: 3,722 of 3,728 registers' next states proved, the other 6 over 64 random runs of 20,000 cycles (`u_sign_gen` counters) | pass: 14,364 of 14,370 compare points proved, 6 over 20,000 random cycles (`u_sign_gen` counters) | release_1_1 |
+| Clock power (`clock_power_mw`), release 1.1 | at most 9.0 mW | met, 6.97 mW | 14.28 mW | release_1_1 |
+| Power at the aligned close (`power_mw`), release 1.1 | at most 58.0 mW | met, 56.67 mW | 64.23 mW | release_1_1 |
+| Worst hold, release 1.1 | at least +0.020 ns | met, +0.0394 ns | +0.0223 ns | release_1_1 |
+| Worst setup, `func` and `bist`, release 1.1 | at least +0.200 ns | met, +0.309 ns | +0.221 ns | release_1_1 |
+| Power of the cells that fix hold, release 1.1 | recorded, lower than 1.0.1 | **missed**: 0.651 mW (257 clock delay cells 0.532 mW, 789 hold repair cells 0.109 mW, 8 port hold cells 0.007 mW) | 0.572 mW | release_1_1, `make power-split` |
 
 ## What is closed and what is open
 
@@ -220,21 +352,39 @@ self-checking testbench (twelve runs, the reset-release sweeps among them,
 passing on the RTL and on the synthesized and final netlists), the
 constraints of the three modes, and the flow from synthesis to a routed,
 filled and sealed GDS on the frozen outline with the rebuilt clock
-structure, a scripted ECO of three extraction and repair rounds and a
-fast-corner session for the result port and a port pass on the extracted
-layout. Release 1.0.1 rebuilds from its own commit: built from an empty
-folder on a clean clone, it equals the committed views. Every timing, clock,
-electrical, power, drop, DRC and LVS item of sign-off passes, as do the
-project's own checks of electromigration, SRAM access power, BIST power,
-scan, BIST and the final layout. The hand-off views, the pad order and the
-power-integrity records are in place.
+structure and a clock tree sized to its loads, a scripted ECO of three
+extraction and repair rounds with power recovery and a fast-corner session
+for the result port and a port pass on the extracted layout. Release
+1.0.1 rebuilds from its own commit. Every timing, clock, electrical, power,
+drop, DRC and LVS item of sign-off passes in the release run of 1.1, and so do the four goals of
+release 1.1 (clock power, power, hold, setup) and the project's own checks
+of electromigration, SRAM access power, BIST power, scan and BIST. The
+hand-off views, the pad order and the power-integrity records are in
+place.
 
 Open, each in `signoff/pending` or below:
 
+* Release 1.1 has not yet been built whole from one commit with its views
+  equal: the release run of a3c2c22 failed `rebuilt` on the order of the
+  Liberty timing groups (same values), which 8c9dfe6 puts in one order.
+  On the release database the views of 8c9dfe6 pass `rebuilt`; a release
+  run of 8c9dfe6 or later from an empty folder (about 2.5 hours) is the
+  next step.
 * `routing:top_layer` is a limitation of the command (`tool:`), tried again
-  with `signoff` 1.6d in the release run of 1.0.1 and with `--only routing`
+  in the release run of 1.1, as in that of 1.0.1 and with `--only routing`
   on the final database of `rebuild_d`, where the other five routing items
   pass. `scripts/top_layer_check.py` stands in.
+* The power of the cells that fix hold, a target of release 1.1, is missed:
+  0.651 mW against 0.572 mW in release 1.0.1 (run `release_1_1`, `make
+  power-split`). The hold repair cells fell from 954 to 789, but the
+  balance pass's clock delay cells rose from 135 to 257 with the smaller
+  tree. Two attempts were run; a third was not started.
+* The final report fails on its outline proposal: a core sized for 53%
+  utilization from the cell area of release 1.1 would leave 175.7 um under
+  the macro columns, where a channel needs 180 um. The outline is frozen
+  by the specification and kept; the layout's utilization is 51.8%,
+  inside 51% to 55%. `make signoff` therefore ends with 8 passed, 1
+  failed (`final_layout`).
 * The kit's extra DRC rule parts were not run on the release database.
   The sign-off configuration leaves them out (`[decks] extra_rules = false`),
   as sign-off does at a release of over 10,000 cells. On `eco_closure` parts
@@ -244,6 +394,21 @@ Open, each in `signoff/pending` or below:
 
 Weak points found on the way, not failing any check:
 
+* The Metal3 density of one 800 um window over the spine is 25.04%,
+  against the 25% of MFil.h, with the filler squares of the GDS stage; the
+  squares of that stage are in the GDS only, so the extracted parasitics
+  do not see them (each stands at least 1 um from any Metal3 wire).
+* The power recovery put a delay gate (`sg13g2_dlygate4sd3_1`) on the
+  `scan_en` tree, where a buffer stood; `scan_en` is held by case analysis
+  in the functional modes, and shift meets setup by +2.92 ns.
+* The tree stage repairs hold in the flow's own mode, with `test_mode`
+  free and both corners loaded, on placement estimates; cells it adds in
+  `u_result_port`, `u_subsum_fifo` and `u_spi` have 0.33 to 5.0 ns of hold
+  slack in sign-off's modes (record "Power recovery", section 1.4). Their
+  power is about 0.02 mW; the cause was not changed.
+* The clock pins of three clock gates see up to 258 ps of slew at the
+  typical corner (355 ps in release 1.0.1); sign-off's clock slew figure
+  reads register pins (137 ps).
 * The global-route database is not the same, byte for byte, in every build
   from an empty folder: `rebuild_d` and `release_1_0_1` wrote one
   (a3062c094b7e), `rebuild_e` another (d16a02b93c8c), with the same DEF,
@@ -257,8 +422,8 @@ Weak points found on the way, not failing any check:
   views.
 * The worst hold slack of release 1.0 was 4.6 ps in the cached database and
   -12.7 ps built from an empty folder, at the result port at the fast
-  corner. In release 1.0.1 it is +22.3 ps (`res_d[1]`), after the 50 ps
-  hold uncertainty: above the aim of +20 ps by 2.3 ps.
+  corner. In release 1.0.1 it was +22.3 ps (`res_d[1]`), in release 1.1 it
+  is +39.4 ps (`res_valid`), after the 50 ps hold uncertainty.
 * The combiner's constant first-stage bits are asserted by the bench only when
   it is built with `STAGE1_CHECK` (86,016 checks in `aligned_close`, all met),
   because the sign-off `design` check allows no reference into the design from
@@ -267,8 +432,8 @@ Weak points found on the way, not failing any check:
   Liberty limit is 0.66 pF; its tables reach 10 pF, and the pins are listed
   under `[[timing.macro_pin]]`.
 * Decap cells are not placed ahead of the plain fillers.
-* The SRAM clock taps lead their registers by 0.57 to 1.08 ns at the slow
-  corner, where the plan asked for about 0.5 ns: each tap is aimed from its
+* The SRAM clock taps lead their registers by 0.60 to 1.04 ns at the slow
+  corner in release 1.1 (0.57 to 1.08 ns in 1.0.1), where the plan asked for about 0.5 ns: each tap is aimed from its
   macro's paths, and the macros' input hold keeps it as early as its trunk
   gives. The final report lists each lead with its read, write and hold
   slacks, all positive.
@@ -289,15 +454,16 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs the model's unit tests, the tests of the electromigration and SRAM
-power checks and of the power split and hold correlation scripts, the check
+power checks, of the power split and hold correlation scripts and of the
+Liberty ordering, the check
 of the stage keys (`scripts/key_check.sh`),
 `signoff run signoff/scs_chip.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement with its
 guard and floorplan check (`make ci-flow`), `signoff run --early` on the placed
 database, and the scan shift simulation of the placed netlist. It ends with a
-line `N passed, N failed`, and took 8 minutes on a clean clone of e16eafd with
-the records of release 1.0.1 and an empty HOME (8 passed, 0 failed),
-beside the release run.
+line `N passed, N failed`, and took 10 minutes on a clean clone of 8c9dfe6
+with an empty HOME (11 passed, 0 failed), beside the pictures of the
+release run.
 
 The sign-off of the layout:
 
@@ -311,15 +477,9 @@ top-layer check of the router's wires beside it. After it come the SRAM
 access power against `power.macro_mw` (`scripts/sram_power.py`),
 electromigration (`scripts/em_check.py`), BIST power
 (`scripts/bist_power.sh`) and the floorplan, clock and macro-hold report
-(`make final-report`). It ends with a line `N passed, N failed`. From an
-From an empty build folder, in run `release_1_0_1` at `NUM_CORES=8`,
-the base stages took 44 min to the routed database (13:18 to 14:02), the
-three ECO rounds 26 min, the port session, port pass and final report
-10 min, the GDS stage with its density check and the views 15 min (views at
-14:53), and the sign-off step 34 min (to 15:27), 27 min of it in the
-sign-off command (DRC the longest); `make ci` ran beside it from 14:15 to
-14:23. `rebuild_d`, the same build on another machine, took 4 h 1 min to
-the views. `SIGNOFF_RECORD=1 make signoff`
+(`make final-report`). It ends with a line `N passed, N failed`.
+From an empty build folder, in run `release_1_1` at `NUM_CORES=8`,
+the base stages took 52 min to the routed database (03:28 to 04:20), the three ECO rounds 34 min, the port session, port pass and final report 12 min, the GDS stage with its density check and the views 14 min (views at 05:20), and the sign-off step 37 min (to 05:57), 28 min of it in the sign-off command (DRC the longest). `release_1_0_1` took 2 h 9 min. `SIGNOFF_RECORD=1 make signoff`
 also renews `runs/signoff.csv` from the run.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
@@ -328,7 +488,9 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 or kept by), `make flow-print-NAME` (a flow variable as the stages see it),
 `make groute-picture` and `make route-picture` (pictures for `runs/`),
 `make scan-sim` and `make bist-sim` (netlist simulations at the slow and fast
-corners), `make xcheck` (four-state reset check), `make clock-survey` and
+corners), `make xcheck` (four-state reset check), `make probe-scan-enable`
+(the final report's `scan_en` trace on a database with one clock gate's
+test pin inverted, which it must report), `make clock-survey` and
 `make power-split` (the clock network, the cells that fix hold and the
 sign-off power split by part, after `make signoff`), `make
 hold-correlation` (the ECO's and the tree stage's hold readings against
@@ -356,9 +518,9 @@ A release is built from nothing but its commit:
    NUM_CORES=8` once, whole. Its verdict, its open rows and its figures are
    the release's, and `runs/signoff.csv` is renewed from it.
 
-The release run of 1.0.1 (`release_1_0_1`) started from an empty build
-folder and took 2 h 9 min at `NUM_CORES=8`, 1 h 35 min of it to the views,
-with only `make ci` beside it for 8 minutes. The build of step 1 took
+The release run of 1.1 (`release_1_1`) started from an empty build folder
+and took 2 h 29 min at `NUM_CORES=8`, 1 h 52 min of it to the views;
+that of 1.0.1 (`release_1_0_1`) took 2 h 9 min. The build of step 1 took
 4 h 1 min to the views in run `rebuild_d` on another machine, with other
 builds beside it for part of the time. Release 1.0 was not built so: its
 stages up to routing came from a cache (see its section above). Built from
@@ -376,10 +538,14 @@ Python 3 and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 builds the hand-off views from the final database once the GDS stage has run,
 writes them to `build/views/`, and copies the LEF, Liberty and SDC views into
 `views/` and the pad order into `doc/pad_order.rst`. Sign-off compares the
-committed views with the built ones (`[[rebuilt]]`). The committed views are
-those of `rebuild_d`, the build of commit ec2d397 from an empty folder, and
-the release run of 1.0.1 built the same (`rebuilt` passed). The checksums
-of release 1.0.1 are listed below.
+committed views with the built ones (`[[rebuilt]]`). The committed Liberty
+views are those of `recovery_b` and of `release_1_1`, which built the same
+final database, with each pin's timing groups put in order by
+`scripts/liberty_order.py` (commit 8c9dfe6); the two builds' views are then
+equal byte for byte. The LEF and SDC views are those of release 1.0.1,
+which both builds wrote again unchanged. The release run of a3c2c22 itself
+compared its unordered Liberty views and failed `rebuilt` (see "Release
+1.1").
 
 | View | Files | Committed in |
 |---|---|---|
@@ -392,24 +558,24 @@ of release 1.0.1 are listed below.
 | Pad order | `pad_order.rst` | `doc/pad_order.rst` |
 
 The checksums of every view, the GDS included, are checked from the project's
-root with `sha256sum -c build/views/SHA256SUMS`. At release 1.0.1 (run
-`release_1_0_1`) they were:
+root with `sha256sum -c build/views/SHA256SUMS`. For release 1.1 they are
+those of run `release_1_1`, with the Liberty views written again by
+`make views-build` at 8c9dfe6 on its final database:
 
-    58f80d401f931bde4f04721a5da5d84bb60d61af5d11894a7d0bebd54120d310  build/gds/scs_chip.gds
-    fb96928cacbc8f5668e20ee07298f81087a680fc17fdfdba1a86d2a47bb9ce78  build/views/scs_chip_slow_1p08V_125C.spef
-    5ecc0d18c51a7e6f0237d8864a531950dd4ff60d46a0247593708593dabec006  build/views/scs_chip_typ_1p20V_25C.spef
-    2ab6ff5eb97061130dedc08cac9d6d4df39b8cb1e6df0fe67bb6eb59a2b8da75  build/views/scs_chip_fast_1p32V_m40C.spef
-    e2c023e820bb295928497b944040892de712b2105dd8c6c3166528700cb11bb6  build/views/scs_chip_slow_1p08V_125C.lib
-    fec25e779ef79b7a129c5b8cae6ff0c4a9ca20da668a612b411e61984186c553  build/views/scs_chip_typ_1p20V_25C.lib
-    f798704d9a381e10d90edbb156befdbca2bb0715152a4522eb50124d8f08872e  build/views/scs_chip_fast_1p32V_m40C.lib
+    08cbdaa80f709614684f1f4994990f730f782f23c7252d6fb346d7931f8cbbae  build/gds/scs_chip.gds
+    73ce2d6053cbcff80b01db45ccb26a18ec728c8346aabd4f3f2edfa69033232a  build/views/scs_chip_slow_1p08V_125C.spef
+    7a1808d03698a612e48f3cd31c187fb68c3e2321e6998fa77715b76c4f89413b  build/views/scs_chip_typ_1p20V_25C.spef
+    ef123108472a4042683a63676b2e24c62ed8077baa70b1adef48eba757e488db  build/views/scs_chip_fast_1p32V_m40C.spef
+    616e4150b87be898e28d8f9461adb21a3690acd8b33e4a64a7b5a72caaa936d9  build/views/scs_chip_slow_1p08V_125C.lib
+    36c3ba0879d5029f173e1b9b7216a3285b03154ad3ae59210f1b18a23ffc97fb  build/views/scs_chip_typ_1p20V_25C.lib
+    99b8b51e778ba07ab6ac97d59a2e201dc0c0407cbd389e3a0420671366276398  build/views/scs_chip_fast_1p32V_m40C.lib
     2d172ef92f2c08181f1554d533abaa82f40a8e287e5fc3dc464bcd5735e7b3ef  build/views/scs_chip_func.sdc
     04adbc2785eed79bd30172227ba9b9b2e9881a1e58aaeecd4f302facb7939c4a  build/views/scs_chip_shift.sdc
     19a0e38b332795c7e1b9ffeb19d3278a0313a735b88125928bbcbb470c2deb56  build/views/scs_chip_bist.sdc
     a96e8b4645dbc64142e5fddef0378d4c79f8f0f62b7d1785dc1c14af46cf134f  build/views/scs_chip.lef
-    1d31ecabe5179aff9bd8cec7c27f8ffa65d38b9803225a5973a2b832e855bdda  build/views/scs_chip.v
-    341baef9fba92306f2279090ef28cecb727cacf1ba5e373dd233bce4147a1e24  build/views/scs_chip.pg.v
+    0156a56f2093af3dba6b67f4ff7e81bbfef5d847fc5b088c847d02b7c0f8e4d5  build/views/scs_chip.v
+    907b23f7b1ef081af9216b823f6b3b588c119a4863af7834b84e89750e5bc0e0  build/views/scs_chip.pg.v
     c066f57c0fbc2226272323d82d6f9910d9b6ac516e28e91bfe60b6b490434365  build/views/pad_order.rst
-
 The GDS, the netlists and the SPEF are rebuilt by `make gds` and
 `make views`; a rebuild on another machine may differ in these checksums
 where the tools write dates or orders of their own.
@@ -429,10 +595,14 @@ where the tools write dates or orders of their own.
 | `runs/` | run table, run records, pictures |
 
 Figures in this file come from the runs that each names. Those of
-"Release 1.0.1", of the table and of the hand-off checksums come from run
-`release_1_0_1`, `SIGNOFF_RECORD=1 make signoff NUM_CORES=8` on a clean
-clone of commit e16eafd with an empty build folder; later commits change
-only records. Those of "From release 1.0 to release 1.0.1" come from
+"Release 1.1", of the table's Release 1.1 column and of the hand-off
+checksums come from run `release_1_1`, `SIGNOFF_RECORD=1 make signoff
+NUM_CORES=8` on a clean clone of commit a3c2c22 with an empty build
+folder; later commits change only records. The table's Release 1.0.1
+column and "Release 1.0.1" come from run `release_1_0_1` (commit e16eafd);
+"From release 1.0.1 to release 1.1" from runs `split_1_0_1` (c82af3d),
+`exp0` to `exp2`, `recovery_a` (24d98d1) and `recovery_b` (e90a649 and
+c4dd883). Those of "From release 1.0 to release 1.0.1" come from
 `rebuild_a` (commit f3d1b6a) and its sign-off timing group, from
 `rebuild_c` (commit 3e478a9), `rebuild_d` (ec2d397) and `rebuild_e`
 (ec2d397); those of release 1.0 from runs `eco_release` and `rebuild_1_0`;
