@@ -383,8 +383,8 @@ Open, each in `signoff/pending` or below:
   utilization from the cell area of release 1.1 would leave 175.7 um under
   the macro columns, where a channel needs 180 um. The outline is frozen
   by the specification and kept; the layout's utilization is 51.8%,
-  inside 51% to 55%. `make signoff` therefore ends with 8 passed, 1
-  failed (`final_layout`).
+  inside 51% to 55%. In the release run `make signoff` ended with 7
+  passed, 2 failed: the sign-off step (on `rebuilt`) and `final_layout`.
 * The kit's extra DRC rule parts were not run on the release database.
   The sign-off configuration leaves them out (`[decks] extra_rules = false`),
   as sign-off does at a release of over 10,000 cells. On `eco_closure` parts
