@@ -362,14 +362,22 @@ metal_box = centred(metal_site, metal_site, metal_side, metal_side)
 
 metal_keep_out_cells = outlines.sized(um(metal_space))
 no_metal_fill = flat(NO_METAL_FILL).sized(um(metal_space))
-for name in metal_fill:
-    number = METALS[name]
-    keep_out = metal_keep_out_cells + no_metal_fill
+
+
+def keep_off_layer(keep_out, number):
+    """keep_out with every shape of layer number that is no device's,
+    each grown by the fill's spacing"""
     for index in layout.layer_indexes():
         if layout.get_info(index).layer == number:
             shapes = top.begin_shapes_rec(index)
             shapes.unselect_cells(devices)
             keep_out += db.Region(shapes).sized(um(metal_space))
+    return keep_out
+
+
+for name in metal_fill:
+    number = METALS[name]
+    keep_out = keep_off_layer(metal_keep_out_cells + no_metal_fill, number)
     area = core_side - keep_out
     area.merge()
     sites, tiles = fill(area, metal_site, metal_site, [((number, 22), metal_box)])
@@ -417,11 +425,7 @@ for name in core_metal_fill:
         if is_device(instance.cell_index) and holds(instance.cell_index, number):
             holders.insert(instance.bbox())
     keep_out += holders.sized(um(metal_space))
-    for index in layout.layer_indexes():
-        if layout.get_info(index).layer == number:
-            shapes = top.begin_shapes_rec(index)
-            shapes.unselect_cells(devices)
-            keep_out += db.Region(shapes).sized(um(metal_space))
+    keep_out = keep_off_layer(keep_out, number)
     area = core_side - keep_out
     area.merge()
     sites, tiles = fill(area, small_site, small_site, [((number, 22), small_box)])
