@@ -61,8 +61,8 @@ proc scs::walk_down {net} {
 # shortest step is a 1x buffer: at these loads its delay is near a 2x
 # buffer's (0.120 against 0.131 ns at 2 fF, 0.184 against 0.164 ns at 16 fF,
 # slow corner, input slew 0.097 ns, Liberty tables), for 58% of its internal
-# energy a transition. These cells switch every cycle; in release 1.1's
-# first build 239 2x buffers of this pass drew 0.55 mW.
+# energy a transition. These cells switch every cycle; in the first build of
+# release 1.1 (run release_1_1) 239 2x buffers of this pass drew 0.48 mW.
 set ::scs::delay_cells {sg13g2_dlygate4sd3_1 0.70 sg13g2_dlygate4sd1_1 0.32 sg13g2_buf_1 0.18}
 
 # Cells for an amount in ns, largest first, never more than 20 ps over it
