@@ -345,9 +345,8 @@ found; each row names the run that shows the fix.
 
 The power recovery of release 1.1 (record "Power recovery" in runs/) met
 the cases below on the way; each row names the run that shows the fix.
-Two targets of the release are not fixed by any row: the cells that fix
-hold cost more than in release 1.0.1, and the final report's outline
-proposal no longer fits (README, open items).
+One item is not fixed by any row: the final report's outline proposal no
+longer fits (README, open items).
 
 +------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
 | No.  | Failing case                                 | Severity   | Fix                                      | Covered by                     |
@@ -356,33 +355,33 @@ proposal no longer fits (README, open items).
 |      | every level of the register tree, leaves     |            | every buffer of the register tree to its | and ``exp2``; runs             |
 |      | included: 940 tree buffers of 16x, 12.25 mW  |            | loads, by depth and then by name, before | ``recovery_a``, ``recovery_b`` |
 |      | of the 14.28 mW of clock power in release    |            | the balance pass and before the SRAM     |                                |
-|      | 1.0.1, a leaf of 36 fF with the same cell as |            | taps are aimed; fanout limit and order   | release run ``release_1_1``    |
+|      | 1.0.1, a leaf of 36 fF with the same cell as |            | taps are aimed; fanout limit and order   | release run ``release_1_1c``   |
 |      | a node of 232 fF.                            |            | kept.                                    |                                |
 +------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
 | 44   | The tree builder added 227 dummy loads (0.44 | low        | The tree is built without dummy loads    | tree-stage variant ``exp2``;   |
 |      | mW) to balance branches that the balance     |            | (``CTS_ARGS`` ``-dont_use_dummy_load``). | run ``recovery_b``             |
 |      | pass balances again.                         |            |                                          |                                |
-|      |                                              |            |                                          | release run ``release_1_1``    |
+|      |                                              |            |                                          | release run ``release_1_1c``   |
 +------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
 | 45   | On the routed wires of the smaller tree some | high       | The ECO steps clock buffers one size up  | runs ``recovery_a`` and        |
 |      | clock nets exceeded the tree's slew aim, and |            | where their routed load sees more than   | ``recovery_b``, ECO rounds     |
 |      | the resize that mends them left the SPEF     |            | the slew aim, and reads the parasitics   |                                |
-|      | parasitics inconsistent: the next            |            | again after a resize or a split of a     | release run ``release_1_1``    |
+|      | parasitics inconsistent: the next            |            | again after a resize or a split of a     | release run ``release_1_1c``   |
 |      | ``insert_buffer`` stopped with EST-0104.     |            | clock net.                               |                                |
 +------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
 | 46   | The resizer's power recovery does not keep   | high       | Setup repair runs at once after the      | run ``recovery_b``, round 1    |
 |      | the setup margin that it is given: in        |            | power recovery, aimed at 0.22 ns.        | back to +0.239 ns              |
 |      | ``recovery_a`` it took the first round's     |            |                                          |                                |
-|      | worst setup slack from +0.426 to -0.056 ns.  |            |                                          | release run ``release_1_1``    |
+|      | worst setup slack from +0.426 to -0.056 ns.  |            |                                          | release run ``release_1_1c``   |
 +------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
 | 47   | The ECO's hold repair had no setup margin: a | high       | Hold repair keeps setup at 0.22 ns       | run ``recovery_b``             |
 |      | 0.65 ns delay cell behind a ``sum`` register |            | (``-setup_margin``).                     |                                |
-|      | of ``u_acc4`` left +0.149 ns of setup at     |            |                                          | release run ``release_1_1``    |
+|      | of ``u_acc4`` left +0.149 ns of setup at     |            |                                          | release run ``release_1_1c``   |
 |      | sign-off in ``recovery_a``, below the        |            |                                          |                                |
 |      | release's floor of +0.200 ns.                |            |                                          |                                |
 +------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
 | 48   | The ECO aimed hold at 0.08 ns, a margin that | low        | Its aim is 20 ps plus the largest offset | ``make hold-correlation``;     |
-|      | no measurement gave.                         |            | of an endpoint group between the last    | release run ``release_1_1``    |
+|      | no measurement gave.                         |            | of an endpoint group between the last    | release run ``release_1_1c``   |
 |      |                                              |            | round's reading and sign-off's, 0.05 ns  |                                |
 |      |                                              |            | (record "Power recovery", section 2).    |                                |
 +------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
@@ -393,22 +392,27 @@ proposal no longer fits (README, open items).
 +------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
 | 50   | With the smaller clock tree, one 800 um      | high       | ``scripts/gds_finish.py`` puts 2 um      | run ``recovery_b``, GDS stage  |
 |      | window over the spine held 24.935% of Metal3 |            | squares of Metal3 filler wherever the    |                                |
-|      | and its filler against the 25% of MFil.h,    |            | layer is free over cells that hold none  | release run ``release_1_1``    |
+|      | and its filler against the 25% of MFil.h,    |            | layer is free over cells that hold none  | release run ``release_1_1c``   |
 |      | and the GDS stage failed the kit's density   |            | of it (25.04% in that window).           |                                |
 |      | deck.                                        |            |                                          |                                |
 +------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
 | 51   | The resizer's power recovery swapped a       | low        | The trace follows the kit's delay gates  | ``make probe-scan-enable`` on  |
 |      | repair buffer of the ``scan_en`` tree for a  |            | too; ``make probe-scan-enable`` shows it | ``recovery_b``                 |
 |      | delay gate, and the final report's trace,    |            | failing on an inverted test pin.         |                                |
-|      | which followed ``sg13g2_buf_*`` only,        |            |                                          | release run ``release_1_1``    |
+|      | which followed ``sg13g2_buf_*`` only,        |            |                                          | release run ``release_1_1c``   |
 |      | reported 31 clock gates as not taking        |            |                                          |                                |
 |      | ``scan_en``.                                 |            |                                          |                                |
 +------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
 | 52   | The release run of a3c2c22 built the final   | high       | ``scripts/liberty_order.py`` sorts each  | the Liberty ordering's tests   |
-|      | database of ``recovery_b`` byte for byte,    |            | pin's timing groups after the model is   | in ``make ci``; ``signoff run  |
-|      | but ``write_timing_model`` wrote some pins'  |            | written; the ordered views are           | --only rebuilt`` on the        |
-|      | timing groups in another order, and          |            | committed.                               | database of ``release_1_1``    |
-|      | ``rebuilt`` failed on 102 entries a Liberty  |            |                                          |                                |
-|      | view with the same values.                   |            |                                          | not in full: a release run of  |
-|      |                                              |            |                                          | 8c9dfe6 is still to be made    |
+|      | database of ``recovery_b`` byte for byte,    |            | pin's timing groups after the model is   | in ``make ci``; release runs   |
+|      | but ``write_timing_model`` wrote some pins'  |            | written; the ordered views are           | ``rerun_1_1`` (083e3db) and    |
+|      | timing groups in another order, and          |            | committed.                               | ``release_1_1c``, ``rebuilt``  |
+|      | ``rebuilt`` failed on 102 entries a Liberty  |            |                                          | passed                         |
+|      | view with the same values.                   |            |                                          |                                |
++------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
+| 53   | After two attempts the cells that fix hold   | high       | The balance pass takes a 1x buffer as    | run ``recovery_c``, ``make     |
+|      | cost 0.651 mW against 0.572 mW in release    |            | its short delay step, nearly as fast at  | power-split``: 0.483 mW        |
+|      | 1.0.1: 239 of the balance pass's 257 delay   |            | these loads for 58% of the internal      |                                |
+|      | cells were 2x buffers (0.477 mW), which      |            | energy (285718d): 213 delay cells,       | release run ``release_1_1c``   |
+|      | switch every cycle.                          |            | 0.346 mW.                                |                                |
 +------+----------------------------------------------+------------+------------------------------------------+--------------------------------+

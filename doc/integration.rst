@@ -63,20 +63,20 @@ IOVSS      0 V                            three, beside the IOVDD pads
 =========  ========  ===================  ========================================
 
 Both supplies must be stable before ``rst_n`` rises. The supply figures of
-release 1.1 (run ``release_1_1``, section 12) are listed below. Sign-off takes
+release 1.1 (run ``release_1_1c``, section 12) are listed below. Sign-off takes
 the power at the slow corner over the aligned close, in which all 512 cells
 close in one frame. Both power figures include the pad cells.
 
 =======================================  =================  ==============================
 Figure                                   Value              Limit
 =======================================  =================  ==============================
-Power, aligned close, slow corner        56.7 mW, of it     58.0 mW (release 1.1 target)
+Power, aligned close, slow corner        56.5 mW, of it     58.0 mW (release 1.1 target)
                                          16.8 mW in pads
-Clock power, aligned close               7.0 mW             9.0 mW (release 1.1 target)
-Power, BIST in groups of three           44.9 mW, of it     below the aligned close
+Clock power, aligned close               6.8 mW             9.0 mW (release 1.1 target)
+Power, BIST in groups of three           44.8 mW, of it     below the aligned close
                                          5.1 mW in pads
-Static drop, aligned close               0.34% (3.7 mV)     1.6% of 1.08 V (17.3 mV)
-Worst supply wire or via                 30.4% of the LEF   70% at 1.25 times the
+Static drop, aligned close               0.35% (3.7 mV)     1.6% of 1.08 V (17.3 mV)
+Worst supply wire or via                 32.2% of the LEF   70% at 1.25 times the
                                          DC limit           aligned-close power
 =======================================  =================  ==============================
 
@@ -85,7 +85,7 @@ the high time of its enable, and the access energy that this leaves out
 (12.5 mW at the aligned close, from a count of the accesses in the
 simulation, ``scripts/sram_power.py``) is added to its power as
 ``power.macro_mw``; the BIST figure is counted the same way by
-``scripts/bist_power.sh`` (30.2 mW as sign-off prices it). The drop and
+``scripts/bist_power.sh`` (30.1 mW as sign-off prices it). The drop and
 electromigration figures rest on the sign-off power, with each SRAM's
 counted access power inside its outline.
 
@@ -176,21 +176,21 @@ each other, because they are of one type and see one load.
 The port is timed against ``res_clk`` at its pin: the data must be valid 9 ns
 before the capturing rising edge and must not change before the launching one
 (output delay 0 to 9 ns). The figures below come from the sign-off of
-release 1.1 (run ``release_1_1``, section 12), with extracted parasitics
+release 1.1 (run ``release_1_1c``, section 12), with extracted parasitics
 and 5% OCV, after the clock uncertainty of section 3 (50 ps for hold). They
 are the worst of the result paths that sign-off's reports list.
 
 =========  ==============  ==============  ==========================
 Corner     Setup slack     Hold slack      Worst pin (setup, hold)
 =========  ==============  ==============  ==========================
-slow       8.279 ns        0.749 ns        ``res_d[0]``, ``res_valid``
-typical    9.236 ns        0.269 ns        ``res_d[0]``, ``res_valid``
-fast       9.776 ns        0.0394 ns       ``res_d[7]``, ``res_valid``
+slow       8.272 ns        0.770 ns        ``res_d[0]``, ``res_valid``
+typical    9.231 ns        0.281 ns        ``res_d[0]``, ``res_valid``
+fast       9.774 ns        0.0464 ns       ``res_d[7]``, ``res_valid``
 =========  ==============  ==============  ==========================
 
 The correlator samples on the rising edge of ``res_clk`` that follows the
 launching one, so at its pins it sees at least 17 ns of setup. The hold margin
-at the fast corner is 39.4 ps above the 50 ps hold uncertainty, the smallest
+at the fast corner is 46.4 ps above the 50 ps hold uncertainty, the smallest
 hold slack of the chip. The ECO puts a buffer or a delay cell ahead of each
 result pad that needs one, in a session that loads the fast corner alone,
 then times each result port a second time on the extracted layout, as
@@ -269,12 +269,14 @@ the seal ring, against 25 um in rule Pad.dR. The fill is made in three parts:
 * Metal3 fill in 2 um squares wherever Metal3 is free over cells that hold
   none of it, the standard cells included (since release 1.1: with the
   smaller clock tree, one 800 um window over the spine held 24.935% of
-  Metal3 and its filler without them, against 25%; 25.04% with them).
+  Metal3 and its filler without them, against 25%; 25.04% with them in
+  ``release_1_1`` and 25.22% in ``recovery_c``, read by a script that was
+  not kept; ``scripts/density_windows.py`` reads 25.09% in release 1.1).
 
 The fill of the last two parts is in the GDS only, not in the database,
 so the extracted parasitics do not see it; each square stands at least
 1 um from any wire of its layer. The densities that the kit's rules
-measured on the GDS of release 1.1 (run ``release_1_1``,
+measured on the GDS of release 1.1 (run ``release_1_1c``,
 ``scripts/density_check.sh``) are listed below. Every layer lies within
 its limits.
 
@@ -283,11 +285,11 @@ Layer      Density  Limits
 =========  =======  ===============
 Activ      38.26%   35% to 55%
 GatPoly    16.51%   15% at least
-Metal1     47.37%   35% to 60%
-Metal2     36.87%   35% to 60%
+Metal1     47.38%   35% to 60%
+Metal2     36.91%   35% to 60%
 Metal3     44.85%   35% to 60%
-Metal4     41.90%   35% to 60%
-Metal5     41.68%   35% to 60%
+Metal4     41.86%   35% to 60%
+Metal5     41.70%   35% to 60%
 TopMetal1  43.63%   25% to 70%
 TopMetal2  36.64%   25% to 70%
 =========  =======  ===============
@@ -295,18 +297,13 @@ TopMetal2  36.64%   25% to 70%
 10 Open items
 =============
 
-Release 1.1 is not signed off: its sign-off verdict is SIGNOFF FAIL in the
-run ``release_1_1`` on the frozen outline of 2,680 by 2,933.28 um, with the
-views' order as the only failed check and one ``tool:`` row open
-(section 12). The items below are open.
+Release 1.1 is not signed off: its sign-off verdict is SIGNOFF OPEN in the
+run ``release_1_1c`` on the frozen outline of 2,680 by 2,933.28 um, with
+one ``tool:`` row open (section 12). The items below are open.
 
 ===============================  ==================================================
 Item                             Figure and cause
 ===============================  ==================================================
-Views rebuilt from the commit    the release run's Liberty views held timing
-                                 groups in another order (same values); fixed
-                                 by 8c9dfe6, whose whole release run is still
-                                 to be made
 Top routing layer                the sign-off check counts the 30 pad to bond pad
                                  connections on TopMetal2, which every padded chip
                                  has; an own check of the router's wires stands in
@@ -317,22 +314,20 @@ Extra DRC rule parts             left out of the release run, as sign-off leaves
                                  gave no marker and two had not ended after four
                                  hours
 Surviving mutants                three, which no behaviour at the pins can show
-Power of the cells that fix      0.651 mW against 0.572 mW in release 1.0.1, a
-hold                             target of release 1.1 missed: more clock delay
-                                 cells balance the smaller tree
 Outline proposal                 the final report's core for 53% utilization
                                  would leave 175.7 um under the macro columns,
                                  against 180 um; the frozen outline is kept, at
-                                 51.8% utilization
+                                 51.9% utilization
 ===============================  ==================================================
 
-Every other item of sign-off passes in ``release_1_1``: setup and hold in
+Every other item of sign-off passes in ``release_1_1c``: setup and hold in
 every mode at every corner, port skew, clock slew, slew, capacitance and
-fanout, power, drop, DRC with the kit's main and density rules, LVS and the
-power goals of release 1.1. The figures of the other sections come from the
-run that each names. The pad positions and the committed hand-off views are
-those of the database of ``release_1_1``, with the Liberty views' timing
-groups in order (section 11).
+fanout, power, drop, DRC with the kit's main and density rules, LVS, the
+views rebuilt from the commit and the power goals of release 1.1; the
+power of the cells that fix hold, the fifth target of release 1.1, is met
+(0.483 mW against 0.572 mW). The figures of the other sections come from
+the run that each names. The pad positions and the committed hand-off
+views are those of the database of ``release_1_1c`` (section 11).
 
 11 Hand-off views
 =================
@@ -377,20 +372,21 @@ open items.
 ===========
 
 Release 1.1 recovers power at the function, speed, outline and pads of
-release 1.0.1. Its release run, ``SIGNOFF_RECORD=1 make signoff
-NUM_CORES=8`` on a clean clone of a3c2c22 with an empty build folder (run
-``release_1_1``, 2026-12-23, 2 h 29 min), ended with SIGNOFF FAIL: 28
-checks passed, ``routing`` open on its ``tool:`` row, and ``rebuilt``
-failed because the Liberty views held some pins' timing groups in another
-order than the committed ones, with the same values. Commit 8c9dfe6 puts
-them in one order; on the release database its views equal the committed
-ones (``signoff run --only rebuilt``), but a whole release run of it has
-not been made. Seven of the project's nine own checks passed; the final
-report failed on its outline proposal (section 10). Against release 1.0.1
-its power at the aligned close fell from 64.2 to 56.7 mW and its clock
-power from 14.3 to 7.0 mW; the result port's hold at the fast corner rose
-from 22.3 to 39.4 ps. The views and figures of this document are those of
-this database.
+release 1.0.1. Release 1.1 is commit 764ea7e, built from nothing but its
+commit. On a clean clone of it with an empty build folder,
+``SIGNOFF_RECORD=1 make signoff NUM_CORES=8`` ran once, whole (run
+``release_1_1c``, 2026-12-23, 2 h 29 min), and ended with SIGNOFF OPEN,
+only the ``routing`` item open on its ``tool:`` row.
+The views that it built equal the committed ones. Against release 1.0.1
+its power at the aligned close fell from 64.2 to 56.5 mW and its clock
+power from 14.3 to 6.8 mW; the cells that fix hold cost 0.483 mW against
+0.572 mW; the result port's hold at the fast corner rose from 22.3 to
+46.4 ps. The views and figures of this document are those of this
+database. The first release run of 1.1, of commit a3c2c22 (run
+``release_1_1``), ended with SIGNOFF FAIL on the order of the Liberty
+timing groups alone, which 8c9dfe6 put in one order; the release run of
+083e3db (``rerun_1_1``) then gave SIGNOFF OPEN, but its cells that fix hold
+cost 0.651 mW, and a third attempt at that target followed.
 
 Release 1.0.1 is commit e16eafd, built from nothing but its commit. On a
 clean clone of it with an empty build folder, ``SIGNOFF_RECORD=1 make signoff

@@ -54,6 +54,9 @@ exp2                 clock tree              +0.086      \-        +0.076       
 recovery_a           ECO, sign-off stopped   +0.149      0         +0.032 port    \-        \-     \-                    24d98d1
 recovery_b           empty build, sign-off   +0.309      0         +0.039 port    \-        0      cells 573,437 um2     c4dd883
 release_1_1          release, sign-off       +0.309      0         +0.039 port    \-        0      cells 573,437 um2     a3c2c22
+rerun_1_1            release, sign-off       +0.309      0         +0.039 port    \-        0      cells 573,437 um2     083e3db
+recovery_c           empty build, sign-off   +0.523      0         +0.046 port    \-        0      cells 575,949 um2     285718d
+release_1_1c         release, sign-off       +0.523      0         +0.046 port    \-        0      cells 575,949 um2     764ea7e
 ===================  ======================  ==========  ========  =============  ========  =====  ====================  ========
 
 The area column gives the synthesized logic area for synthesis runs, the die
@@ -109,10 +112,15 @@ stage alone on its placement, with the flow's estimated parasitics, whose
 setup and hold are the flow's after the repair that follows the tree and
 whose area is that of the clock tree cells; their commit is the one whose
 tree stage builds the same database. ``recovery_a`` and ``recovery_b`` are
-the two attempts of the power recovery and ``release_1_1`` the release run
-of release 1.1, whose verdict was SIGNOFF FAIL on ``rebuilt`` (the order of
-the Liberty timing groups). All of these are recorded in "Power
-recovery".
+the first two attempts of the power recovery and ``release_1_1`` the first
+release run of release 1.1, whose verdict was SIGNOFF FAIL on ``rebuilt``
+(the order of the Liberty timing groups). ``rerun_1_1`` is the release run
+of 083e3db, which holds those views in order, and gave SIGNOFF OPEN.
+``recovery_c`` is the third attempt (1x buffers as the balance pass's short
+delay cells), built on a clean clone of 285718d with an empty build folder;
+its views are committed in 5a4b611. ``release_1_1b``, a release run of
+5a4b611, was cut off in its ECO stage by a machine shutdown;
+``release_1_1c``, the release run of 764ea7e, is release 1.1. All of these are recorded in "Power recovery".
 
 2 Records
 =========
@@ -167,3 +175,8 @@ variant's reports), and ``route_release_11.png`` and
 route-picture``, scaled as above; ``route_release_11_drop_vdd.png`` and
 ``route_release_11_drop_vss.png`` were written by ``scripts/drop_map.py``
 from the ``ir`` files of ``release_1_1``.
+``clock_tree_release_11c.png``, ``route_release_11c.png``,
+``route_release_11c_small.png``, ``route_release_11c_drop_vdd.png`` and
+``route_release_11c_drop_vss.png`` were written in the same ways from the
+final database and the ``ir`` files of ``release_1_1c``, the release run of
+release 1.1.

@@ -10,9 +10,9 @@ magnitudes over up to 64 windows and returns the best phase of each cell on an
 SPI. The chip is one flat level, `scs_chip`, with 48 pads, 12 SRAM macros and
 about 30,000 standard cells, clocked at 117.5 MHz.
 
-<img src="runs/route_release_11_small.png" width="400" alt="Routed layout of scs_chip">
+<img src="runs/route_release_11c_small.png" width="400" alt="Routed layout of scs_chip">
 
-The picture is the routed design of release 1.1 (run `release_1_1`) on
+The picture is the routed design of release 1.1 (run `release_1_1c`) on
 the frozen outline of 2,680 um x 2,933.28 um, without the supply grid and
 fill: the history macros in the west column, the record and accumulator
 macros in the east column, each pair facing across its channel, and the
@@ -22,77 +22,59 @@ combiner in the spine between them.
 
 Release 1.1 recovers power at the function, speed, outline and pads of
 release 1.0.1 (specification, section 13; run record "Power recovery").
-Its release run, `SIGNOFF_RECORD=1 make signoff NUM_CORES=8` on a clean
-clone of commit a3c2c22 with an empty `build/` folder (a plain folder, no
-link to a cache) and the specification's lock beside it, ran once, whole,
-from 03:28 to 05:57 on 2026-12-23 (run `release_1_1`, 2 h 29 min):
+Release 1.1 is commit 764ea7e, built from nothing but its commit. On a
+clean clone of 764ea7e with an empty `build/` folder (a plain folder, no
+link to a cache) and the specification's lock beside it,
+`SIGNOFF_RECORD=1 make signoff NUM_CORES=8` ran once, whole, from 10:36
+to 13:05 on 2026-12-23 (run `release_1_1c`, 2 h 29 min):
 
-    SIGNOFF FAIL scs_chip (not signed off): 28 passed; failed: rebuilt; open: routing; not applicable: frozen, levels, faults, record
+    SIGNOFF OPEN scs_chip (not signed off): 29 passed; open: routing; not applicable: frozen, levels, faults, record
     ...
-    7 passed, 2 failed
+    8 passed, 1 failed
 
-The design is **not signed off**. Two items of the sign-off command are
-not passed:
-
-* `rebuilt` failed: the run built the same final database as `recovery_b`,
-  whose views a3c2c22 holds, byte for byte (`6_final.odb` b1ee26698a8b),
-  but the three Liberty views held the timing groups of some pins in
-  another order (102 entries a view, the `rising_edge` and `falling_edge`
-  arcs of `res_clk` first among them), with the same values: OpenROAD's
-  `write_timing_model` orders them differently from one session to the
-  next. Since commit 8c9dfe6, `scripts/liberty_order.py` sorts each pin's
-  timing groups after the model is written; with it, the views of both
-  builds are equal byte for byte, and are committed. On the release
-  database, `make views-build` with 8c9dfe6 and `signoff run --only
-  rebuilt` pass (7 of 7). **A whole release run of 8c9dfe6 or later from an
-  empty folder has not been made**, so no commit of release 1.1 has yet
-  passed `rebuilt` in one run from nothing but its commit.
-* `routing:top_layer`, the `tool:` row of release 1.0.1, tried again in
-  this run: it counts the 30 signal ports on the bond pads in TopMetal2 as
-  nets above Metal5, and `scripts/top_layer_check.py` stands in and finds
-  none of the router's 40,121 signal nets above Metal5.
-
-Every other check of the command passes, `lock`, DRC, LVS and the four
-goals of release 1.1 included. Of the nine steps of `make signoff`, the
-sign-off step failed as above and the final report failed on its outline
-proposal (below); SRAM access power, electromigration, BIST power, scan
-shift, the reset check, the timed BIST simulation and the top-layer check
-passed.
+Release 1.1 is not signed off: the one open item of the sign-off command
+is `routing:top_layer`, on its `tool:` row (see "Open items"). `rebuilt`
+passed: the views that the run built equal the committed ones. Of the
+nine steps of `make signoff`, eight passed and the final report failed on
+its outline proposal (below). A first release run of 5a4b611
+(`release_1_1b`) was cut off in its ECO stage when its machine was shut
+down; `release_1_1c` ran on a new machine of the same kind. Its databases
+are not those of `recovery_c` byte for byte (`6_final.odb` 77f8e9c0e613
+against 38af5690b97b), but every figure of its sign-off, its views, its
+power split and its scan simulations equal those of `recovery_c`.
 
 Against release 1.0.1 (same workload, mode and corner):
 
 | Target of release 1.1 | Release 1.0.1 | Release 1.1 | Verdict |
 |---|---|---|---|
-| Clock power (`clock_power_mw`), at most 9.0 mW | 14.28 mW | 6.97 mW | met |
-| Power at the aligned close (`power_mw`, SRAM accesses counted), at most 58.0 mW | 64.23 mW | 56.67 mW | met |
-| Worst hold, every mode and corner, at least +0.020 ns | +0.0223 ns | +0.0394 ns (`res_valid`, fast) | met |
-| Worst setup, `func` and `bist`, slow corner, at least +0.200 ns | +0.221 ns | +0.309 ns | met |
-| Power of the cells that fix hold, lower than 1.0.1 | 0.572 mW | 0.651 mW | **missed** |
-| Everything else in the target table | as in the table | see the table | met, but for the outline proposal and `rebuilt` (above) |
+| Clock power (`clock_power_mw`), at most 9.0 mW | 14.28 mW | 6.81 mW | met |
+| Power at the aligned close (`power_mw`, SRAM accesses counted), at most 58.0 mW | 64.23 mW | 56.55 mW | met |
+| Worst hold, every mode and corner, at least +0.020 ns | +0.0223 ns | +0.0464 ns (`res_valid`, fast) | met |
+| Worst setup, `func` and `bist`, slow corner, at least +0.200 ns | +0.221 ns | +0.523 ns | met |
+| Power of the cells that fix hold, lower than 1.0.1 | 0.572 mW | 0.483 mW | met |
+| Everything else in the target table | as in the table | see the table | met, but for the final report's outline proposal (below) |
 
-The clock tree is sized to its loads: of its 942 tree buffers 45 stay
+The clock tree is sized to its loads: of its 944 tree buffers 47 stay
 `sg13g2_buf_16`, where release 1.0.1 had 940 at 16x, and the tree is built
-without dummy loads. The tree buffers' power fell from 12.25 to 5.66 mW.
-The ECO's first round runs the resizer's power recovery (1,095 cells a size
-down) and repairs setup at once to +0.22 ns; hold repair aims at 0.05 ns,
-from the correlation of the ECO's readings with sign-off's by endpoint
-group, and keeps setup at 0.22 ns. No SRAM access is left to stop, so the
-RTL and `power.macro_mw` are unchanged.
+without dummy loads. The tree buffers' power fell from 12.25 to 5.71 mW.
+The balance pass delays early clock branches with 1x buffers where it
+used 2x buffers, and its 213 delay cells cost 0.346 mW against 0.437 mW
+in release 1.0.1. The ECO's first round runs the resizer's power recovery
+(866 cells a size down) and repairs setup at once to +0.22 ns; hold repair
+aims at 0.05 ns, from the correlation of the ECO's readings with
+sign-off's by endpoint group, and keeps setup at 0.22 ns. No SRAM access is
+left to stop, so the RTL and `power.macro_mw` are unchanged.
 
-Two targets are missed, after two attempts (`recovery_a`, `recovery_b`):
-
-* The cells that fix hold cost 0.651 mW against 0.572 mW. The hold repair
-  cells fell from 954 to 789, but the clock delay cells of the balance pass
-  rose from 135 to 257 (0.437 to 0.532 mW): with smaller buffers the
-  ungated tree arrives later, and more gated branches are delayed to meet
-  it. A third attempt was not started.
-* The final report (`make final-report`, a step of `make signoff`) sizes a
-  core for 53% utilization from the cell area, for comparison with the
-  frozen outline, and fails where that core would leave less than a
-  channel under the macro columns: 175.7 um against 180 um, with 34,000 um2
-  less cell area than in release 1.0.1. The outline is frozen by the
-  specification and kept; the layout's utilization is 51.8%, inside 51% to
-  55%.
+Every target of release 1.1 was met at the third attempt (`recovery_a`,
+`recovery_b`, `recovery_c`; see "From release 1.0.1 to release 1.1"). One
+step of `make signoff` fails, as in the release run of attempt 2: the
+final report (`make final-report`) sizes a core for 53% utilization from
+the cell area, for comparison with the frozen outline, and fails where
+that core would leave less than a channel under the macro columns:
+175.7 um against 180 um, with 32,000 um2 less cell area than in release
+1.0.1. The outline is frozen by the specification and kept; the layout's
+utilization is 51.9%, inside 51% to 55%. This is listed as a miss, and the
+check is kept as it is.
 
 ## Release 1.0.1
 
@@ -225,10 +207,31 @@ recorded in the run record "Power recovery".
   not follow. It follows the kit's delay gates now, and `make
   probe-scan-enable` shows it failing on an inverted test pin (a3c2c22).
   Its views and pad order are committed (caf96b3).
-* The release run of a3c2c22 (`release_1_1`, see "Release 1.1") built the
-  same databases as `recovery_b` and failed `rebuilt` on the order of the
-  Liberty timing groups alone; `scripts/liberty_order.py` puts them in one
-  order (8c9dfe6).
+* The first release run of 1.1, on a clean clone of a3c2c22 (`release_1_1`,
+  03:28 to 05:57 on 2026-12-23), built the same databases as `recovery_b`
+  and gave SIGNOFF FAIL: `rebuilt` failed on the order of the Liberty
+  timing groups alone (same values; OpenROAD's `write_timing_model` orders
+  them differently from one session to the next), and `routing` was open
+  on its `tool:` row. `scripts/liberty_order.py` puts each pin's groups in
+  one order (8c9dfe6). The release run of 083e3db, which holds the ordered
+  views (`rerun_1_1`, 06:31 to 08:45), built the same databases again and
+  gave SIGNOFF OPEN (29 passed, `routing` open on its `tool:` row; 8 of
+  the 9 steps of `make signoff`, the final report failing on its outline
+  proposal). Attempt 2 thus rebuilds from its commit, but its cells that
+  fix hold cost 0.651 mW against 0.572 mW: 239 of its 257 balance delay
+  cells were 2x buffers, 0.477 mW.
+* Attempt 3 (`recovery_c`, a clean clone of 285718d, 06:40 to 08:57, beside
+  `rerun_1_1`): the balance pass takes a 1x buffer as its short delay
+  step, which the kit's Liberty gives nearly the delay of a 2x buffer at
+  these loads for 58% of its internal energy. It put in 213 delay cells
+  (0.346 mW) in place of 257 (0.532 mW); the hold repair cells rose from
+  789 to 1,029 (0.128 mW), and the cells that fix hold cost 0.483 mW. Its
+  sign-off met every target of release 1.1 (clock power 6.81 mW, power
+  56.55 mW, hold +0.0464 ns, setup +0.523 ns) and failed `rebuilt`, as it
+  had to, on the Liberty views of `recovery_b` in its checkout. Its views
+  and pad order are committed (5a4b611). Commit 764ea7e after it changes
+  one comment of the flow, and the release run of 764ea7e is release 1.1
+  (above).
 
 ## From release 1.0 to release 1.0.1
 
@@ -302,8 +305,8 @@ What had landed before:
 The RTL is frozen (commit 79b3b4c, with the two changes for the `rtl` check
 listed in the specification), and the outline is frozen at 2,680 um x
 2,933.28 um. The table gives each target of the specification beside the
-results of release 1.1 (run `release_1_1`, `SIGNOFF_RECORD=1 make signoff
-NUM_CORES=8` on a clean clone of a3c2c22 with an empty build folder) and of
+results of release 1.1 (run `release_1_1c`, `SIGNOFF_RECORD=1 make signoff
+NUM_CORES=8` on a clean clone of 764ea7e with an empty build folder) and of
 release 1.0.1 (run `release_1_0_1`, the same on e16eafd). Rows that name
 another run say so; the last five rows are the power targets of release
 1.1 (specification, section 13). The figures of release 1.0 are in the run
@@ -312,37 +315,37 @@ database's.
 
 | Target | Specification | Release 1.1 | Release 1.0.1 | Run (1.1) |
 |---|---|---|---|---|
-| Setup, `func` and `bist`, slow corner, 5% OCV | slack >= 0 at 8.51 ns | met, worst +0.309 ns (`u_acc2` `sum` to `best_value`) | met, worst +0.221 ns (`u_acc2` `sum` to `best_value`) | release_1_1 |
-| Hold, every mode, all corners | slack >= 0 | met, worst +0.0394 ns at `res_valid` at the fast corner, after the 50 ps hold uncertainty; inside the core +0.0444 ns | met, worst +0.0223 ns at `res_d[1]` at the fast corner, after the 50 ps hold uncertainty; inside the core +0.056 ns | release_1_1 |
-| Hold, `shift` | slack >= 0 | met, worst +0.0444 ns at the fast corner | met, worst +0.056 ns at the fast corner | release_1_1 |
-| Setup, `shift` at 25 MHz | slack >= 0 | met, +2.92 ns | met, +2.79 ns | release_1_1 |
-| Port skew, `func` (link registers) | <= 0.6 ns | 0.120 ns | 0.327 ns | release_1_1 |
-| Port skew, `shift` (every port register on `clk`) | <= 1.2 ns | 0.389 ns | 0.613 ns | release_1_1 |
-| Clock slew at register pins, typical | <= 150 ps | 137 ps | 129 ps | release_1_1 |
-| Slew, capacitance and fanout | Liberty and SDC limits | no miss | no miss | release_1_1 |
-| Signal layers | Metal1 to Metal5 | router's wires on Metal2 to Metal5; the 30 port connections on the bond pads are on TopMetal2 | router's wires on Metal2 to Metal5; the 30 port connections on the bond pads are on TopMetal2 | release_1_1, `scripts/top_layer_check.py` |
-| Power, aligned close, slow corner | recorded | 56.67 mW: 39.84 mW of core with the SRAM accesses counted (12.54 mW of it as `power.macro_mw`) and 16.83 mW in the pads; clock power 6.97 mW | 64.23 mW: 47.41 mW of core with the SRAM accesses counted (12.54 mW of it as `power.macro_mw`) and 16.83 mW in the pads; clock power 14.28 mW | release_1_1 |
-| Static IR drop at the aligned-close power | <= 1.6% (2% at 1.25 times) | VDD 0.34% (3.68 mV), VSS 0.27% (2.96 mV); 0.43% and 0.34% at 1.25 times | VDD 0.41% (4.39 mV), VSS 0.34% (3.67 mV); a static drop scales with the current, so 0.51% and 0.42% at 1.25 times | release_1_1 |
-| Electromigration | < 70% of the LEF DC limit at 1.25 times | pass: worst 30.4% (VDD Metal1 rail), SRAMs at their counted power | pass: worst 39.0% (VDD Metal1 rail), SRAMs at their counted power | release_1_1, `scripts/em_check.py` |
-| BIST power, four groups of three macros | below the aligned close | 44.87 mW with the SRAM accesses counted (30.18 mW as sign-off prices them), against 56.67 mW | 49.77 mW with the SRAM accesses counted (35.07 mW as sign-off prices them), against 64.23 mW | release_1_1, `scripts/bist_power.sh` |
+| Setup, `func` and `bist`, slow corner, 5% OCV | slack >= 0 at 8.51 ns | met, worst +0.523 ns (`u_acc4` `sum` to `best_value`) | met, worst +0.221 ns (`u_acc2` `sum` to `best_value`) | release_1_1c |
+| Hold, every mode, all corners | slack >= 0 | met, worst +0.0464 ns at `res_valid` at the fast corner, after the 50 ps hold uncertainty; inside the core +0.0508 ns | met, worst +0.0223 ns at `res_d[1]` at the fast corner, after the 50 ps hold uncertainty; inside the core +0.056 ns | release_1_1c |
+| Hold, `shift` | slack >= 0 | met, worst +0.0509 ns at the fast corner | met, worst +0.056 ns at the fast corner | release_1_1c |
+| Setup, `shift` at 25 MHz | slack >= 0 | met, +2.79 ns | met, +2.79 ns | release_1_1c |
+| Port skew, `func` (link registers) | <= 0.6 ns | 0.120 ns | 0.327 ns | release_1_1c |
+| Port skew, `shift` (every port register on `clk`) | <= 1.2 ns | 0.507 ns | 0.613 ns | release_1_1c |
+| Clock slew at register pins, typical | <= 150 ps | 128 ps | 129 ps | release_1_1c |
+| Slew, capacitance and fanout | Liberty and SDC limits | no miss | no miss | release_1_1c |
+| Signal layers | Metal1 to Metal5 | router's wires on Metal2 to Metal5; the 30 port connections on the bond pads are on TopMetal2 | router's wires on Metal2 to Metal5; the 30 port connections on the bond pads are on TopMetal2 | release_1_1c, `scripts/top_layer_check.py` |
+| Power, aligned close, slow corner | recorded | 56.55 mW: 39.72 mW of core with the SRAM accesses counted (12.54 mW of it as `power.macro_mw`) and 16.83 mW in the pads; clock power 6.81 mW | 64.23 mW: 47.41 mW of core with the SRAM accesses counted (12.54 mW of it as `power.macro_mw`) and 16.83 mW in the pads; clock power 14.28 mW | release_1_1c |
+| Static IR drop at the aligned-close power | <= 1.6% (2% at 1.25 times) | VDD 0.35% (3.73 mV), VSS 0.29% (3.09 mV); 0.43% and 0.36% at 1.25 times | VDD 0.41% (4.39 mV), VSS 0.34% (3.67 mV); a static drop scales with the current, so 0.51% and 0.42% at 1.25 times | release_1_1c |
+| Electromigration | < 70% of the LEF DC limit at 1.25 times | pass: worst 32.2% (VDD Metal1 rail), SRAMs at their counted power | pass: worst 39.0% (VDD Metal1 rail), SRAMs at their counted power | release_1_1c, `scripts/em_check.py` |
+| BIST power, four groups of three macros | below the aligned close | 44.80 mW with the SRAM accesses counted (30.10 mW as sign-off prices them), against 56.55 mW | 49.77 mW with the SRAM accesses counted (35.07 mW as sign-off prices them), against 64.23 mW | release_1_1c, `scripts/bist_power.sh` |
 | Aligned-close deadline, last result after last subsum | <= 25,000 ns | 20,578 ns (L1), 10,579 ns (L5) | 20,578 ns (L1), 10,579 ns (L5) | bench `test=aligned_close`, `test=aligned_close_l5` |
 | Closing latency, FIFO read to result queue | <= 20 cycles | 18 (L1), 16 (L5); RTL assertion holds in every bench run | 18 (L1), 16 (L5); RTL assertion holds in every bench run | bench, all runs |
 | Access in the first cycle after each reset | refused in reset, taken after | refused up to the first `lnk_clk` edge, taken from the second, at every release | refused up to the first `lnk_clk` edge, taken from the second, at every release | bench `test=reset_*` |
-| Size | about 30,000 cells | 29,554 cells (sign-off `size`) | 29,554 cells (sign-off `size`); 29,624 logic cells at the first synthesis | release_1_1 |
-| Core utilization | 53% (51% to 55%) | 51.8% (573,437 um2 of cells and 1,669,226 um2 of macros) | 52.6% (607,900 um2 of cells and 1,669,226 um2 of macros) | release_1_1, `make final-report` |
-| Outline | 2,680 um x 2,933.28 um | applied; the final report's core for 53% would leave 175.7 um under the macro columns, against 180 um (listed miss) | applied | release_1_1 |
-| DRC and LVS | clean | pass: the kit's main and density rules give no counted marker (the extra rule parts were left out, see below); LVS 27 of 27 | pass: the kit's main and density rules give no counted marker (the extra rule parts were left out, see below); LVS 27 of 27 | release_1_1 |
-| Density with fill | the kit's rules | pass: Metal2 36.87%, every layer within its bounds; Metal3 25.04% in the window at (800, 1200) um, against 25% | pass: Metal2 36.88%, every layer within its bounds | release_1_1, `scripts/density_check.sh` |
-| Scan shift, eight chains | every bit through | pass untimed (in `make signoff`), and at the slow and fast corners (`make scan-sim` on the final database of `recovery_b`, byte for byte that of `release_1_1`); `res_d` settles at most 10.017 ns (slow) and 4.092 ns (fast) after `clk` | pass untimed (in `make signoff`), and at the slow and fast corners (`make scan-sim` on the final database of `rebuild_d`, byte for byte that of `release_1_0_1`); `res_d` settles at most 9.385 ns (slow) and 4.030 ns (fast) after `clk` | release_1_1 |
-| Memory BIST on the final netlist | all twelve macros pass, a fault is reported on its macro | pass at the slow and fast corners; a stuck read bit of `u_acc2` flags `u_acc2` alone | pass at the slow and fast corners; a stuck read bit of `u_acc2` flags `u_acc2` alone | release_1_1 |
-| Testbench coverage | 90% lines and branches | pass: 99.5% of lines, 99.1% of branches | pass: 99.5% of lines, 99.1% of branches | release_1_1 |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30 (one more equivalent), 19 of 20 control; the survivors are first stages of synchronizers | 28 of 30 (one more equivalent), 19 of 20 control; the survivors are first stages of synchronizers | release_1_1 |
-| Netlist against RTL (`rtl`) | proved equal | pass: 3,722 of 3,728 registers' next states proved, the other 6 over 64 random runs of 20,000 cycles (`u_sign_gen` counters) | pass: 14,364 of 14,370 compare points proved, 6 over 20,000 random cycles (`u_sign_gen` counters) | release_1_1 |
-| Clock power (`clock_power_mw`), release 1.1 | at most 9.0 mW | met, 6.97 mW | 14.28 mW | release_1_1 |
-| Power at the aligned close (`power_mw`), release 1.1 | at most 58.0 mW | met, 56.67 mW | 64.23 mW | release_1_1 |
-| Worst hold, release 1.1 | at least +0.020 ns | met, +0.0394 ns | +0.0223 ns | release_1_1 |
-| Worst setup, `func` and `bist`, release 1.1 | at least +0.200 ns | met, +0.309 ns | +0.221 ns | release_1_1 |
-| Power of the cells that fix hold, release 1.1 | recorded, lower than 1.0.1 | **missed**: 0.651 mW (257 clock delay cells 0.532 mW, 789 hold repair cells 0.109 mW, 8 port hold cells 0.007 mW) | 0.572 mW | release_1_1, `make power-split` |
+| Size | about 30,000 cells | 29,554 cells (sign-off `size`) | 29,554 cells (sign-off `size`); 29,624 logic cells at the first synthesis | release_1_1c |
+| Core utilization | 53% (51% to 55%) | 51.9% (575,949 um2 of cells and 1,669,226 um2 of macros) | 52.6% (607,900 um2 of cells and 1,669,226 um2 of macros) | release_1_1c, `make final-report` |
+| Outline | 2,680 um x 2,933.28 um | applied; the final report's core for 53% would leave 175.7 um under the macro columns, against 180 um (listed miss) | applied | release_1_1c |
+| DRC and LVS | clean | pass: the kit's main and density rules give no counted marker (the extra rule parts were left out, see below); LVS 27 of 27 | pass: the kit's main and density rules give no counted marker (the extra rule parts were left out, see below); LVS 27 of 27 | release_1_1c |
+| Density with fill | the kit's rules | pass: Metal2 36.91%, every layer within its bounds; Metal3 25.09% in the window at (800, 1200) um, the thinnest of the 30 windows of 800 um at a 400 um step from the south-west corner, against 25% (`scripts/density_windows.py`) | pass: Metal2 36.88%, every layer within its bounds | release_1_1c, `scripts/density_check.sh` |
+| Scan shift, eight chains | every bit through | pass untimed (in `make signoff`), and at the slow and fast corners (`make scan-sim` on the final database of `release_1_1c`); `res_d` settles at most 10.176 ns (slow) and 4.189 ns (fast) after `clk` | pass untimed (in `make signoff`), and at the slow and fast corners (`make scan-sim` on the final database of `rebuild_d`, byte for byte that of `release_1_0_1`); `res_d` settles at most 9.385 ns (slow) and 4.030 ns (fast) after `clk` | release_1_1c |
+| Memory BIST on the final netlist | all twelve macros pass, a fault is reported on its macro | pass at the slow and fast corners; a stuck read bit of `u_acc2` flags `u_acc2` alone | pass at the slow and fast corners; a stuck read bit of `u_acc2` flags `u_acc2` alone | release_1_1c |
+| Testbench coverage | 90% lines and branches | pass: 99.5% of lines, 99.1% of branches | pass: 99.5% of lines, 99.1% of branches | release_1_1c |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30 (one more equivalent), 19 of 20 control; the survivors are first stages of synchronizers | 28 of 30 (one more equivalent), 19 of 20 control; the survivors are first stages of synchronizers | release_1_1c |
+| Netlist against RTL (`rtl`) | proved equal | pass: 3,722 of 3,728 registers' next states proved, the other 6 over 64 random runs of 20,000 cycles (`u_sign_gen` counters) | pass: 14,364 of 14,370 compare points proved, 6 over 20,000 random cycles (`u_sign_gen` counters) | release_1_1c |
+| Clock power (`clock_power_mw`), release 1.1 | at most 9.0 mW | met, 6.81 mW | 14.28 mW | release_1_1c |
+| Power at the aligned close (`power_mw`), release 1.1 | at most 58.0 mW | met, 56.55 mW | 64.23 mW | release_1_1c |
+| Worst hold, release 1.1 | at least +0.020 ns | met, +0.0464 ns | +0.0223 ns | release_1_1c |
+| Worst setup, `func` and `bist`, release 1.1 | at least +0.200 ns | met, +0.523 ns | +0.221 ns | release_1_1c |
+| Power of the cells that fix hold, release 1.1 | recorded, lower than 1.0.1 | met, 0.483 mW (213 balance delay cells 0.346 mW, 2 link edge delay cells 0.002 mW, 1,029 hold repair cells 0.128 mW, 8 port hold cells 0.007 mW) | 0.572 mW | release_1_1c, `make power-split` |
 
 ## What is closed and what is open
 
@@ -354,37 +357,28 @@ constraints of the three modes, and the flow from synthesis to a routed,
 filled and sealed GDS on the frozen outline with the rebuilt clock
 structure and a clock tree sized to its loads, a scripted ECO of three
 extraction and repair rounds with power recovery and a fast-corner session
-for the result port and a port pass on the extracted layout. Release
-1.0.1 rebuilds from its own commit. Every timing, clock, electrical, power,
-drop, DRC and LVS item of sign-off passes in the release run of 1.1, and so do the four goals of
-release 1.1 (clock power, power, hold, setup) and the project's own checks
-of electromigration, SRAM access power, BIST power, scan and BIST. The
-hand-off views, the pad order and the power-integrity records are in
-place.
+for the result port and a port pass on the extracted layout. Releases
+1.0.1 and 1.1 rebuild from their own commits. Every timing, clock,
+electrical, power, drop, DRC and LVS item of sign-off passes in the
+release run of 1.1, `rebuilt` included, and so do the four goals of release
+1.1 (clock power, power, hold, setup), its fifth target (the power of the
+cells that fix hold) and the project's own checks of electromigration,
+SRAM access power, BIST power, scan and BIST. The hand-off views, the pad
+order and the power-integrity records are in place.
 
 Open, each in `signoff/pending` or below:
 
-* Release 1.1 has not yet been built whole from one commit with its views
-  equal: the release run of a3c2c22 failed `rebuilt` on the order of the
-  Liberty timing groups (same values), which 8c9dfe6 puts in one order.
-  On the release database the views of 8c9dfe6 pass `rebuilt`; a release
-  run of 8c9dfe6 or later from an empty folder (about 2.5 hours) is the
-  next step.
 * `routing:top_layer` is a limitation of the command (`tool:`), tried again
-  in the release run of 1.1, as in that of 1.0.1 and with `--only routing`
+  in the release runs of 1.1 (`release_1_1`, `rerun_1_1`, `release_1_1c`,
+  all with `signoff` 1.6d), as in that of 1.0.1 and with `--only routing`
   on the final database of `rebuild_d`, where the other five routing items
   pass. `scripts/top_layer_check.py` stands in.
-* The power of the cells that fix hold, a target of release 1.1, is missed:
-  0.651 mW against 0.572 mW in release 1.0.1 (run `release_1_1`, `make
-  power-split`). The hold repair cells fell from 954 to 789, but the
-  balance pass's clock delay cells rose from 135 to 257 with the smaller
-  tree. Two attempts were run; a third was not started.
 * The final report fails on its outline proposal: a core sized for 53%
   utilization from the cell area of release 1.1 would leave 175.7 um under
   the macro columns, where a channel needs 180 um. The outline is frozen
-  by the specification and kept; the layout's utilization is 51.8%,
-  inside 51% to 55%. In the release run `make signoff` ended with 7
-  passed, 2 failed: the sign-off step (on `rebuilt`) and `final_layout`.
+  by the specification and kept; the layout's utilization is 51.9%,
+  inside 51% to 55%. In the release run `make signoff` ended with
+  eight of its nine steps passing and the final report failing.
 * The kit's extra DRC rule parts were not run on the release database.
   The sign-off configuration leaves them out (`[decks] extra_rules = false`),
   as sign-off does at a release of over 10,000 cells. On `eco_closure` parts
@@ -394,7 +388,8 @@ Open, each in `signoff/pending` or below:
 
 Weak points found on the way, not failing any check:
 
-* The Metal3 density of one 800 um window over the spine is 25.04%,
+* The Metal3 density of one 800 um window over the spine is 25.09%
+  (`scripts/density_windows.py` on the GDS of `release_1_1c`),
   against the 25% of MFil.h, with the filler squares of the GDS stage; the
   squares of that stage are in the GDS only, so the extracted parasitics
   do not see them (each stands at least 1 um from any Metal3 wire).
@@ -406,9 +401,14 @@ Weak points found on the way, not failing any check:
   `u_result_port`, `u_subsum_fifo` and `u_spi` have 0.33 to 5.0 ns of hold
   slack in sign-off's modes (record "Power recovery", section 1.4). Their
   power is about 0.02 mW; the cause was not changed.
-* The clock pins of three clock gates see up to 258 ps of slew at the
-  typical corner (355 ps in release 1.0.1); sign-off's clock slew figure
-  reads register pins (137 ps).
+* The clock pins of two clock gates see up to 275 ps of slew at the
+  typical corner (258 ps at three in `recovery_b`, 355 ps in release
+  1.0.1); sign-off's clock slew figure reads register pins (128 ps).
+* The hold repair cells rose from 789 in attempt 2 to 1,029 in release 1.1
+  (954 in release 1.0.1), most at SRAM inputs and on scan paths; the
+  gated branches' arrivals changed with the 1x delay cells, but the cause
+  was not traced path by path. They cost 0.128 mW, against 0.186 mW saved
+  in the delay cells.
 * The global-route database is not the same, byte for byte, in every build
   from an empty folder: `rebuild_d` and `release_1_0_1` wrote one
   (a3062c094b7e), `rebuild_e` another (d16a02b93c8c), with the same DEF,
@@ -423,7 +423,7 @@ Weak points found on the way, not failing any check:
 * The worst hold slack of release 1.0 was 4.6 ps in the cached database and
   -12.7 ps built from an empty folder, at the result port at the fast
   corner. In release 1.0.1 it was +22.3 ps (`res_d[1]`), in release 1.1 it
-  is +39.4 ps (`res_valid`), after the 50 ps hold uncertainty.
+  is +46.4 ps (`res_valid`), after the 50 ps hold uncertainty.
 * The combiner's constant first-stage bits are asserted by the bench only when
   it is built with `STAGE1_CHECK` (86,016 checks in `aligned_close`, all met),
   because the sign-off `design` check allows no reference into the design from
@@ -432,7 +432,7 @@ Weak points found on the way, not failing any check:
   Liberty limit is 0.66 pF; its tables reach 10 pF, and the pins are listed
   under `[[timing.macro_pin]]`.
 * Decap cells are not placed ahead of the plain fillers.
-* The SRAM clock taps lead their registers by 0.60 to 1.04 ns at the slow
+* The SRAM clock taps lead their registers by 0.51 to 1.12 ns at the slow
   corner in release 1.1 (0.57 to 1.08 ns in 1.0.1), where the plan asked for about 0.5 ns: each tap is aimed from its
   macro's paths, and the macros' input hold keeps it as early as its trunk
   gives. The final report lists each lead with its read, write and hold
@@ -461,9 +461,9 @@ of the stage keys (`scripts/key_check.sh`),
 lock,design,bench,coverage,mutants`, the flow through global placement with its
 guard and floorplan check (`make ci-flow`), `signoff run --early` on the placed
 database, and the scan shift simulation of the placed netlist. It ends with a
-line `N passed, N failed`, and took 10 minutes on a clean clone of 8c9dfe6
-with an empty HOME (11 passed, 0 failed), beside the pictures of the
-release run.
+line `N passed, N failed`, and took 9 minutes on a clean clone of 764ea7e
+with an empty HOME (11 passed, 0 failed), beside the first minutes of the
+release run `release_1_1c`.
 
 The sign-off of the layout:
 
@@ -478,9 +478,11 @@ access power against `power.macro_mw` (`scripts/sram_power.py`),
 electromigration (`scripts/em_check.py`), BIST power
 (`scripts/bist_power.sh`) and the floorplan, clock and macro-hold report
 (`make final-report`). It ends with a line `N passed, N failed`.
-From an empty build folder, in run `release_1_1` at `NUM_CORES=8`,
-the base stages took 52 min to the routed database (03:28 to 04:20), the three ECO rounds 34 min, the port session, port pass and final report 12 min, the GDS stage with its density check and the views 14 min (views at 05:20), and the sign-off step 37 min (to 05:57), 28 min of it in the sign-off command (DRC the longest). `release_1_0_1` took 2 h 9 min. `SIGNOFF_RECORD=1 make signoff`
-also renews `runs/signoff.csv` from the run.
+From an empty build folder, in run `release_1_1c` at `NUM_CORES=8`,
+`make signoff` took 2 h 29 min, 1 h 47 min of it to the views;
+`release_1_1` took 2 h 29 min and `release_1_0_1` 2 h 9 min.
+`SIGNOFF_RECORD=1 make signoff` also renews `runs/signoff.csv` from the
+run.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make groute`, `make route`, `make final`, `make eco-rounds`, `make eco`,
@@ -518,11 +520,12 @@ A release is built from nothing but its commit:
    NUM_CORES=8` once, whole. Its verdict, its open rows and its figures are
    the release's, and `runs/signoff.csv` is renewed from it.
 
-The release run of 1.1 (`release_1_1`) started from an empty build folder
-and took 2 h 29 min at `NUM_CORES=8`, 1 h 52 min of it to the views;
-that of 1.0.1 (`release_1_0_1`) took 2 h 9 min. The build of step 1 took
-4 h 1 min to the views in run `rebuild_d` on another machine, with other
-builds beside it for part of the time. Release 1.0 was not built so: its
+The release run of 1.1 (`release_1_1c`) started from an empty build
+folder and took 2 h 29 min at `NUM_CORES=8`, 1 h 47 min of it to the views;
+that of 1.0.1 (`release_1_0_1`) took 2 h 9 min. For release 1.1 the build
+of step 1 was run `recovery_c` (2 h 17 min, to the end of its sign-off),
+and for 1.0.1 run `rebuild_d` (4 h 1 min to the views on another machine,
+with other builds beside it for part of the time). Release 1.0 was not built so: its
 stages up to routing came from a cache (see its section above). Built from
 an empty folder, release 1.0 took 4 h 23 min (run `rebuild_1_0`).
 
@@ -539,13 +542,11 @@ builds the hand-off views from the final database once the GDS stage has run,
 writes them to `build/views/`, and copies the LEF, Liberty and SDC views into
 `views/` and the pad order into `doc/pad_order.rst`. Sign-off compares the
 committed views with the built ones (`[[rebuilt]]`). The committed Liberty
-views are those of `recovery_b` and of `release_1_1`, which built the same
-final database, with each pin's timing groups put in order by
-`scripts/liberty_order.py` (commit 8c9dfe6); the two builds' views are then
-equal byte for byte. The LEF and SDC views are those of release 1.0.1,
-which both builds wrote again unchanged. The release run of a3c2c22 itself
-compared its unordered Liberty views and failed `rebuilt` (see "Release
-1.1").
+views are those of `recovery_c` (commit 5a4b611), with each pin's timing
+groups put in order by `scripts/liberty_order.py`; the release run of
+764ea7e built the same views, byte for byte, and passed `rebuilt`. The LEF
+and SDC views are those of release 1.0.1, which every build of 1.1 wrote
+again unchanged.
 
 | View | Files | Committed in |
 |---|---|---|
@@ -559,22 +560,21 @@ compared its unordered Liberty views and failed `rebuilt` (see "Release
 
 The checksums of every view, the GDS included, are checked from the project's
 root with `sha256sum -c build/views/SHA256SUMS`. For release 1.1 they are
-those of run `release_1_1`, with the Liberty views written again by
-`make views-build` at 8c9dfe6 on its final database:
+those of run `release_1_1c`:
 
-    08cbdaa80f709614684f1f4994990f730f782f23c7252d6fb346d7931f8cbbae  build/gds/scs_chip.gds
-    73ce2d6053cbcff80b01db45ccb26a18ec728c8346aabd4f3f2edfa69033232a  build/views/scs_chip_slow_1p08V_125C.spef
-    7a1808d03698a612e48f3cd31c187fb68c3e2321e6998fa77715b76c4f89413b  build/views/scs_chip_typ_1p20V_25C.spef
-    ef123108472a4042683a63676b2e24c62ed8077baa70b1adef48eba757e488db  build/views/scs_chip_fast_1p32V_m40C.spef
-    616e4150b87be898e28d8f9461adb21a3690acd8b33e4a64a7b5a72caaa936d9  build/views/scs_chip_slow_1p08V_125C.lib
-    36c3ba0879d5029f173e1b9b7216a3285b03154ad3ae59210f1b18a23ffc97fb  build/views/scs_chip_typ_1p20V_25C.lib
-    99b8b51e778ba07ab6ac97d59a2e201dc0c0407cbd389e3a0420671366276398  build/views/scs_chip_fast_1p32V_m40C.lib
+    677ba7ce5da5e469f24192c78b63fc7a0ae09d0be1235de8008230677f7e8035  build/gds/scs_chip.gds
+    44c6ed8e03282d8fd70e9b14c4d01d5f69d55a937c364b289b5de4ce458f2917  build/views/scs_chip_slow_1p08V_125C.spef
+    3475bac7f86b70d3582a881588d30c8d71a0c8b44d4ce8fbc7bf6ab355bd6442  build/views/scs_chip_typ_1p20V_25C.spef
+    6b806968cc3cc462b9c2ac40bb26990620676ce72ab34ae28da16f38e694e4c3  build/views/scs_chip_fast_1p32V_m40C.spef
+    8bab78356bbce5cd0d05f1ec29849ba6d4687f7bb09e3b588b30ece5f59aaeda  build/views/scs_chip_slow_1p08V_125C.lib
+    1617e02d3619b9704430ac9046ed8536abff3643a8e5dcad90a68efede2c8919  build/views/scs_chip_typ_1p20V_25C.lib
+    55fc6595875077d969d78b53577a3868796289b5de2a76c51e6f99e00a8e9e87  build/views/scs_chip_fast_1p32V_m40C.lib
     2d172ef92f2c08181f1554d533abaa82f40a8e287e5fc3dc464bcd5735e7b3ef  build/views/scs_chip_func.sdc
     04adbc2785eed79bd30172227ba9b9b2e9881a1e58aaeecd4f302facb7939c4a  build/views/scs_chip_shift.sdc
     19a0e38b332795c7e1b9ffeb19d3278a0313a735b88125928bbcbb470c2deb56  build/views/scs_chip_bist.sdc
     a96e8b4645dbc64142e5fddef0378d4c79f8f0f62b7d1785dc1c14af46cf134f  build/views/scs_chip.lef
-    0156a56f2093af3dba6b67f4ff7e81bbfef5d847fc5b088c847d02b7c0f8e4d5  build/views/scs_chip.v
-    907b23f7b1ef081af9216b823f6b3b588c119a4863af7834b84e89750e5bc0e0  build/views/scs_chip.pg.v
+    590f70ae932d185b788a39280e1c1f0a9a4873795ff55a04538bdfe3a6ed56c4  build/views/scs_chip.v
+    c20a7741f28873610cd1a7125d8031fc0b13cf1c0783cb17e30b020c71d05b65  build/views/scs_chip.pg.v
     c066f57c0fbc2226272323d82d6f9910d9b6ac516e28e91bfe60b6b490434365  build/views/pad_order.rst
 The GDS, the netlists and the SPEF are rebuilt by `make gds` and
 `make views`; a rebuild on another machine may differ in these checksums
@@ -596,13 +596,15 @@ where the tools write dates or orders of their own.
 
 Figures in this file come from the runs that each names. Those of
 "Release 1.1", of the table's Release 1.1 column and of the hand-off
-checksums come from run `release_1_1`, `SIGNOFF_RECORD=1 make signoff
-NUM_CORES=8` on a clean clone of commit a3c2c22 with an empty build
-folder; later commits change only records. The table's Release 1.0.1
-column and "Release 1.0.1" come from run `release_1_0_1` (commit e16eafd);
-"From release 1.0.1 to release 1.1" from runs `split_1_0_1` (c82af3d),
-`exp0` to `exp2`, `recovery_a` (24d98d1) and `recovery_b` (e90a649 and
-c4dd883). Those of "From release 1.0 to release 1.0.1" come from
+checksums come from run `release_1_1c`, `SIGNOFF_RECORD=1 make signoff
+NUM_CORES=8` on a clean clone of commit 764ea7e with an empty build
+folder; later commits change records only. The scan simulations at the corners and the power split were
+run on the final database of `release_1_1c` after its sign-off. The table's
+Release 1.0.1 column and "Release 1.0.1" come from run `release_1_0_1`
+(commit e16eafd); "From release 1.0.1 to release 1.1" from runs
+`split_1_0_1` (c82af3d), `exp0` to `exp2`, `recovery_a` (24d98d1),
+`recovery_b` (e90a649 and c4dd883), `release_1_1` (a3c2c22), `rerun_1_1`
+(083e3db) and `recovery_c` (285718d). Those of "From release 1.0 to release 1.0.1" come from
 `rebuild_a` (commit f3d1b6a) and its sign-off timing group, from
 `rebuild_c` (commit 3e478a9), `rebuild_d` (ec2d397) and `rebuild_e`
 (ec2d397); those of release 1.0 from runs `eco_release` and `rebuild_1_0`;
