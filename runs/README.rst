@@ -149,6 +149,7 @@ File                        Title
 ``rebuild.rst``             Repeatable build from an empty folder
 ``port_hold.rst``           Result-port hold at its cause
 ``power_recovery.rst``      Power recovery
+``releases.rst``            Releases
 ==========================  ===========================================
 
 The layout pictures ``place_first.png`` and ``place_first_small.png`` are
