@@ -686,6 +686,16 @@ The two channels between the macro pairs serve two macros on each side and
 are 330 um high. The band south of the columns serves one macro on each side
 and is about 221 um high, and the north band is 120 um high.
 
+After the freeze the final report judges the frozen outline, whose
+utilization must lie in its window, and it also proposes the outline that
+53% would give the logic of the current layout. The proposal fails when it
+would leave less than a 180 um channel under the macro columns, which tells
+that the logic has grown past what the floorplan can take at the next freeze
+of the outline. The spare groups of section 14 are a reserve of the layout and
+not logic, so their area is reported on a line of its own and left out of the
+proposal. The proposal of release 1.1 (175.7 um, run ``release_1_1c``) stays
+a listed miss: the frozen outline is kept, and no build uses the proposed one.
+
 9.2 Placement
 -------------
 
@@ -994,3 +1004,122 @@ corner, port skew within its bars (0.6 ns in ``func``, 1.2 ns in
 ``shift``), utilization 51% to 55%, and IR drop, electromigration, density, DRC and LVS as in release
 1.0.1. The pads' power is set by the loads of the interface specification
 and is not a target.
+
+14 Spare cells
+==============
+
+14.1 Targets of release 1.2
+---------------------------
+
+Release 1.2 adds spare cells for metal-only changes at the function, outline,
+pads, speed and power targets of release 1.1. Each target is measured by the
+whole sign-off run of the release, or by ``make spare-check`` in
+``make signoff`` where the sign-off command does not measure it. The release
+1.1 figures are those of run ``release_1_1c``.
+
+The targets are listed in the table below.
+
+============================================  ======================  =================================
+Item                                          Release 1.1             Release 1.2
+============================================  ======================  =================================
+Spare cells                                   none                    the mix and count of section
+                                                                      14.2, placed, inputs tied,
+                                                                      outputs open, never touched by
+                                                                      repair
+Reach from any standard cell to the nearest   none                    at most 200 um (Manhattan)
+complete spare group
+Clock power (``clock_power_mw``)              6.81 mW                 at most 9.0 mW
+Power at the aligned close (``power_mw``)     56.55 mW                at most 58.0 mW
+Worst hold slack, every mode and corner       +0.0464 ns              at least +0.020 ns
+Worst setup slack, ``func`` and ``bist``,     +0.523 ns               at least +0.200 ns
+slow corner
+Clock slew at the typical corner, at every    128 ps at registers,    at most 150 ps at both
+register and clock-gate clock pin             275 ps at two gates
+Utilization                                   51.9%                   51% to 55%
+Every other target of the README's table      as in the README        still met, same verdict
+============================================  ======================  =================================
+
+The reach is measured from the centre of each standard cell (fillers aside)
+to the centre of the bounding box of the nearest group that holds every type
+of the plan, on the final database.
+
+14.2 Plan
+---------
+
+A metal-only fix replaces a few gates of one unit: an inverted or gated
+enable, a changed compare, a swapped select, or one more state bit. Each group
+therefore holds the cells below, and every input is tied through the kit's tie
+cells, which are counted apart.
+
+=====================  =====  ==================================================
+Cell                   Count  Use
+=====================  =====  ==================================================
+``sg13g2_inv_1``       2      polarity, enables
+``sg13g2_buf_2``       1      drive, delay on a short path
+``sg13g2_nand2_1``     2      gating, any function with the inverters
+``sg13g2_nor2_1``      2      gating, any function with the inverters
+``sg13g2_a21oi_1``     1      AND-OR term of a decode
+``sg13g2_o21ai_1``     1      OR-AND term of a decode
+``sg13g2_xor2_1``      1      sign and compare logic
+``sg13g2_mux2_1``      1      select, bypass
+``sg13g2_sdfrbpq_1``   2      state bit, retiming
+``sg13g2_tielo``       4      ties of 30 inputs
+``sg13g2_tiehi``       1      ties of the two reset pins
+=====================  =====  ==================================================
+
+A group thus holds 13 spare cells and 5 tie cells, 18 cells and 263.1 um² in
+all. The tie cells keep the Liberty fanout limit of 8, and every tie cell
+drives only inputs of its own group. Outputs are left open, so no spare cell
+is in the path of any net of the design.
+
+The number of groups follows from the reach. About 2.48 mm² of rows lie
+outside the macros and their halos. A Manhattan reach of 190 um, which leaves
+10 um of the 200 um for legalization, covers 0.072 mm² per group at best, or
+35 groups. The rows do not allow that packing: the north band is 110 um deep,
+the south band 211 um, the two channels 310 um and the spine 371 um wide, so
+each diamond of reach is cut by the macros, and a channel needs two lines of
+groups to reach the rows at the macro pins of both sides. The flow covers the
+rows with a diamond lattice of sites moved onto the rows, adds sites where
+rows are left out of reach and drops sites that others cover, and takes the
+fewest of 144 lattice offsets. On the frozen floorplan this gives 76 groups
+(run ``spare_a``): 988 spare cells and 380 tie cells, 1,368 cells and
+19,996 um², about 3.5% of the standard-cell area of release 1.1 and 0.46% of
+utilization. A fix larger than one group takes cells from a neighbouring
+group, whose site lies 270 to 380 um away, and is timed on its routed wires
+like any change.
+
+14.3 Spare flops
+----------------
+
+The spare flops are the design's scan flop, since the floorplan check holds
+every flop to a scan flop. Their clock pins are tied low and join no clock
+tree. On the release 1.1 sign-off, the clock network draws about 1.9 uW per
+register clock pin at 117.5 MHz including its share of tree buffers, so 152
+spare flops on the tree would cost about 0.3 mW. The power goal leaves
+1.45 mW (56.55 mW against 58.0 mW), less than the clock row's 2.19 mW of
+headroom, and it must also carry the clock-gate fix of release 1.2. A later
+change that uses a spare flop therefore routes a clock branch to it in metal
+from the nearest leaf buffer and checks its skew and hold on the routed
+database.
+
+The spare flops join no scan chain. Their scan enable and scan input are tied
+low, so the eight chains keep their lengths (457 flops on chains 0 to 6, 456
+on chain 7). A later fix that takes a spare flop must state how that flop is
+tested. The asynchronous reset pin (``RESET_B``) is tied high, inactive.
+
+14.4 Spare cells in the layout
+------------------------------
+
+The groups are created at the end of the hook after global placement, once
+the chains are stitched, so that no spare flop can join a chain. Their supply
+pins are connected next, and only then are the spare gates, tie cells and tie
+nets marked ``dont_touch``, because a protected cell refuses its supply
+connection. The spare flops stay free until the clock-tree scripts have run,
+because the tree builder stops at a protected register, and are protected
+before global routing. Detailed placement legalizes the groups with the rest.
+No site is placed in the last 50 um of a channel at the spine, whose rows the
+crossing wires need.
+
+The placement guard of CI sets aside exactly those unconstrained endpoints
+that a spare flop's own group's tie cells hold, found by name, and prints
+their number. Every other unconstrained endpoint still fails it.
