@@ -226,6 +226,12 @@ signoff: $(GDS_STAMP)
 flow-print-%:
 	@$(ORFS) -s print-$*
 
+# Spare groups on the final database for runs/
+.PHONY: spare-picture
+spare-picture: $(ECO_STAMP)
+	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT)/flow/tcl/spare_report.tcl RUN_LOG_NAME_STEM=6_spare_report \
+	  SPARE_DB=$(ECO_WORK)/6_final.odb SPARE_PICTURE=$(WORK)/reports/ihp-sg13g2/scs_chip/eco/6_spares.png
+
 # Congestion map of the global route for runs/
 .PHONY: groute-picture
 groute-picture: $(STAMPS)/groute

@@ -37,6 +37,9 @@ mkdir -p "$side"
 ) > "$side/log" 2>&1 &
 side_pid=$!
 
+# Host and the SHA-1 of every stage database
+step build_record scripts/build_record.sh
+
 # The sign-off command, every check. SIGNOFF_RECORD=1 renews runs/signoff.csv
 # from this run.
 record=()
