@@ -129,8 +129,11 @@ ECO_PORT_FILES  := $(addprefix $(PROJECT)/flow/tcl/,eco_extract.tcl eco_load.tcl
 # Two rounds of eco_closure left one capacitance miss (318.3 fF against
 # 300 fF at a register output), which a third round of the same script did
 # not repair. The rounds now buffer such drivers, and a third round takes
-# what the second one's routing leaves.
-ECO_ROUNDS  := 1 2 3
+# what the second one's routing leaves. With the spare groups, 62 BIST
+# data endpoints of u_acc3 missed setup by up to 0.587 ns at sign-off (run
+# spare_a), through 1x buffers that came after the second round and drove
+# routed loads of 270 fF. A fourth round times them extracted.
+ECO_ROUNDS  := 1 2 3 4
 ECO_LAST    := $(ECO_WORK)/5_4_eco_$(lastword $(ECO_ROUNDS)).odb
 ECO_FINISH  := do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
                do-6_final.sdc do-6_report do-gds
