@@ -75,6 +75,21 @@ and the final report failed on its outline proposal, a listed miss. The scan
 simulations at the corners and the power split were run on the final database
 of `release_1_1c` after its sign-off.
 
+### Release 1.2, in progress
+
+Release 1.2 adds 76 spare groups for metal-only changes (specification,
+section 14; run record "Spare cells") and is not released yet. Its first
+build, run `spare_a` (commit 4e4a546 from an empty folder, views committed
+in 74e36b5), gave SIGNOFF FAIL on setup alone: 62 BIST data endpoints of
+`u_acc3` missed by up to 0.587 ns, through 1x buffers added after the
+second ECO round. Every other check passed, with power 56.19 mW, clock
+power 6.49 mW, hold +0.028 ns, utilization 52.25%, DRC and LVS clean and
+a spare reach of 194.0 um. The clock pins of the clock gates saw at most
+151.9 ps at the typical corner, against 275 ps in 1.1 and the bar of
+150 ps. Commit abe2cb8 adds a fourth ECO round, and its release run
+(`release_1_2b`) had not ended when this was written. Until it has, the
+release figures above are those of 1.1.
+
 ## Using the repository
 
 The test command, which CI runs on every landing:
