@@ -431,17 +431,17 @@ the fix.
 | 54   | dont_touch on every spare cell before the    | high       | The spare gates and ties are protected   | tree-stage log of ``spare_a``  |
 |      | tree stage stops the tree builder at the     |            | when they are created, the spare flops   | (152 spare flops protected);   |
 |      | spare flops (ODB-0370), and the first build  |            | only at the end of clock_finish.tcl,     | ``make spare-check`` of        |
-|      | ends at the tree stage.                      |            | after the tree scripts.                  | release run ``release_1_2a``   |
+|      | ends at the tree stage.                      |            | after the tree scripts.                  | release run ``release_1_2b``   |
 +------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
 | 55   | Spares added in the hook that stitches the   | high       | The groups are created at the end of the | ``make spare-check`` and the   |
 |      | chains, ahead of the stitch, let the         |            | hook, after the stitch; the spare check  | scan shift simulation of       |
-|      | stitcher take spare flops: their scan inputs |            | fails a spare pin on a scan net and      | ``release_1_2a``; ``make scan- |
+|      | stitcher take spare flops: their scan inputs |            | fails a spare pin on a scan net and      | ``release_1_2b``; ``make scan- |
 |      | sit on chain nets and the eight chains       |            | prints the chain lengths.                | sim`` on the placed            |
 |      | change length.                               |            |                                          | ``spare_a``                    |
 +------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
 | 56   | The total power goal binds before the clock  | high       | The spare flops' clock pins are tied     | tree-stage clock report of     |
 |      | power goal: 1.45 mW is left against 2.19 mW, |            | low, not joined to the tree              | ``spare_a``; ``power_mw`` of   |
-|      | and a clock power of 8.3 mW would put the    |            | (specification, section 14.3).           | ``release_1_2a``               |
+|      | and a clock power of 8.3 mW would put the    |            | (specification, section 14.3).           | ``release_1_2b``               |
 |      | total at 58.04 mW.                           |            |                                          |                                |
 +------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
 | 57   | The extra-rule DRC on a candidate's GDS      | medium     | The extra rule parts ran on the GDS of   | run ``extra_drc_1_1c`` on      |
@@ -455,21 +455,21 @@ the fix.
 +------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
 | 59   | Spares made after the hook that connects     | high       | Supplies are connected before the cells  | CI on 4e4a546; ``make probe-   |
 |      | supplies, and protected at once, are refused |            | are protected. The guard sets aside only | place-guard``; grid and LVS of |
-|      | their supply connection (ODB-0369), and the  |            | pins that the flop's own group's tie     | ``release_1_2a``               |
+|      | their supply connection (ODB-0369), and the  |            | pins that the flop's own group's tie     | ``release_1_2b``               |
 |      | placement guard could list their tied flop   |            | cells hold, and prints their number (0   |                                |
 |      | pins as unconstrained endpoints.             |            | on this design).                         |                                |
 +------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
 | 60   | The spares' area silently clears the final   | high       | The final report gives the spare area on | final report of                |
-|      | report's outline miss: 4,619 um2 more cell   |            | a line of its own and leaves it out of   | ``release_1_2a``               |
+|      | report's outline miss: 4,619 um2 more cell   |            | a line of its own and leaves it out of   | ``release_1_2b``               |
 |      | area moves the proposed band past 180 um,    |            | the proposal (specification, section     |                                |
 |      | about 27 groups.                             |            | 9.1).                                    |                                |
 +------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
 | 61   | The two clock gates' 275 ps come from delay  | high       | The gates were found on a 16x leaf with  | clock survey of                |
-|      | chains that the ECO never resizes, and a     |            | 850 um of wire; clock_resize.tcl splits  | ``release_1_2a`` at the        |
+|      | chains that the ECO never resizes, and a     |            | 850 um of wire; clock_resize.tcl splits  | ``release_1_2b`` at the        |
 |      | typical-corner check inside the flow's       |            | such branches at the slow-corner aim,    | typical corner                 |
 |      | sessions would change every repair.          |            | with gate clock pins among the loads.    |                                |
 +------+----------------------------------------------+------------+------------------------------------------+--------------------------------+
 | 62   | The final report's outline proposal failed   | low        | The specification states what the final  | final report of                |
-|      | on a core that no build uses, and the        |            | report judges after the freeze (section  | ``release_1_2a``               |
+|      | on a core that no build uses, and the        |            | report judges after the freeze (section  | ``release_1_2b``               |
 |      | outline is frozen.                           |            | 9.1); the proposal stays a listed miss.  |                                |
 +------+----------------------------------------------+------------+------------------------------------------+--------------------------------+

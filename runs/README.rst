@@ -57,6 +57,9 @@ release_1_1          release, sign-off       +0.309      0         +0.039 port  
 rerun_1_1            release, sign-off       +0.309      0         +0.039 port    \-        0      cells 573,437 um2     083e3db
 recovery_c           empty build, sign-off   +0.523      0         +0.046 port    \-        0      cells 575,949 um2     285718d
 release_1_1c         release, sign-off       +0.523      0         +0.046 port    \-        0      cells 575,949 um2     764ea7e
+ref_764              global route            +0.04       0         +0.080         0         \-     \-                    764ea7e
+spare_a              empty build, sign-off   -0.587      -15.49    +0.028         \-        0      cells 591,320 um2     4e4a546
+release_1_2a         release, stopped        \-          \-        \-             \-        \-     \-                    74e36b5
 ===================  ======================  ==========  ========  =============  ========  =====  ====================  ========
 
 The area column gives the synthesized logic area for synthesis runs, the die
@@ -121,6 +124,13 @@ delay cells), built on a clean clone of 285718d with an empty build folder;
 its views are committed in 5a4b611. ``release_1_1b``, a release run of
 5a4b611, was cut off in its ECO stage by a machine shutdown;
 ``release_1_1c``, the release run of 764ea7e, is release 1.1. All of these are recorded in "Power recovery".
+``ref_764`` rebuilt 764ea7e to the global route on the machine of the
+release 1.2 runs, as their reference; its WNS and hold are the flow's, on
+estimated parasitics. ``spare_a`` is the first build with spare cells
+(4e4a546, from an empty folder, views committed in 74e36b5), judged by the
+sign-off command alone; ``release_1_2a``, the release run of 74e36b5, was
+stopped in its global route once ``spare_a`` had failed on setup. All
+three are recorded in "Spare cells".
 
 2 Records
 =========
@@ -150,6 +160,7 @@ File                        Title
 ``port_hold.rst``           Result-port hold at its cause
 ``power_recovery.rst``      Power recovery
 ``releases.rst``            Releases
+``spare_cells.rst``         Spare cells
 ==========================  ===========================================
 
 The layout pictures ``place_first.png`` and ``place_first_small.png`` are

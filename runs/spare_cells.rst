@@ -24,7 +24,11 @@ Run                 What was run                                            Comm
                     through the views (``make views NUM_CORES=8``); its
                     views are committed in 74e36b5
 ``release_1_2a``    ``SIGNOFF_RECORD=1 make signoff NUM_CORES=8`` on a      74e36b5
-                    clean clone of 74e36b5 with an empty build folder
+                    clean clone of 74e36b5 with an empty build folder,
+                    stopped in its global route once ``spare_a`` had
+                    shown the setup miss of section 7
+``release_1_2b``    the same on a clean clone of abe2cb8 (a fourth ECO      abe2cb8
+                    round), with the views of ``spare_a``
 ``extra_drc_1_1c``  the sign-off command's ``drc`` with the kit's extra     764ea7e
                     rule parts on the GDS of ``release_1_1c``
 ==================  ======================================================  ========
