@@ -252,7 +252,26 @@ because their clock pins are tied; the clock power fell from 6.81 to
 kit's extra rule parts, with the limits of the release configuration and a
 ``patience`` of 40, on the build folder of a release run
 (``-D build=...``). Run ``extra_drc_1_1c`` started it on the GDS of
-``release_1_1c`` at 17:33 on 2026-12-23, beside the other runs. Parts 1,
-2, 3 and 5 ended with no marker, in 1,062 s, 715 s, 702 s and 441 s. Parts
-0 and 4 ran flat on one thread each and had not ended after more than four
-hours; they stay open.
+``release_1_1c`` at 17:33 on 2026-12-23, beside the other runs. Every part
+ended with no marker: parts 1, 2, 3 and 5 in 1,062 s, 715 s, 702 s and
+441 s, and parts 0 and 4, which run flat on one thread each, at 21:31 and
+21:42 (3 h 49 min and 4 h 0 min). The check passed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 14949 s
+   note: not counted: 639 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+
+The GDS is that of ``release_1_1c``'s own build folder, so no comparison
+with another build was needed. The extra parts were not run on a database
+of release 1.2.
+
+10 State at the end of this record
+==================================
+
+``release_1_2b`` built the routed database of ``spare_a`` again
+(``5_route.odb`` 7d5536327404). Its fourth ECO round read the miss of
+section 7 on entry (``worst slack max -0.59``); the run had finished its
+ECO and GDS and was in its sign-off when this record was written, so its verdict, the
+setup of the BIST data paths after the fourth round and the clock-gate
+figure of release 1.2 are not known here. Release 1.2 is not released.

@@ -49,7 +49,7 @@ row or sentence names another run.
 | Size | about 30,000 cells | 29,554 | 29,554 | met |
 | Core utilization | 53% (51% to 55%) | 51.9% | 52.6% | met |
 | Outline | 2,680 um x 2,933.28 um | applied, but the final report's core for 53% leaves 175.7 um under the macros (180 um needed) | applied | met, final report a listed miss |
-| DRC and LVS | clean | no counted marker, LVS 27 of 27 | same | met, extra rule parts not run |
+| DRC and LVS | clean | no counted marker, LVS 27 of 27; extra rule parts clean (`extra_drc_1_1c`) | same | met |
 | Density with fill | the kit's rules | Metal2 36.91%, Metal3 25.09% in the thinnest window | Metal2 36.88% | met |
 | Scan shift, eight chains | every bit through | pass at slow and fast corners | pass (on `rebuild_d`, the same database) | met |
 | Memory BIST, final netlist | twelve macros pass, a fault flags its macro | pass at slow and fast corners, a stuck bit flags `u_acc2` alone | same | met |
@@ -86,9 +86,19 @@ second ECO round. Every other check passed, with power 56.19 mW, clock
 power 6.49 mW, hold +0.028 ns, utilization 52.25%, DRC and LVS clean and
 a spare reach of 194.0 um. The clock pins of the clock gates saw at most
 151.9 ps at the typical corner, against 275 ps in 1.1 and the bar of
-150 ps. Commit abe2cb8 adds a fourth ECO round, and its release run
-(`release_1_2b`) had not ended when this was written. Until it has, the
-release figures above are those of 1.1.
+150 ps, so that target is missed by 1.9 ps in `spare_a`. Commit abe2cb8
+adds a fourth ECO round. Its release run (`release_1_2b`, a clean clone of
+abe2cb8 with an empty build folder, started at 21:45 on 2026-12-23) built
+the same routed database as `spare_a` (`5_route.odb` 7d5536327404), read
+the miss again on entry to its fourth ECO round (-0.59 ns), and was in its
+sign-off when these records were written, so release 1.2 has
+no verdict yet. Until it has one, the release figures above are those of
+1.1, and the next step is a whole release run of abe2cb8 or a later commit.
+
+The kit's extra DRC rule parts ran on the GDS of `release_1_1c` (run
+`extra_drc_1_1c`, `signoff/scs_chip_extra_drc.toml`, 17:33 to 21:42): all
+six parts ended with no marker, parts 0 and 4 after 3 h 49 min and 4 h 0 min,
+and the `drc` check passed (run record "Spare cells", section 9).
 
 ## Using the repository
 
@@ -177,10 +187,15 @@ Open:
 * The final report's outline proposal: a core for 53% from the cell area of
   1.1 leaves 175.7 um under the macro columns, against 180 um. The outline is
   frozen by the specification and kept.
-* The kit's extra DRC rule parts were not run on the release database
-  (`extra_rules = false`, as sign-off does above 10,000 cells). On
-  `eco_closure` parts 1, 2, 3 and 5 gave no marker, and parts 0 and 4
-  (latch-up) had not ended after four hours, so no result of them exists.
+* The kit's extra DRC rule parts are left out of the release runs
+  (`extra_rules = false`, as sign-off does above 10,000 cells). They ran
+  once on the GDS of `release_1_1c` (run `extra_drc_1_1c`) and passed, with
+  no marker in any of the six parts; they were not run on a 1.2 database.
+* Release 1.2 (spare cells) has no release run that ended: `spare_a` failed
+  on setup at 62 BIST data endpoints (-0.587 ns), and `release_1_2b` of
+  abe2cb8, with a fourth ECO round, had not ended. The clock-gate slew
+  target of 1.2 read 151.9 ps at the typical corner in `spare_a`, against
+  150 ps.
 
 Weak points, failing no check:
 
