@@ -266,12 +266,27 @@ The GDS is that of ``release_1_1c``'s own build folder, so no comparison
 with another build was needed. The extra parts were not run on a database
 of release 1.2.
 
-10 State at the end of this record
-==================================
+10 Release run of abe2cb8
+=========================
 
-``release_1_2b`` built the routed database of ``spare_a`` again
-(``5_route.odb`` 7d5536327404). Its fourth ECO round read the miss of
-section 7 on entry (``worst slack max -0.59``); the run had finished its
-ECO and GDS and was in its sign-off when this record was written, so its verdict, the
-setup of the BIST data paths after the fourth round and the clock-gate
-figure of release 1.2 are not known here. Release 1.2 is not released.
+``release_1_2b`` (21:45 to 01:18) built the routed database of ``spare_a``
+again (``5_route.odb`` 7d5536327404). Its fourth ECO round read the miss of
+section 7 on entry (``worst slack max -0.59``). The run gave:
+
+.. code-block:: text
+
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst fanout15437/X 306.9 fF (at most 300)
+   PASS  slack        60 of 60 items passed, 297 s
+   fail setup_slack_ns: 0.15576 (at least 0.2)
+   SIGNOFF FAIL scs_chip (not signed off): 26 passed; failed: electrical, rebuilt, goals; open: routing
+   xcheck: FAIL ... 152 unknown registers that are not data registers
+   SDF ERROR: ... Unable to match ModPath B -> Y in scs_bist_tb.dut.g6.spare_g24_nand2_1_1
+   FAIL  outline: the proposed core leaves 171.9 um under the macro columns, a channel needs 180.0
+   7 passed, 4 failed
+
+``rebuilt`` failed because the views of ``spare_a`` differ from those that
+this run built at the setup constraints of ``lnk_d[3]`` and ``lnk_d[6]``,
+by up to 3%. Power was 56.19 mW and hold +0.028 ns. The four-state check
+reads the 152 spare flops, whose clocks are tied, as unknown registers, and
+the BIST simulation could not apply its delay file at tied spare inputs.
+These misses are open, and release 1.2 is not released.

@@ -88,12 +88,19 @@ a spare reach of 194.0 um. The clock pins of the clock gates saw at most
 151.9 ps at the typical corner, against 275 ps in 1.1 and the bar of
 150 ps, so that target is missed by 1.9 ps in `spare_a`. Commit abe2cb8
 adds a fourth ECO round. Its release run (`release_1_2b`, a clean clone of
-abe2cb8 with an empty build folder, started at 21:45 on 2026-12-23) built
-the same routed database as `spare_a` (`5_route.odb` 7d5536327404), read
-the miss again on entry to its fourth ECO round (-0.59 ns), and was in its
-sign-off when these records were written, so release 1.2 has
-no verdict yet. Until it has one, the release figures above are those of
-1.1, and the next step is a whole release run of abe2cb8 or a later commit.
+abe2cb8 with an empty build folder, 21:45 to 01:18) built the same routed
+database as `spare_a` and ended with SIGNOFF FAIL: setup +0.156 ns (the
+miss is gone, but the goal of +0.200 ns is not met), one capacitance miss
+(`fanout15437`, 306.9 fF against 300 fF), and `rebuilt`, since the views of
+`spare_a` differ at the `lnk_d[3]` and `lnk_d[6]` setup constraints by up to
+3%. Power was 56.19 mW and hold +0.028 ns. Of the steps of `make signoff`,
+`spare_cells`, scan shift, SRAM power, electromigration, BIST power and
+`top_layer` passed. The four-state check failed on the 152 spare flops,
+which it reads as unknown registers. The BIST simulation failed because
+its delay file could not be matched at the tied spare inputs. The final
+report failed on the outline proposal, which now leaves 171.9 um. These are
+the next work. Release 1.2 is not released, and the release figures above
+are those of 1.1.
 
 The kit's extra DRC rule parts ran on the GDS of `release_1_1c` (run
 `extra_drc_1_1c`, `signoff/scs_chip_extra_drc.toml`, 17:33 to 21:42): all
@@ -193,7 +200,9 @@ Open:
   no marker in any of the six parts; they were not run on a 1.2 database.
 * Release 1.2 (spare cells) has no release run that ended: `spare_a` failed
   on setup at 62 BIST data endpoints (-0.587 ns), and `release_1_2b` of
-  abe2cb8, with a fourth ECO round, had not ended. The clock-gate slew
+  abe2cb8, with a fourth ECO round, gave SIGNOFF FAIL (setup +0.156 ns
+  against the goal of +0.200 ns, one capacitance miss, `rebuilt`), and the
+  four-state check and BIST simulation fail on the spare flops and ties. The clock-gate slew
   target of 1.2 read 151.9 ps at the typical corner in `spare_a`, against
   150 ps.
 
