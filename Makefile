@@ -94,8 +94,7 @@ $(eval $(call stage,floorplan,synth,$(FLOORPLAN_FILES),Design_and_kit Floorplan,
   do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell))
 $(eval $(call stage,pdn,floorplan,$(PROJECT)/flow/tcl/pdn.tcl,Power_grid,2_floorplan.odb,\
   do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
-$(eval $(call stage,global_place,pdn,$(addprefix $(PROJECT)/flow/tcl/,place_setup.tcl scan_stitch.tcl spare_cells.tcl) \
-  $(PROJECT)/scripts/spare_sites.py,Placement,3_3_place_gp.odb,\
+$(eval $(call stage,global_place,pdn,$(addprefix $(PROJECT)/flow/tcl/,place_setup.tcl scan_stitch.tcl),Placement,3_3_place_gp.odb,\
   do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
 $(eval $(call stage,place,global_place,$(PROJECT)/flow/tcl/supply.tcl,Placement,3_place.odb,\
   do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
@@ -129,11 +128,8 @@ ECO_PORT_FILES  := $(addprefix $(PROJECT)/flow/tcl/,eco_extract.tcl eco_load.tcl
 # Two rounds of eco_closure left one capacitance miss (318.3 fF against
 # 300 fF at a register output), which a third round of the same script did
 # not repair. The rounds now buffer such drivers, and a third round takes
-# what the second one's routing leaves. With the spare groups, 62 BIST
-# data endpoints of u_acc3 missed setup by up to 0.587 ns at sign-off (run
-# spare_a), through 1x buffers that came after the second round and drove
-# routed loads of 270 fF. A fourth round times them extracted.
-ECO_ROUNDS  := 1 2 3 4
+# what the second one's routing leaves.
+ECO_ROUNDS  := 1 2 3
 ECO_LAST    := $(ECO_WORK)/5_4_eco_$(lastword $(ECO_ROUNDS)).odb
 ECO_FINISH  := do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
                do-6_final.sdc do-6_report do-gds
@@ -229,12 +225,6 @@ signoff: $(GDS_STAMP)
 flow-print-%:
 	@$(ORFS) -s print-$*
 
-# Spare groups on the final database for runs/
-.PHONY: spare-picture
-spare-picture: $(ECO_STAMP)
-	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT)/flow/tcl/spare_report.tcl RUN_LOG_NAME_STEM=6_spare_report \
-	  SPARE_DB=$(ECO_WORK)/6_final.odb SPARE_PICTURE=$(WORK)/reports/ihp-sg13g2/scs_chip/eco/6_spares.png
-
 # Congestion map of the global route for runs/
 .PHONY: groute-picture
 groute-picture: $(STAMPS)/groute
@@ -277,45 +267,6 @@ probe-scan-enable:
 	   echo "probe-scan-enable: PASS, the check names $$gate"; \
 	 else \
 	   echo "probe-scan-enable: FAIL, the check failed without naming $$gate (see $(PROBE_DIR)/check.log)"; exit 1; \
-	 fi
-
-# Spare groups, their ties, the chains and the reach on the final database,
-# and the same check on a bad input: one spare input left floating, which
-# it must name
-.PHONY: spare-check probe-spare probe-place-guard
-spare-check:
-	$(FLOW_ENV) SPARE_DB=$(ECO_WORK)/6_final.odb openroad -no_splash -exit -threads $(NUM_CORES) \
-	  $(PROJECT)/flow/tcl/spare_check.tcl
-
-probe-spare:
-	@mkdir -p $(PROBE_DIR)
-	$(FLOW_ENV) PROBE_DB=$(ECO_WORK)/6_final.odb PROBE_OUT=$(PROBE_DIR)/spare.odb \
-	  openroad -no_splash -exit -threads $(NUM_CORES) $(PROJECT)/flow/tcl/probe_spare.tcl > $(PROBE_DIR)/spare_probe.log 2>&1
-	@pin=$$(sed -n 's/^probe_spare: PIN //p' $(PROBE_DIR)/spare_probe.log); \
-	 [ -n "$$pin" ] || { echo "probe-spare: FAIL, no pin was changed"; exit 1; }; \
-	 if $(FLOW_ENV) SPARE_DB=$(PROBE_DIR)/spare.odb openroad -no_splash -exit -threads $(NUM_CORES) \
-	      $(PROJECT)/flow/tcl/spare_check.tcl > $(PROBE_DIR)/spare_check.log 2>&1; then \
-	   echo "probe-spare: FAIL, the check passed with $$pin floating"; exit 1; \
-	 elif grep -qF "FAIL  $$pin is not tied" $(PROBE_DIR)/spare_check.log; then \
-	   echo "probe-spare: PASS, the check names $$pin"; \
-	 else \
-	   echo "probe-spare: FAIL, the check failed without naming $$pin (see $(PROBE_DIR)/spare_check.log)"; exit 1; \
-	 fi
-
-# The placement guard on a bad input: a spare flop's data pin on a live net
-# without a clock, which it must not set aside with the tied spare pins
-probe-place-guard: $(STAMPS)/global_place
-	@mkdir -p $(PROBE_DIR)
-	$(FLOW_ENV) PROBE_DB=$(RESULTS)/3_3_place_gp.odb PROBE_OUT=$(PROBE_DIR)/place_guard.odb \
-	  openroad -no_splash -exit -threads $(NUM_CORES) $(PROJECT)/flow/tcl/probe_place_guard.tcl \
-	  > $(PROBE_DIR)/place_guard_probe.log 2>&1
-	@if $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/tcl/place_guard.tcl RUN_LOG_NAME_STEM=3_3_probe_place_guard \
-	      GUARD_DB=$(PROBE_DIR)/place_guard.odb > $(PROBE_DIR)/place_guard.log 2>&1; then \
-	   echo "probe-place-guard: FAIL, the guard passed a spare flop on live data"; exit 1; \
-	 elif grep -qx "  spare_g00_sdfrbpq_1_0/D" $(PROBE_DIR)/place_guard.log; then \
-	   echo "probe-place-guard: PASS, the guard lists spare_g00_sdfrbpq_1_0/D"; \
-	 else \
-	   echo "probe-place-guard: FAIL, the guard failed without listing the pin (see $(PROBE_DIR)/place_guard.log)"; exit 1; \
 	 fi
 
 # Clock network and hold-fixing cells of the signed-off database with

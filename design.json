@@ -4,6 +4,7 @@
     "rtl/scs_pkg.sv",
     "rtl/scs_sync.sv",
     "rtl/scs_reset_sync.sv",
+    "rtl/scs_queue_reset.sv",
     "rtl/scs_clock_gate.sv",
     "rtl/scs_clock_mux.sv",
     "rtl/scs_sram_1p.sv",

@@ -54,67 +54,47 @@ module scs_core
   // Resets
   // ==========================================================================
 
-  // In test mode the register-driven reset requests are masked, so that
-  // rst_n alone reaches every flop.
   logic ctrl_core_reset;
   logic ctrl_link_reset;
   logic bist_active;
-  logic core_request_n;
-  logic link_request_n;
-  logic queue_request_n;
+  logic pipeline_busy;
+  logic queue_pending;
+  logic port_recent;
   logic shift_rst_n;
   logic core_por_rst_n;
   logic core_rst_n;
   logic core_queue_rst_n;
+  logic core_clear;
+  logic drop;
   logic link_por_rst_n;
   logic link_rst_n;
   logic link_queue_rst_n;
+  logic link_hold;
+  logic link_clear;
 
-  assign core_request_n  = rst_n & (test_mode | !ctrl_core_reset);
-  assign link_request_n  = rst_n & (test_mode | !ctrl_link_reset);
-  assign queue_request_n = rst_n & (test_mode | !(ctrl_core_reset | ctrl_link_reset | bist_active));
-  assign shift_rst_n     = rst_n & (test_mode | !spi_cs_n);
+  assign shift_rst_n = rst_n & (test_mode | !spi_cs_n);
 
-  scs_reset_sync u_core_por_sync (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_por_rst_n)
-  );
-
-  scs_reset_sync u_core_sync (
-    .clk       (clk),
-    .rst_n_in  (core_request_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_n)
-  );
-
-  scs_reset_sync u_core_queue_sync (
-    .clk       (clk),
-    .rst_n_in  (queue_request_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_queue_rst_n)
-  );
-
-  scs_reset_sync u_link_por_sync (
-    .clk       (link_clk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (link_por_rst_n)
-  );
-
-  scs_reset_sync u_link_sync (
-    .clk       (link_clk),
-    .rst_n_in  (link_request_n),
-    .test_mode (test_mode),
-    .rst_n_out (link_rst_n)
-  );
-
-  scs_reset_sync u_link_queue_sync (
-    .clk       (link_clk),
-    .rst_n_in  (queue_request_n),
-    .test_mode (test_mode),
-    .rst_n_out (link_queue_rst_n)
+  scs_queue_reset u_queue_reset (
+    .rst_n            (rst_n),
+    .test_mode        (test_mode),
+    .ctrl_core_reset  (ctrl_core_reset),
+    .ctrl_link_reset  (ctrl_link_reset),
+    .clk              (clk),
+    .bist_active      (bist_active),
+    .closing_busy     (pipeline_busy),
+    .core_por_rst_n   (core_por_rst_n),
+    .core_rst_n       (core_rst_n),
+    .core_queue_rst_n (core_queue_rst_n),
+    .core_clear       (core_clear),
+    .drop             (drop),
+    .link_clk         (link_clk),
+    .queue_pending    (queue_pending),
+    .port_recent      (port_recent),
+    .link_por_rst_n   (link_por_rst_n),
+    .link_rst_n       (link_rst_n),
+    .link_queue_rst_n (link_queue_rst_n),
+    .link_hold        (link_hold),
+    .link_clear       (link_clear)
   );
 
   // ==========================================================================
@@ -168,7 +148,8 @@ module scs_core
 
   scs_subsum_fifo u_subsum_fifo (
     .wr_clk          (link_clk),
-    .wr_rst_n        (link_queue_rst_n),
+    .wr_por_rst_n    (link_por_rst_n),
+    .wr_clear        (link_clear),
     .push            (push),
     .push_data       (push_data),
     .push_frame      (push_frame),
@@ -176,7 +157,9 @@ module scs_core
     .fifo_full       (fifo_full),
     .frame_full      (frame_full),
     .rd_clk          (clk),
+    .rd_por_rst_n    (core_por_rst_n),
     .rd_rst_n        (core_queue_rst_n),
+    .rd_clear        (core_clear),
     .fifo_rd_en      (fifo_rd_en),
     .fifo_empty      (fifo_empty),
     .fifo_rd_data    (fifo_rd_data),
@@ -214,7 +197,6 @@ module scs_core
   logic        rec_done;
   logic [31:0] rec_data;
   logic [7:0]  restart_pending;
-  logic        pipeline_busy;
 
   logic        record_rd_en;
   logic        record_wr_en;
@@ -543,16 +525,21 @@ module scs_core
   logic [7:0] port_res_d;
 
   scs_result_port u_result_port (
-    .clk              (clk),
-    .core_queue_rst_n (core_queue_rst_n),
-    .res_wr_en        (res_wr_en),
-    .res_wr_data      (res_wr_data),
-    .res_free         (res_free),
-    .lnk_clk          (link_clk),
-    .link_rst_n       (link_rst_n),
-    .link_queue_rst_n (link_queue_rst_n),
-    .res_valid        (port_res_valid),
-    .res_d            (port_res_d)
+    .clk            (clk),
+    .core_por_rst_n (core_por_rst_n),
+    .core_clear     (core_clear),
+    .res_wr_en      (res_wr_en),
+    .res_wr_data    (res_wr_data),
+    .res_free       (res_free),
+    .lnk_clk        (link_clk),
+    .link_por_rst_n (link_por_rst_n),
+    .link_rst_n     (link_rst_n),
+    .link_hold      (link_hold),
+    .link_clear     (link_clear),
+    .queue_pending  (queue_pending),
+    .port_recent    (port_recent),
+    .res_valid      (port_res_valid),
+    .res_d          (port_res_d)
   );
 
   // ==========================================================================
@@ -590,8 +577,7 @@ module scs_core
     .rec_done          (rec_done),
     .rec_data          (rec_data),
     .restart_pending   (restart_pending),
-    .pipeline_busy     (pipeline_busy),
-    .res_free          (res_free),
+    .drop              (drop),
     .bist_start        (bist_start),
     .bist_clear        (bist_clear_request),
     .bist_busy         (bist_active),
@@ -633,7 +619,12 @@ module scs_core
 
   assign scan_chain_out = 8'd0;
 
-  assign res_d     = test_mode ? scan_chain_out : port_res_d;
-  assign res_valid = !test_mode & port_res_valid;
+  // A link reset silences the pins as soon as it is written, ahead of its
+  // synchronizer, and the output stage is cleared some edges later.
+  logic port_open;
+
+  assign port_open = !ctrl_link_reset;
+  assign res_d     = test_mode ? scan_chain_out : port_res_d & {8{port_open}};
+  assign res_valid = !test_mode & port_res_valid & port_open;
 
 endmodule

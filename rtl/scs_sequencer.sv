@@ -697,7 +697,8 @@ module scs_sequencer
     end
   end
 
-  assign pipeline_busy = closing_count != 5'd0;
+  // A closing cell is in flight after this edge
+  assign pipeline_busy = closing_count + {4'd0, cell_close} - {4'd0, close_write} != 5'd0;
 
   // ==========================================================================
   // Checks

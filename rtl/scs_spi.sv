@@ -33,8 +33,7 @@ module scs_spi (
   input  logic [31:0] rec_data,
 
   input  logic [7:0]  restart_pending,
-  input  logic        pipeline_busy,
-  input  logic [3:0]  res_free,
+  input  logic        drop,
 
   output logic        bist_start,
   output logic        bist_clear,
@@ -480,9 +479,6 @@ module scs_spi (
   logic long_seen;
   logic overflow_seen;
   logic busy_seen;
-  logic occupied;
-  logic running_before;
-  logic dropped;
 
   scs_sync u_short_sync (
     .clk   (clk),
@@ -512,28 +508,17 @@ module scs_spi (
     .q     (busy_sync)
   );
 
-  // The queue reset clears the result queue and the pipeline at once, so the
-  // occupancy is held from the last cycle before it.
-  assign dropped = running_before && !pipeline_running && occupied;
-
   always_ff @(posedge clk or negedge por_rst_n) begin
     if (!por_rst_n) begin
-      short_seen     <= 1'b0;
-      long_seen      <= 1'b0;
-      overflow_seen  <= 1'b0;
-      busy_seen      <= 1'b0;
-      occupied       <= 1'b0;
-      running_before <= 1'b0;
+      short_seen    <= 1'b0;
+      long_seen     <= 1'b0;
+      overflow_seen <= 1'b0;
+      busy_seen     <= 1'b0;
     end else begin
-      short_seen     <= short_sync;
-      long_seen      <= long_sync;
-      overflow_seen  <= overflow_sync;
-      busy_seen      <= busy_sync;
-      running_before <= pipeline_running;
-
-      if (pipeline_running) begin
-        occupied <= res_free != 4'd8 || pipeline_busy;
-      end
+      short_seen    <= short_sync;
+      long_seen     <= long_sync;
+      overflow_seen <= overflow_sync;
+      busy_seen     <= busy_sync;
     end
   end
 
@@ -563,7 +548,7 @@ module scs_spi (
         count_overflow <= count_overflow + 16'd1;
       end
 
-      if (dropped && count_dropped != 16'hFFFF) begin
+      if (drop && count_dropped != 16'hFFFF) begin
         count_dropped <= count_dropped + 16'd1;
       end
 

@@ -4,7 +4,8 @@
 
 module scs_subsum_fifo (
   input  logic        wr_clk,
-  input  logic        wr_rst_n,
+  input  logic        wr_por_rst_n,
+  input  logic        wr_clear,
   input  logic        push,
   input  logic [15:0] push_data,
   input  logic        push_frame,
@@ -13,7 +14,9 @@ module scs_subsum_fifo (
   output logic        frame_full,
 
   input  logic        rd_clk,
+  input  logic        rd_por_rst_n,
   input  logic        rd_rst_n,
+  input  logic        rd_clear,
   input  logic        fifo_rd_en,
   output logic        fifo_empty,
   output logic [15:0] fifo_rd_data,
@@ -53,9 +56,14 @@ module scs_subsum_fifo (
 
   // The frame-start entry is published with the word's write, while the word
   // pointer is published one cycle later. The core thus always sees the entry
-  // before the word that it marks.
-  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-    if (!wr_rst_n) begin
+  // before the word that it marks. A queue reset clears the pointers only
+  // once both sides have stopped.
+  always_ff @(posedge wr_clk or negedge wr_por_rst_n) begin
+    if (!wr_por_rst_n) begin
+      wr_bin        <= 10'd0;
+      wr_gray       <= 10'd0;
+      frame_wr_gray <= 2'd0;
+    end else if (wr_clear) begin
       wr_bin        <= 10'd0;
       wr_gray       <= 10'd0;
       frame_wr_gray <= 2'd0;
@@ -82,7 +90,7 @@ module scs_subsum_fifo (
   for (genvar i = 0; i < 10; i++) begin : g_issue_sync
     scs_sync u_sync (
       .clk   (wr_clk),
-      .rst_n (wr_rst_n),
+      .rst_n (wr_por_rst_n),
       .d     (issue_gray[i]),
       .q     (issue_gray_sync[i])
     );
@@ -91,7 +99,7 @@ module scs_subsum_fifo (
   for (genvar i = 0; i < 2; i++) begin : g_frame_rd_sync
     scs_sync u_sync (
       .clk   (wr_clk),
-      .rst_n (wr_rst_n),
+      .rst_n (wr_por_rst_n),
       .d     (frame_rd_gray[i]),
       .q     (frame_rd_gray_sync[i])
     );
@@ -147,14 +155,17 @@ module scs_subsum_fifo (
   assign frame_pending  = frame_rd_gray != frame_wr_gray_sync;
   assign frame_match    = frame_pending && frame_addr[frame_rd_index] == issue_bin[8:0];
 
-  assign issue = issue_gray != wr_gray_sync && reserved != 2'd3;
+  assign issue = rd_rst_n && issue_gray != wr_gray_sync && reserved != 2'd3;
 
-  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
-    if (!rd_rst_n) begin
+  always_ff @(posedge rd_clk or negedge rd_por_rst_n) begin
+    if (!rd_por_rst_n) begin
       issue_bin     <= 10'd0;
       issue_gray    <= 10'd0;
       frame_rd_gray <= 2'd0;
-      reserved      <= 2'd0;
+    end else if (rd_clear) begin
+      issue_bin     <= 10'd0;
+      issue_gray    <= 10'd0;
+      frame_rd_gray <= 2'd0;
     end else begin
       if (issue) begin
         issue_bin  <= issue_bin + 10'd1;
@@ -164,7 +175,13 @@ module scs_subsum_fifo (
       if (issue && frame_match) begin
         frame_rd_gray <= {frame_rd_gray[0], ~frame_rd_gray[1]};
       end
+    end
+  end
 
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      reserved <= 2'd0;
+    end else begin
       reserved <= reserved + {1'b0, issue} - {1'b0, pop};
     end
   end
@@ -172,7 +189,7 @@ module scs_subsum_fifo (
   for (genvar i = 0; i < 10; i++) begin : g_wr_sync
     scs_sync u_sync (
       .clk   (rd_clk),
-      .rst_n (rd_rst_n),
+      .rst_n (rd_por_rst_n),
       .d     (wr_gray[i]),
       .q     (wr_gray_sync[i])
     );
@@ -181,7 +198,7 @@ module scs_subsum_fifo (
   for (genvar i = 0; i < 2; i++) begin : g_frame_wr_sync
     scs_sync u_sync (
       .clk   (rd_clk),
-      .rst_n (rd_rst_n),
+      .rst_n (rd_por_rst_n),
       .d     (frame_wr_gray[i]),
       .q     (frame_wr_gray_sync[i])
     );

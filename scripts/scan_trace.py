@@ -78,15 +78,6 @@ def pad_of_port(port, cells):
     return None
 
 
-# Scan enable and scan input of a spare flop, each on a tie cell of its group
-def spare_tied(group, pins, cells, drivers):
-    for pin in ("SCE", "SCD"):
-        driver = drivers.get(pins.get(pin))
-        if driver is None or not re.match(rf"{group}_tie(lo|hi)_\d+$", driver[0]):
-            return False
-    return True
-
-
 # ============================================================================
 # Chains in the netlist
 # ============================================================================
@@ -244,24 +235,15 @@ def main():
                                 f"report {report_name}")
                 break
 
-    # Every flop of the netlist sits on exactly one chain, but for the spare
-    # flops, whose scan pins their own group's tie cells hold
+    # Every flop of the netlist sits on exactly one chain
     chained = [name for flops in traced.values() for name in flops]
-    flops, spares = [], 0
-    for name, (cell, pins) in cells.items():
-        if not ANY_FLOP.match(cell):
-            continue
-        group = re.match(r"(spare_g\d+)_", name)
-        if group and spare_tied(group.group(1), pins, cells, drivers):
-            spares += 1
-            continue
-        flops.append(name)
+    flops = [name for name, (cell, pins) in cells.items() if ANY_FLOP.match(cell)]
     off_chain = sorted(set(flops) - set(chained))
     if len(chained) != len(set(chained)):
         failures.append("a flop sits on two chains")
     if off_chain:
         failures.append(f"{len(off_chain)} flops on no chain, first {off_chain[0]}")
-    print(f"flops {len(flops)}, on chains {len(set(chained))}, spare flops set aside {spares}")
+    print(f"flops {len(flops)}, on chains {len(set(chained))}")
 
     # The simulation shifts by the report's lengths, the flow's intent
     lengths = [report_lengths.get(index, len(traced[index])) for index in range(CHAINS)]

@@ -61,9 +61,6 @@ step bist_power scripts/bist_power.sh --spef "$out/parasitics/slow_1p08V_125C.sp
 # Floorplan targets, clock insertion and skew, macro input hold, outline
 step final_layout make --no-print-directory final-report
 
-# Spare groups: contents, ties, open outputs, chains and reach
-step spare_cells make --no-print-directory spare-check
-
 # Outcomes of the checks that ran beside sign-off; a missing outcome fails
 wait "$side_pid"
 cat "$side/log"

@@ -150,9 +150,20 @@ reason = "spi_sclk runs only inside a transaction, and the interface puts the fi
 
 [[crossing]]
 scheme = "reset"
-from   = ["rst_n", "u_core.u_spi.ctrl_core_reset", "u_core.u_spi.ctrl_link_reset", "u_core.u_bist.bist_active"]
+from   = ["rst_n"]
 modes  = ["func", "bist"]
-reason = "the pad reset, the SPI domain resets and the BIST queue reset assert at once and are released through a reset synchronizer in each domain"
+reason = "the pad reset asserts at once and is released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_spi.ctrl_core_reset", "u_core.u_spi.ctrl_link_reset", "u_core.u_bist.bist_active"]
+modes  = ["func", "bist"]
+reason = "register-driven reset requests, sampled by a two-flop reset synchronizer in each domain they reach, so that they assert and release on that domain's edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_queue_reset.core_stopped", "u_core.u_queue_reset.link_judged", "u_core.u_queue_reset.link_lost"]
+reason = "queue reset handshake levels, each held for the rest of the reset and taken by a two-flop synchronizer"
 
 [[crossing]]
 scheme = "other"

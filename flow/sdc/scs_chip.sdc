@@ -204,6 +204,11 @@ if {$mode ne "shift"} {
   # SPI to link (link reset request), 20 ns
   set_max_delay -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks lnk_clk] 20.0
   set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks lnk_clk]
+
+  # SPI to the result pins, which a link reset silences as it is written
+  # rather than through the link synchronizer, 20 ns
+  set_max_delay -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks res_clk] 20.0
+  set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks res_clk]
 }
 
 # ============================================================================

@@ -335,8 +335,7 @@ puts [format "clock_finish: link capture tree for %d rising-edge and %d falling-
 # Flops of each tree root, with their clock pins
 set flops [dict create]
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_sdf* [[$inst getMaster] getName]] ||
-      [string match spare_g* [$inst getName]]} continue
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
   set clock [$inst findITerm CLK]
   dict lappend flops [[scs::tree_root [$clock getNet]] getName] $clock
 }
@@ -673,18 +672,3 @@ close $report
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-
-# ------------------------------------------------------------------------------
-# Spare flops
-# ------------------------------------------------------------------------------
-
-# Protected from the repair steps that follow, now that the tree is built
-set spare_flops 0
-foreach inst [$block getInsts] {
-  if {[string match spare_g* [$inst getName]] &&
-      [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-    $inst setDoNotTouch 1
-    incr spare_flops
-  }
-}
-puts "clock_finish: $spare_flops spare flops protected"

@@ -29,7 +29,7 @@ set ::scs::clock_slew_aim 0.17
 proc scs::is_sized_clock_buffer {inst} {
   set name [$inst getName]
   if {![regexp {^clkbuf_} $name] &&
-      ![regexp {^(clock_fanout|clock_gate_buffer|clock_reach)} [lindex [split $name /] end]]} {
+      ![regexp {^(clock_fanout|clock_gate_buffer)} [lindex [split $name /] end]]} {
     return 0
   }
   return [expr {[lsearch -exact $::scs::clock_sizes [[$inst getMaster] getName]] >= 0}]
@@ -130,63 +130,3 @@ proc scs::resize_clock_tree {} {
 }
 
 scs::resize_clock_tree
-
-# ------------------------------------------------------------------------------
-# Long branches
-# ------------------------------------------------------------------------------
-
-# A 16x buffer still above the aim drives a long wire: in release 1.1 a leaf
-# of 850 um fed the clock gates of two accumulators, whose clock pins saw
-# 275 ps at the typical corner. Its loads are halved by place, and the half
-# farther from the buffer gets a buffer of its own at its centre. Clock gate
-# clock pins are loads like any other, so the aim holds at them too. The
-# tree is then sized again.
-proc scs::split_long_branches {} {
-  set block [ord::get_db_block]
-  set names [list]
-  foreach inst [$block getInsts] {
-    if {[scs::is_sized_clock_buffer $inst] &&
-        [[$inst getMaster] getName] eq [lindex $::scs::clock_sizes end] &&
-        [scs::load_slew $inst] > $::scs::clock_slew_aim} {
-      lappend names [$inst getName]
-    }
-  }
-  set split 0
-  foreach name [lsort $names] {
-    set inst  [$block findInst $name]
-    set loads [list]
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    if {[llength $loads] < 2} continue
-    lassign [$inst getLocation] x0 y0
-    set far_group {}
-    set far 0
-    foreach group [scs::split_count $loads [expr {([llength $loads] + 1) / 2}]] {
-      set xs [lmap iterm $group {lindex [[$iterm getInst] getLocation] 0}]
-      set ys [lmap iterm $group {lindex [[$iterm getInst] getLocation] 1}]
-      set x  [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-      set y  [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-      set distance [expr {abs($x - $x0) + abs($y - $y0)}]
-      if {$distance > $far} {
-        set far $distance
-        set far_group [list $group $x $y]
-      }
-    }
-    lassign $far_group group x y
-    set pins [lmap iterm $group {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
-    insert_buffer -buffer_cell [lindex $::scs::clock_sizes end] -load_pins $pins \
-      -location [list [scs::um $x] [scs::um $y]] -buffer_name clock_reach -net_name clock_reach
-    incr split
-  }
-  puts "clock_resize: [llength $names] buffers 16x and above the aim, $split of them split"
-  return $split
-}
-
-if {[scs::split_long_branches]} {
-  detailed_placement
-  estimate_parasitics -placement
-  scs::resize_clock_tree
-}

@@ -158,24 +158,13 @@ set row_height  [[[lindex [$block getRows] 0] getSite] getHeight]
 set south       [expr {[$core yMin] - [$die yMin]}]
 set north_side  [expr {[$die yMax] - [$core yMax]}]
 
-# Outline that the target utilization would give the logic, for comparison
-# with the frozen one. The spare groups are a reserve of the layout, not
-# logic, so their area is given apart and left out of the proposal.
-set spare_area 0.0
-set spare_cells 0
-foreach inst [$block getInsts] {
-  if {[string match spare_g* [$inst getName]]} {
-    set master [$inst getMaster]
-    set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight]}]
-    incr spare_cells
-  }
-}
-set logic_area  [expr {$cell_area - $spare_area}]
+# Outline that the target utilization would give, for comparison with the
+# frozen one
 set target      [expr {$utilization_target / 100.0}]
-set rows        [expr {int(ceil(($logic_area + $macro_area) / $target / $core_width / $row_height))}]
+set rows        [expr {int(ceil(($cell_area + $macro_area) / $target / $core_width / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 set die_height  [expr {$core_height + $south + $north_side}]
-set proposed    [expr {100.0 * ($logic_area + $macro_area) / ($core_width * $core_height)}]
+set proposed    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 # The macro columns hang from the north band, so the south band is what the
 # new height leaves under them
@@ -187,8 +176,6 @@ set south_band [scs::um [expr {$core_height - ([$core yMax] - $lowest)}]]
 
 lappend report \
   [format "  %-36s %12.0f" "standard cells, no fill or decap" [expr {$cell_area / $unit / $unit}]] \
-  [format "  %-36s %12.0f (%d cells, left out of the proposal)" "of them spare groups" \
-    [expr {$spare_area / $unit / $unit}] $spare_cells] \
   [format "  %-36s %12.0f" "macros" [expr {$macro_area / $unit / $unit}]] \
   [format "  %-36s %12.2f (%d pads, %.2f to each corner)" "north pad row" \
     [scs::um [expr {$inner_x1 - $inner_x0}]] [llength $north] [scs::um $gap]] \
@@ -200,7 +187,7 @@ lappend report \
     [scs::um [expr {$south + $north_side}]] [scs::um $south] [scs::um $north_side]] \
   [format "  %-36s %12.2f x %.2f, utilization %.1f%%" "current core" [scs::um $core_width] \
     [scs::um [$core dy]] $utilization] \
-  [format "  %-36s %12.2f x %.2f, %d rows of %.2f" "logic core at $utilization_target%" \
+  [format "  %-36s %12.2f x %.2f, %d rows of %.2f" "core at $utilization_target%" \
     [scs::um $core_width] [scs::um $core_height] $rows [scs::um $row_height]] \
   [format "  %-36s %12.2f x %.2f, utilization %.1f%%" "proposed die" [scs::um $die_width] \
     [scs::um $die_height] $proposed] \

@@ -35,35 +35,11 @@ foreach line [split $messages \n] {
 }
 
 # A port that forwards a clock (res_clk) is a clock source, not a data
-# endpoint, and is set aside. So is a pin of a spare flop that its own
-# group's tie cell holds, since such a flop has no clock. Any line that is
-# not understood fails.
-proc scs::spare_tied {name} {
-  if {![regexp {^(spare_g[0-9]+)_[^/]+/([A-Z_]+)$} $name -> group pin]} {
-    return 0
-  }
-  set inst [[ord::get_db_block] findInst [lindex [split $name /] 0]]
-  if {$inst eq "NULL" || ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-    return 0
-  }
-  set net [[$inst findITerm $pin] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] &&
-        [regexp "^${group}_tie(lo|hi)_\[0-9\]+\$" [[$iterm getInst] getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
+# endpoint, and is set aside. Any line that is not understood fails.
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
 set report [sta::redirect_string_end]
 set unconstrained [list]
-set spare_pins 0
 foreach line [split $report \n] {
   if {[string trim $line] eq "" ||
       [regexp {^Warning: There (is|are) [0-9]+ unconstrained endpoints?\.$} $line]} continue
@@ -76,13 +52,8 @@ foreach line [split $report \n] {
     puts "note: $name forwards a clock and is no data endpoint"
     continue
   }
-  if {[scs::spare_tied $name]} {
-    incr spare_pins
-    continue
-  }
   lappend unconstrained $name
 }
-puts "place_guard: $spare_pins tied spare flop pins set aside as endpoints"
 if {[llength $unconstrained]} {
   puts "unconstrained endpoints:\n  [join [lrange $unconstrained 0 49] "\n  "]"
   lappend failures "[llength $unconstrained] unconstrained endpoints"

@@ -211,10 +211,3 @@ for {set i 0} {$i < $chains} {incr i} {
   puts $report [join $chain($i) \n]
 }
 close $report
-
-# ------------------------------------------------------------------------------
-# Spare cells
-# ------------------------------------------------------------------------------
-
-# Added once the chains are stitched, so that no spare flop joins a chain
-source [file join [file dirname [info script]] spare_cells.tcl]
