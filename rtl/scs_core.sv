@@ -620,11 +620,23 @@ module scs_core
   assign scan_chain_out = 8'd0;
 
   // A link reset silences the pins as soon as it is written, ahead of its
-  // synchronizer, and the output stage is cleared some edges later.
-  logic port_open;
+  // synchronizer, and the output stage is cleared some edges later. The data
+  // mask is made of kit cells, so that synthesis cannot fold it into the test
+  // mux that the scan stitch replaces.
+  logic       port_open;
+  logic [7:0] port_data;
 
   assign port_open = !ctrl_link_reset;
-  assign res_d     = test_mode ? scan_chain_out : port_res_d & {8{port_open}};
+
+  for (genvar i = 0; i < 8; i++) begin : g_port_mask
+    sg13g2_and2_1 u_cell (
+      .A (port_res_d[i]),
+      .B (port_open),
+      .X (port_data[i])
+    );
+  end
+
+  assign res_d     = test_mode ? scan_chain_out : port_data;
   assign res_valid = !test_mode & port_res_valid & port_open;
 
 endmodule
