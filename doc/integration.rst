@@ -97,19 +97,21 @@ returns a fourth. No clock is generated or multiplied on the chip. The clocks
 are listed below with the uncertainty that the timing sign-off allows for
 jitter and duty-cycle error.
 
-============  ================  =====================  ==========================================
-Clock         Frequency         Uncertainty            Requirements
-============  ================  =====================  ==========================================
-``clk``       117.5 MHz at      0.25 ns setup,         running whenever the chip is used, BIST
-              most              0.05 ns hold           included
-``lnk_clk``   50 MHz            0.25 ns setup,         forwarded by the correlator with the link
-                                0.05 ns hold           data, 50% duty cycle, because data is
-                                                       captured on both edges
-``spi_sclk``  20 MHz at most    0.25 ns setup,         idle low, running only during a
-                                0.05 ns hold           transaction
-``res_clk``   50 MHz            0.25 ns setup,         output, ``lnk_clk`` forwarded through the
-                                0.05 ns hold           result pads
-============  ================  =====================  ==========================================
+============  =========================  =====================  ==========================================
+Clock         Frequency                  Uncertainty            Requirements
+============  =========================  =====================  ==========================================
+``clk``       117.5 MHz while the link   0.25 ns setup,         running whenever the chip is used, BIST
+              carries frames. A lower    0.05 ns hold           included
+              ``clk`` is allowed only
+              while the link is idle.
+``lnk_clk``   50 MHz                     0.25 ns setup,         forwarded by the correlator with the link
+                                         0.05 ns hold           data, 50% duty cycle, because data is
+                                                                captured on both edges
+``spi_sclk``  20 MHz at most             0.25 ns setup,         idle low, running only during a
+                                         0.05 ns hold           transaction
+``res_clk``   50 MHz                     0.25 ns setup,         output, ``lnk_clk`` forwarded through the
+                                         0.05 ns hold           result pads
+============  =========================  =====================  ==========================================
 
 The input and output budgets of every port against these clocks are those of
 the Jabiru-SCS Interface Specification, section 1. In scan shift ``clk`` runs
@@ -121,10 +123,9 @@ low. BIST runs on ``clk`` alone.
 
 ``rst_n`` is held low until both supplies and ``clk`` are stable. It resets
 every domain at once and is released in the core and link domains through their
-synchronizers. The first frame start is accepted from the fourth rising edge of
-``lnk_clk`` after ``rst_n`` rises, and the first SPI transaction may start with
-a rising edge of ``spi_sclk`` at least 100 ns after it (Jabiru-SCS
-Specification, section 6.2).
+synchronizers. The first frame start and the first SPI transaction that the
+chip accepts after ``rst_n`` rises are given in the Jabiru-SCS Specification,
+section 6.2.
 
 The two test pins select the operating mode as below. Their pads have no pull
 resistor, so the board must tie both low, or drive them from the tester.
@@ -223,10 +224,11 @@ No test pattern set is delivered, and capture (``scan_en`` low) is not signed
 off as a timing mode of its own.
 
 Memory BIST tests all twelve macros with March C- in four groups of three, on
-``clk`` at 117.5 MHz, and takes about 0.35 ms. The host starts it by writing
-BIST_CTRL with bit 0 set. ``irq`` rises when BIST ends, and BIST_STATUS can be
-polled instead. The host then reads BIST_STATUS bit 2 and BIST_FAIL, and writes
-BIST_CTRL with bit 1 set to clear done and ``irq``.
+``clk``, in the run time given in the Jabiru-SCS Specification, section 11.2.
+The host starts it by writing BIST_CTRL with bit 0 set. ``irq`` rises when BIST
+ends, and BIST_STATUS can be polled instead. The host then reads BIST_STATUS
+bit 2 and BIST_FAIL, and writes BIST_CTRL with bit 1 set to clear done and
+``irq``.
 
 BIST may be started while the link runs. The link input is then ignored, and
 the results in flight are dropped and counted in CNT_DROPPED. The configuration

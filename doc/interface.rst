@@ -174,13 +174,14 @@ Registers of the core domain are read through a request to the core, made at
 edge 8 and answered with data loaded at edge 16. A core register that is not
 answered by edge 16 reads as 0. The commands (APPLY, RESTART, BIST_CTRL and
 CNT_CLEAR) are requests made at edge 24, and the core executes them within 10
-``clk`` cycles.
+``clk`` cycles of edge 24.
 
 Reads and commands share one request path, which holds one request at a time. A
 request is outstanding until its acknowledgement has passed the two-flop
 synchronizer on the SPI side, which is clocked by ``spi_sclk``. A request made
 while another is outstanding is ignored (a read returns 0 and a command is not
-executed) and sets STATUS.spi_busy_error, which stays set until CNT_CLEAR.
+executed) and sets STATUS.spi_busy_error, which stays set through core and link
+resets and BIST until CNT_CLEAR or ``rst_n``.
 
 5 Register map
 ==============
@@ -220,7 +221,8 @@ Address  Name             Access  Domain   Reset     Content
 0x19     CNT_LONG         R       core     0x0000    long frames
 0x1A     CNT_OVERFLOW     R       core     0x0000    FIFO and frame-start queue overflows
 0x1B     CNT_DROPPED      R       core     0x0000    queue resets that dropped a result or a closing
-                                                     cell
+                                                     cell (a closing subsum still in the FIFO is not
+                                                     counted)
 0x1C     CNT_CLEAR        W       command  none      clear the four counters and spi_busy_error (data
                                                      ignored)
 =======  ===============  ======  =======  ========  ===================================================
@@ -254,8 +256,8 @@ REC_METRIC, so the two registers read in that order describe one record. A
 record that no restart has written since power-up reads as whatever the macro
 holds.
 
-``irq`` is high from the end of a BIST run until BIST_CTRL.clear, a core reset
-or ``rst_n``. It has no other source.
+``irq`` is high from the end of a BIST run until BIST_CTRL.clear, the next
+BIST_CTRL.start, a core reset or ``rst_n``. It has no other source.
 
 6 Requests that meet
 ====================
@@ -273,7 +275,8 @@ Which of the two a host sees while the cell is in flight is free, but a read
 never returns a mix of the two.
 
 While the cell pipeline is in reset (a core or link reset, or BIST running),
-REC_STATE is not answered and reads as 0, and REC_METRIC keeps its value.
+REC_STATE is not answered and reads as 0. REC_METRIC keeps its value through a
+link reset and BIST, and a core reset clears it to 0.
 
 6.2 APPLY and RESTART against cells in flight
 ---------------------------------------------
@@ -333,9 +336,9 @@ keep counting through core and link resets.
 6.4 Commands in a row
 ---------------------
 
-The core acknowledges a command once it has executed it, within 10 ``clk``
-cycles, and a read once its data is ready. With ``clk`` at 117.5 MHz the
-acknowledgement of a command reaches the SPI side about 120 ns after edge 24.
+The core acknowledges a command once it has executed it (section 4.2), and a
+read once its data is ready. With ``clk`` at 117.5 MHz the acknowledgement of a
+command reaches the SPI side about 120 ns after edge 24.
 With the ``spi_cs_n`` timing of section 4.1 at 20 MHz, the 8th rising edge of
 the next transaction comes at least 450 ns after that edge, so the
 acknowledgement has passed the synchronizer before the next request. Reads and
@@ -355,12 +358,11 @@ dropped (counted once in CNT_DROPPED), and a result whose first beat has left is
 finished. REC_STATE reads as 0. The configuration is kept. When BIST ends the
 link waits for a frame start, and all cells restart in the first complete frame.
 
-BIST_CTRL.start is ignored while BIST_STATUS.busy is set. If start and clear are
-written together, done and ``irq`` are cleared and a run starts. A run clears
-the fail bits when it starts, and they hold their values after it ends until the
-next run or a core reset. A core reset during a run ends it without setting done
-or ``irq``. A link reset has no effect on BIST, and BIST does not need
-``lnk_clk``.
+BIST_CTRL.start is ignored while BIST_STATUS.busy is set. A start clears done and
+``irq``, with or without clear. A run clears the fail bits when it starts, and
+they hold their values after it ends until the next run or a core reset. A core
+reset during a run ends it without setting done or ``irq``. A link reset has no
+effect on BIST, and BIST does not need ``lnk_clk``.
 
 6.6 Other cases
 ---------------

@@ -361,8 +361,11 @@ The cells then start P cycles apart, and 512 cells take ``512 x P x 8.51 ns``.
 The result port sends one result per 40 ns (two beats at 50 MHz), which takes
 20.48 us for 512 results, and the slower of the two sets the rate. About 0.3 us
 is added for the link capture and FIFO crossing, the pipeline latency, the
-result-queue crossing and the two beats of the last result. The table below
-gives the estimated time from the last subsum to the end of the last result.
+result-queue crossing and the two beats of the last result. The result of an
+isolated closing cell, one that meets no other closing cell in flight, no
+backlog in the FIFO and no record read over SPI, ends at the pins within 400 ns
+of the launch of its closing subsum. The table below gives the estimated time
+from the last subsum to the end of the last result.
 
 =====  ==========  ================  ======================  ======================
 H      L1 cycles   Processing of     Last result after last  Last result after last
@@ -404,8 +407,11 @@ read the accumulators. The run prints these figures.
 ==================  ============================================================
 Figure              Meaning
 ==================  ============================================================
-``last_result_ns``  from the last subsum of the frame-39 close at the pins to the
-                    last beat of its last result at the pins
+``last_result_ns``  from the rising edge of ``lnk_clk`` that launches the last
+                    subsum of the frame-39 close to the rising edge of
+                    ``res_clk`` that samples the last beat of its last result,
+                    less the input delay with which the bench drives that subsum
+                    (1.0 to 4.5 ns)
 ``close_start_ns``  time of the first subsum of the frame-39 close
 ``close_end_ns``    time of the last beat of the last result of that close
 ==================  ============================================================
@@ -515,22 +521,26 @@ given below.
 ==============  ==============================  =============================  ===========================
 Reset           Dropped and counted             First frame start accepted     First SPI transaction
 ==============  ==============================  =============================  ===========================
-``rst_n`` pad   everything, and the counters    from the 4th rising edge of    first rising edge of
-                are cleared                     ``lnk_clk`` after ``rst_n``    ``spi_sclk`` at least
-                                                rises                          100 ns after ``rst_n``
-                                                                               rises
-core reset      subsums in the FIFO, queued     from the 4th rising edge of    the next transaction
-                results and closing cells in    ``lnk_clk`` after the write
-                flight, counted once in         that clears CTRL.core_reset
-                CNT_DROPPED if a result or a
-                closing cell was lost. A
+``rst_n`` pad   everything, and the counters    a frame start launched on the  first rising edge of
+                are cleared                     4th rising edge of             ``spi_sclk`` at least
+                                                ``lnk_clk`` after ``rst_n``    100 ns after ``rst_n``
+                                                rises, or later, is accepted   rises
+core reset      subsums in the FIFO, queued     a frame start launched on the  the next transaction
+                results and closing cells in    4th rising edge of
+                flight, counted once in         ``lnk_clk`` after the write
+                CNT_DROPPED if a result or a    that clears CTRL.core_reset,
+                closing cell was lost. A        or later, is accepted
                 result whose first beat has
                 left is finished
-link reset      as the core reset, but a        from the 4th rising edge of    not affected
-                result whose first beat has     ``lnk_clk`` after the write
-                left is cut                     that clears CTRL.link_reset
-BIST            as the core reset               from the 4th rising edge of    not affected
-                                                ``lnk_clk`` after BIST ends
+link reset      as the core reset, but a        a frame start launched on the  not affected
+                result whose first beat has     4th rising edge of
+                left is cut                     ``lnk_clk`` after the write
+                                                that clears CTRL.link_reset,
+                                                or later, is accepted
+BIST            as the core reset               a frame start launched on the  not affected
+                                                4th rising edge of
+                                                ``lnk_clk`` after BIST ends,
+                                                or later, is accepted
 SPI reset       the transaction in progress     not affected                   the next fall of
                                                                                ``spi_cs_n``
 ==============  ==============================  =============================  ===========================
@@ -941,8 +951,10 @@ invert bit. Each SRAM wrapper expands the background (code 0 sets all bits to
 the invert bit, and code 1 sets bit ``j`` to ``j[0] ^ addr[0] ^ invert``),
 compares its own read data one cycle after the read and keeps a sticky fail
 flag. Only that flag returns from each macro. March C- takes ten operations per
-word. With two backgrounds a group takes 10,240 operations, about 87 us at one
-operation per cycle, and the four groups about 0.35 ms.
+word, one a cycle, so a group takes 10,240 cycles with its two backgrounds. A run
+sets done and ``irq`` 40,968 ``clk`` cycles after the start is executed
+(0.349 ms at 117.5 MHz). The four groups take 40,960 of these cycles, and the
+drain before and after them takes the other eight.
 
 While BIST runs the queue reset is held. Leaving BIST therefore resets the FIFO
 and restarts all cells, as a core reset does, because the March data is left in
