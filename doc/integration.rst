@@ -420,29 +420,3 @@ committed, 1.295 ns built), beside the open ``tool:`` row. Setup was
 +0.352 ns, power 64.21 mW, drop 0.41% on VDD, and DRC and LVS passed. An
 integrator should not use the timing figures of sections 5 and 11 of release
 1.0 for a build from its sources.
-
-13 Spare cells
-==============
-
-From release 1.2 the layout holds 76 spare groups for metal-only changes
-(specification, section 14). Each group holds two ``sg13g2_inv_1``, one
-``sg13g2_buf_2``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one
-``sg13g2_a21oi_1``, one ``sg13g2_o21ai_1``, one ``sg13g2_xor2_1``, one
-``sg13g2_mux2_1`` and two ``sg13g2_sdfrbpq_1``, with four ``sg13g2_tielo``
-and one ``sg13g2_tiehi`` that hold every input. Every standard cell lies
-within 200 um (Manhattan) of a complete group.
-
-The cells are named ``spare_gNN_TYPE_K`` (for example
-``spare_g30_nand2_1_0``), their ties ``spare_gNN_tielo_K`` and
-``spare_gNN_tiehi_K``, and the tie nets ``spare_gNN_low_K`` and
-``spare_gNN_high_K``. ``make spare-check`` prints every group with its
-place. Cells, ties and tie nets are marked ``dont_touch`` in the database,
-so a repair step never sizes, moves or removes them; a change that uses a
-spare cell must lift the mark on the cells and nets that it rewires.
-
-Outputs are open and inputs are tied low, with the flops' ``RESET_B`` tied
-high. The spare flops' clock pins are tied low and join no clock tree, and
-their scan pins join no chain. A change that uses a spare flop must route a
-clock branch to it in metal from the nearest leaf buffer, check its skew and
-hold on the routed database, and state how the flop is tested, since it is
-on no scan chain.

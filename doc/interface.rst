@@ -220,8 +220,9 @@ Address  Name             Access  Domain   Reset     Content
 0x18     CNT_SHORT        R       core     0x0000    short frames
 0x19     CNT_LONG         R       core     0x0000    long frames
 0x1A     CNT_OVERFLOW     R       core     0x0000    FIFO and frame-start queue overflows
-0x1B     CNT_DROPPED      R       core     0x0000    queue resets that dropped a result or a closing
-                                                     cell (a closing subsum still in the FIFO is not
+0x1B     CNT_DROPPED      R       core     0x0000    queue resets that dropped or cut a result or
+                                                     dropped a closing cell, each counted once (a
+                                                     closing subsum still in the FIFO is not
                                                      counted)
 0x1C     CNT_CLEAR        W       command  none      clear the four counters and spi_busy_error (data
                                                      ignored)

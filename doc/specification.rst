@@ -464,8 +464,16 @@ SPI requests and acknowledgements   spi to clk and   toggle pair, two-flop synch
 shadow configuration                spi to clk       copied when APPLY executes, at least
                                                      24 ``spi_sclk`` periods before the
                                                      next possible shadow write
-CTRL reset bits and ``rst_n``       any              asynchronous assertion, release
+``rst_n``                           pad to all       asynchronous assertion, release
                                                      through a reset synchronizer
+CTRL reset bits, BIST running       spi or clk to    reset synchronizer taking the
+                                    clk and lnk      request as data, so the reset
+                                                     asserts and releases on that
+                                                     domain's edges
+queue reset handshake               clk to lnk and   levels held for the rest of the
+                                    back             reset, two-flop synchronizers
+CTRL.link_reset to the result pins  spi to pins      gates ``res_valid`` and ``res_d``
+                                                     directly, sampled by no register
 ==================================  ===============  =====================================
 
 Because the frame-start queue and the FIFO write pointer cross through separate
@@ -487,8 +495,16 @@ reaches all flops directly.
 6.1 Reset sources
 -----------------
 
-All resets assert asynchronously. The core and link domains release it through
-their own synchronizers. The resets are listed below.
+``rst_n`` asserts asynchronously in every domain and is released through a
+synchronizer in each. The CTRL reset bits and a running BIST are sampled as data
+by a reset synchronizer in each domain that they reach, so the core, link and
+queue resets assert and release on the edges of that domain's clock, and no
+register ever sees them change between its edges. The ``clk`` synchronizers
+have two rising-edge stages. In the ``lnk_clk`` domain the second stage is on
+the falling edge, so that no result begins later than the second rising edge of
+``lnk_clk`` after the request. A link reset also forces ``res_valid`` and
+``res_d`` to 0 as soon as CTRL.link_reset is written, ahead of its
+synchronizer. The resets are listed below.
 
 ===============  =========================================  ==========================================
 Reset            Asserted while                             Clears
@@ -507,7 +523,14 @@ queue reset      core reset, link reset or BIST running     both sides of the su
 SPI reset        ``rst_n`` low or ``spi_cs_n`` high         SPI shifter
 ===============  =========================================  ==========================================
 
-The queue reset has one synchronizer in each of the two domains. The status
+The queue reset has one synchronizer in each of the two domains. Each side of
+the subsum FIFO, the frame-start queue and the result queue stops at its own
+assertion, and keeps its pointers until both sides have stopped. The core side
+raises a stopped flag one cycle after its last write to the result queue. The
+link side judges the result queue two ``lnk_clk`` cycles after it sees that flag
+and raises a judged flag, after which each side clears its pointers. Neither
+side therefore acts on a pointer that jumps. The handshake takes a few
+``lnk_clk`` cycles, far less than an SPI transaction or a BIST run. The status
 counters are cleared only by ``rst_n`` (or the CNT_CLEAR command). The shadow
 registers, CTRL and REC_ADDR are reset by ``rst_n`` directly, with no
 synchronizer, and are kept by all other resets.
@@ -548,6 +571,18 @@ SPI reset       the transaction in progress     not affected                   t
 A domain released from CTRL leaves reset within four of its own clock cycles
 after the releasing write (the 24th rising edge of ``spi_sclk`` of that
 transaction).
+
+CNT_DROPPED counts a queue reset once, in the ``clk`` cycle after it releases in
+the core domain, if it dropped a result from the result queue, cut a result at
+the pins or dropped a closing cell in flight. A result whose first beat began
+before the link domain stopped is not in the queue, so a core reset or BIST
+finishes it and does not count it. A link reset cuts every beat launched on the
+two rising edges of ``lnk_clk`` before the falling edge at which its
+synchronizer asserts, because the pins were masked before the correlator took
+those beats. A closing cell is in flight from the cycle in which its closing
+subsum enters the cell pipeline until its result is written to the queue. A
+reset written within the metastability window of a synchronizer may be judged
+at either of two adjacent edges.
 
 After any queue reset the link side writes nothing until a subsum with
 ``lnk_frame`` set, all cells restart in the first complete frame (section 3.6),
@@ -701,9 +736,7 @@ utilization must lie in its window, and it also proposes the outline that
 53% would give the logic of the current layout. The proposal fails when it
 would leave less than a 180 um channel under the macro columns, which tells
 that the logic has grown past what the floorplan can take at the next freeze
-of the outline. The spare groups of section 14 are a reserve of the layout and
-not logic, so their area is reported on a line of its own and left out of the
-proposal. The proposal of release 1.1 (175.7 um, run ``release_1_1c``) stays
+of the outline. The proposal of release 1.1 (175.7 um, run ``release_1_1c``) stays
 a listed miss: the frozen outline is kept, and no build uses the proposed one.
 
 9.2 Placement
@@ -1020,40 +1053,9 @@ and is not a target.
 14 Spare cells
 ==============
 
-14.1 Targets of release 1.2
----------------------------
-
-Release 1.2 adds spare cells for metal-only changes at the function, outline,
-pads, speed and power targets of release 1.1. Each target is measured by the
-whole sign-off run of the release, or by ``make spare-check`` in
-``make signoff`` where the sign-off command does not measure it. The release
-1.1 figures are those of run ``release_1_1c``.
-
-The targets are listed in the table below.
-
-============================================  ======================  =================================
-Item                                          Release 1.1             Release 1.2
-============================================  ======================  =================================
-Spare cells                                   none                    the mix and count of section
-                                                                      14.2, placed, inputs tied,
-                                                                      outputs open, never touched by
-                                                                      repair
-Reach from any standard cell to the nearest   none                    at most 200 um (Manhattan)
-complete spare group
-Clock power (``clock_power_mw``)              6.81 mW                 at most 9.0 mW
-Power at the aligned close (``power_mw``)     56.55 mW                at most 58.0 mW
-Worst hold slack, every mode and corner       +0.0464 ns              at least +0.020 ns
-Worst setup slack, ``func`` and ``bist``,     +0.523 ns               at least +0.200 ns
-slow corner
-Clock slew at the typical corner, at every    128 ps at registers,    at most 150 ps at both
-register and clock-gate clock pin             275 ps at two gates
-Utilization                                   51.9%                   51% to 55%
-Every other target of the README's table      as in the README        still met, same verdict
-============================================  ======================  =================================
-
-The reach is measured from the centre of each standard cell (fillers aside)
-to the centre of the bounding box of the nearest group that holds every type
-of the plan, on the final database.
+Spare cells for metal-only changes are deferred, and the layout holds none. The
+plan below is that of the deferred groups, whose placement and check scripts
+stay in the tree outside the build.
 
 14.2 Plan
 ---------
@@ -1122,7 +1124,8 @@ tested. The asynchronous reset pin (``RESET_B``) is tied high, inactive.
 14.4 Spare cells in the layout
 ------------------------------
 
-The groups are created at the end of the hook after global placement, once
+The deferred scripts create the groups at the end of the hook after global
+placement, once
 the chains are stitched, so that no spare flop can join a chain. Their supply
 pins are connected next, and only then are the spare gates, tie cells and tie
 nets marked ``dont_touch``, because a protected cell refuses its supply
@@ -1131,7 +1134,3 @@ because the tree builder stops at a protected register, and are protected
 before global routing. Detailed placement legalizes the groups with the rest.
 No site is placed in the last 50 um of a channel at the spine, whose rows the
 crossing wires need.
-
-The placement guard of CI sets aside exactly those unconstrained endpoints
-that a spare flop's own group's tie cells hold, found by name, and prints
-their number. Every other unconstrained endpoint still fails it.
