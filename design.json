@@ -62,13 +62,13 @@
       "+test=staggered",
       "+test=link_errors +seed=4",
       "+test=resets +seed=5",
-      "+test=spi +seed=6",
+      "+test=spi +seed=6 +then=reset_spi +then_seed=11",
       "+test=bist +seed=7",
-      "+test=reset_link +seed=8",
-      "+test=reset_core +seed=9",
+      "+test=reset_link +seed=8 +then=reset_core +then_seed=9",
       "+test=reset_power +seed=10",
-      "+test=reset_spi +seed=11",
-      "+test=reset_bist +seed=12"
+      "+test=reset_bist +seed=12",
+      "+test=dropped_finished +seed=13",
+      "+test=dropped_cut +seed=14"
     ],
     "timescale": "1ns/1ps"
   },
