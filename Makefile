@@ -378,5 +378,5 @@ xcheck: $(STAMPS)/synth
 # Netlist simulations
 # ==============================================================================
 
-# Scan and memory BIST simulations of the final netlist
+# Scan, memory BIST and reset sweep simulations of the final netlist
 include $(PROJECT)/flow/sims.mk

@@ -1,5 +1,5 @@
 # ==============================================================================
-# sims.mk  scan and memory BIST simulations of the final netlist
+# sims.mk  scan, memory BIST and reset sweep simulations of the final netlist
 # ==============================================================================
 
 # The runs read the database of the ECO variant and the chain report of the
@@ -11,17 +11,28 @@ SIM_WORK    ?= $(PROJECT)/build/sims
 SIM_FAULT   ?= u_acc2:37:0
 SIM_CORNERS := none slow fast
 
-SCAN_SIMS := $(addprefix scan-sim-,$(SIM_CORNERS))
-BIST_SIMS := $(addprefix bist-sim-,$(SIM_CORNERS))
+SCAN_SIMS    := $(addprefix scan-sim-,$(SIM_CORNERS))
+BIST_SIMS    := $(addprefix bist-sim-,$(SIM_CORNERS))
+RESET_SWEEPS := $(addprefix reset-sweep-,slow fast)
 
-.PHONY: scan-sim bist-sim $(SCAN_SIMS) $(BIST_SIMS)
+# The sweep step at each corner lies below the narrowest setup and hold
+# window of its registers (74 ps slow, 25 ps fast), so that no change can
+# pass a window between two points
+RESET_SWEEP_STEP_slow := 50
+RESET_SWEEP_STEP_fast := 20
+
+.PHONY: scan-sim bist-sim reset-sweep $(SCAN_SIMS) $(BIST_SIMS) $(RESET_SWEEPS)
 
 # Both extracted corners; make -j 2 runs them side by side
 scan-sim: scan-sim-slow scan-sim-fast
 bist-sim: bist-sim-slow bist-sim-fast
+reset-sweep: reset-sweep-slow reset-sweep-fast
 
 $(SCAN_SIMS): scan-sim-%:
 	$(PROJECT)/scripts/scan_sim.sh --corner $* --work $(SIM_WORK) $(SIM_DB) $(SIM_REPORT)
 
 $(BIST_SIMS): bist-sim-%:
 	$(PROJECT)/scripts/bist_sim.sh --corner $* --fault $(SIM_FAULT) --work $(SIM_WORK) $(SIM_DB)
+
+$(RESET_SWEEPS): reset-sweep-%:
+	$(PROJECT)/scripts/reset_sweep.sh --corner $* --step $(RESET_SWEEP_STEP_$*) --work $(SIM_WORK) $(SIM_DB)
