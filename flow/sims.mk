@@ -16,8 +16,8 @@ BIST_SIMS    := $(addprefix bist-sim-,$(SIM_CORNERS))
 RESET_SWEEPS := $(addprefix reset-sweep-,slow fast)
 
 # The sweep step at each corner lies below the narrowest setup and hold
-# window of its registers (74 ps slow, 25 ps fast), so that no change can
-# pass a window between two points
+# window of its registers (73 to 74 ps slow, 25 to 26 ps fast), so that no
+# change can pass a window between two points
 RESET_SWEEP_STEP_slow := 50
 RESET_SWEEP_STEP_fast := 20
 

@@ -161,6 +161,7 @@ File                        Title
 ``power_recovery.rst``      Power recovery
 ``releases.rst``            Releases
 ``spare_cells.rst``         Spare cells
+``reset_sweep.rst``         Reset writes swept across clock edges
 ==========================  ===========================================
 
 The layout pictures ``place_first.png`` and ``place_first_small.png`` are
