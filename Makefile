@@ -112,15 +112,19 @@ $(eval $(call stage,final,route,$(PROJECT)/flow/tcl/final_names.tcl $(PROJECT)/f
 # port's hold with the fast corner alone, then the platform's filler, metal
 # fill, final report and GDS. The rounds and the port session are stages of
 # their own, so that a change to the port session reruns only it and what
-# follows. The ECO starts from the base variant's routed database; the base
-# variant's own fill, report and GDS (target final) are not on its way.
+# follows. Between the rounds and the port session, the buffers of the last
+# round that drive more than their limit on extracted wires get more drive
+# (eco_capacitance.tcl). The ECO starts from the base variant's routed
+# database; the base variant's own fill, report and GDS (target final) are
+# not on its way.
 ECO_WORK    := $(WORK)/results/ihp-sg13g2/scs_chip/eco
 ECO_ROUNDS_STAMP := $(WORK)/stamps/eco/rounds
 ECO_STAMP   := $(WORK)/stamps/eco/eco
 ECO_ROUND_FILES := $(addprefix $(PROJECT)/flow/tcl/,eco_extract.tcl eco.tcl eco_route.tcl \
                      final_names.tcl route_setup.tcl rc.tcl clock_resize.tcl) \
                    $(PROJECT)/flow/sdc/scs_chip.sdc
-ECO_PORT_FILES  := $(addprefix $(PROJECT)/flow/tcl/,eco_extract.tcl eco_load.tcl eco_port_hold.tcl eco_port_trim.tcl eco_route.tcl \
+ECO_PORT_FILES  := $(addprefix $(PROJECT)/flow/tcl/,eco_extract.tcl eco_load.tcl eco_capacitance.tcl eco_port_hold.tcl \
+                     eco_port_trim.tcl eco_route.tcl \
                      final_names.tcl route_setup.tcl rc.tcl) \
                    $(PROJECT)/flow/sdc/scs_chip.sdc $(FILL_RULES)
 # Each round extracts the routed database afresh and repairs it, so that the
@@ -167,11 +171,15 @@ $(ECO_STAMP): $(ECO_ROUNDS_STAMP) FORCE
 	@if cmp -s $@.new $@ && [ -f $(ECO_WORK)/6_final.odb ]; then \
 	   rm $@.new; echo "eco: inputs unchanged, 6_final.odb kept"; \
 	 else \
-	   rm -f $@ $(ECO_WORK)/5_4_eco_port* $(ECO_WORK)/5_4_eco_trim* $(ECO_WORK)/5_2_route.odb $(ECO_WORK)/5_3_* \
-	     $(ECO_WORK)/5_route* $(ECO_WORK)/6_*; \
+	   rm -f $@ $(ECO_WORK)/5_4_eco_cap* $(ECO_WORK)/5_4_eco_port* $(ECO_WORK)/5_4_eco_trim* $(ECO_WORK)/5_2_route.odb \
+	     $(ECO_WORK)/5_3_* $(ECO_WORK)/5_route* $(ECO_WORK)/6_*; \
 	   $(ORFS_ECO) run ECO_SOURCE=$(ECO_LAST) \
+	     RUN_SCRIPT=$(PROJECT)/flow/tcl/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_cap; \
+	   $(ORFS_ECO) run ECO_SOURCE=$(ECO_LAST) ECO_OUTPUT=$(ECO_WORK)/5_4_eco_cap.odb \
+	     RUN_SCRIPT=$(PROJECT)/flow/tcl/eco_capacitance.tcl RUN_LOG_NAME_STEM=5_4_eco_capacitance; \
+	   $(ORFS_ECO) run ECO_SOURCE=$(ECO_WORK)/5_4_eco_cap.odb \
 	     RUN_SCRIPT=$(PROJECT)/flow/tcl/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_port; \
-	   $(ORFS_ECO) run CORNERS=fast ECO_SOURCE=$(ECO_LAST) ECO_OUTPUT=$(ECO_WORK)/5_4_eco_port.odb \
+	   $(ORFS_ECO) run CORNERS=fast ECO_SOURCE=$(ECO_WORK)/5_4_eco_cap.odb ECO_OUTPUT=$(ECO_WORK)/5_4_eco_port.odb \
 	     RUN_SCRIPT=$(PROJECT)/flow/tcl/eco_port_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_port_hold; \
 	   $(ORFS_ECO) run ECO_SOURCE=$(ECO_WORK)/5_4_eco_port.odb \
 	     RUN_SCRIPT=$(PROJECT)/flow/tcl/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_trim; \

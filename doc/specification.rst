@@ -1117,8 +1117,7 @@ from the nearest leaf buffer and checks its skew and hold on the routed
 database.
 
 The spare flops join no scan chain. Their scan enable and scan input are tied
-low, so the eight chains keep their lengths (457 flops on chains 0 to 6, 456
-on chain 7). A later fix that takes a spare flop must state how that flop is
+low, so the eight chains keep their lengths. A later fix that takes a spare flop must state how that flop is
 tested. The asynchronous reset pin (``RESET_B``) is tied high, inactive.
 
 14.4 Spare cells in the layout

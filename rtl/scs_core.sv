@@ -56,6 +56,7 @@ module scs_core
 
   logic ctrl_core_reset;
   logic ctrl_link_reset;
+  logic ctrl_queue_reset;
   logic bist_active;
   logic pipeline_busy;
   logic queue_pending;
@@ -79,6 +80,7 @@ module scs_core
     .test_mode        (test_mode),
     .ctrl_core_reset  (ctrl_core_reset),
     .ctrl_link_reset  (ctrl_link_reset),
+    .ctrl_queue_reset (ctrl_queue_reset),
     .clk              (clk),
     .bist_active      (bist_active),
     .closing_busy     (pipeline_busy),
@@ -558,6 +560,7 @@ module scs_core
     .spi_miso          (spi_miso),
     .ctrl_core_reset   (ctrl_core_reset),
     .ctrl_link_reset   (ctrl_link_reset),
+    .ctrl_queue_reset  (ctrl_queue_reset),
     .clk               (clk),
     .por_rst_n         (core_por_rst_n),
     .core_rst_n        (core_rst_n),
@@ -621,22 +624,31 @@ module scs_core
 
   // A link reset silences the pins as soon as it is written, ahead of its
   // synchronizer, and the output stage is cleared some edges later. The data
-  // mask is made of kit cells, so that synthesis cannot fold it into the test
-  // mux that the scan stitch replaces.
+  // are masked by the masked valid, one gate behind it, so that res_valid
+  // falls before res_d and no beat is taken with part of its data cleared.
+  // The masks are kit cells, so that synthesis keeps that order and cannot
+  // fold them into the test mux that the scan stitch replaces.
   logic       port_open;
+  logic       port_valid;
   logic [7:0] port_data;
 
   assign port_open = !ctrl_link_reset;
 
+  sg13g2_and2_1 u_valid_mask (
+    .A (port_res_valid),
+    .B (port_open),
+    .X (port_valid)
+  );
+
   for (genvar i = 0; i < 8; i++) begin : g_port_mask
     sg13g2_and2_1 u_cell (
       .A (port_res_d[i]),
-      .B (port_open),
+      .B (port_valid),
       .X (port_data[i])
     );
   end
 
   assign res_d     = test_mode ? scan_chain_out : port_data;
-  assign res_valid = !test_mode & port_res_valid & port_open;
+  assign res_valid = !test_mode & port_valid;
 
 endmodule

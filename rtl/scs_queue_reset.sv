@@ -7,6 +7,7 @@ module scs_queue_reset (
   input  logic test_mode,
   input  logic ctrl_core_reset,
   input  logic ctrl_link_reset,
+  input  logic ctrl_queue_reset,
 
   input  logic clk,
   input  logic bist_active,
@@ -31,15 +32,19 @@ module scs_queue_reset (
   // Requests
   // ==========================================================================
 
-  // In test mode the register-driven requests are masked, so that rst_n
-  // alone reaches every flop.
+  // Each synchronizer takes one request, since logic that joins requests
+  // of different sources ahead of it could glitch. CTRL keeps the queue
+  // request as a register of its own for that reason. In test mode the
+  // requests are masked, so that rst_n alone reaches every flop.
   logic core_request_n;
   logic link_request_n;
   logic queue_request_n;
+  logic bist_request_n;
 
   assign core_request_n  = test_mode | !ctrl_core_reset;
   assign link_request_n  = test_mode | !ctrl_link_reset;
-  assign queue_request_n = test_mode | !(ctrl_core_reset | ctrl_link_reset | bist_active);
+  assign queue_request_n = test_mode | !ctrl_queue_reset;
+  assign bist_request_n  = test_mode | !bist_active;
 
   // ==========================================================================
   // Core domain
@@ -71,9 +76,12 @@ module scs_queue_reset (
     .rst_n_out (core_queue_only_n)
   );
 
-  // The two synchronizers may resolve a common request one cycle apart, so
-  // the queue reset takes the core reset too and never trails it.
-  assign core_queue_rst_n = core_queue_only_n & core_rst_n;
+  // The synchronizers may resolve a common request one cycle apart, so the
+  // queue reset takes the core reset too and never trails it. BIST running
+  // is a register of this domain and needs no synchronizer. Two inputs can
+  // only move apart between two states that both hold the reset, and then
+  // just after a clock edge, so a runt can release no flop.
+  assign core_queue_rst_n = core_queue_only_n & core_rst_n & bist_request_n;
 
   // ==========================================================================
   // Link domain
@@ -83,6 +91,7 @@ module scs_queue_reset (
   // request, so these synchronizers take their second stage on the falling
   // edge.
   logic link_queue_only_n;
+  logic link_bist_n;
 
   scs_reset_sync u_link_por_sync (
     .clk       (link_clk),
@@ -112,7 +121,19 @@ module scs_queue_reset (
     .rst_n_out (link_queue_only_n)
   );
 
-  assign link_queue_rst_n = link_queue_only_n & link_rst_n;
+  scs_reset_sync #(
+    .HALF_CYCLE (1'b1)
+  ) u_link_bist_sync (
+    .clk       (link_clk),
+    .rst_n_in  (rst_n),
+    .request_n (bist_request_n),
+    .test_mode (test_mode),
+    .rst_n_out (link_bist_n)
+  );
+
+  // The three stages change on the falling edge, half a cycle from every
+  // rising-edge register that this reset clears
+  assign link_queue_rst_n = link_queue_only_n & link_bist_n & link_rst_n;
   assign link_hold        = !link_queue_rst_n;
 
   // ==========================================================================

@@ -10,6 +10,7 @@ module scs_spi (
   output logic        spi_miso,
   output logic        ctrl_core_reset,
   output logic        ctrl_link_reset,
+  output logic        ctrl_queue_reset,
 
   input  logic        clk,
   input  logic        por_rst_n,
@@ -177,6 +178,7 @@ module scs_spi (
     if (!spi_rst_n) begin
       ctrl_core_reset      <= 1'b0;
       ctrl_link_reset      <= 1'b0;
+      ctrl_queue_reset     <= 1'b0;
       shadow_group_mode    <= 8'h00;
       shadow_group_overlay <= 8'h00;
       shadow_dwell         <= 6'd0;
@@ -186,7 +188,10 @@ module scs_spi (
       rec_addr_register    <= 9'd0;
     end else if (write_spi) begin
       case (header_addr)
-        ADDR_CTRL:          {ctrl_link_reset, ctrl_core_reset} <= write_data[1:0];
+        ADDR_CTRL: begin
+          {ctrl_link_reset, ctrl_core_reset} <= write_data[1:0];
+          ctrl_queue_reset                   <= |write_data[1:0];
+        end
         ADDR_GROUP_MODE:    shadow_group_mode <= write_data[7:0];
         ADDR_GROUP_OVERLAY: shadow_group_overlay <= write_data[7:0];
         ADDR_DWELL:         shadow_dwell <= write_data[5:0];

@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 
 corner=none
 work_root=build/sims
-expected_lengths=457,457,457,457,457,457,457,456
+expected_lengths=460,460,459,459,459,459,459,459
 time_limit=${SCAN_TIME_LIMIT:-1800}
 start=$SECONDS
 

@@ -29,6 +29,10 @@ mkdir -p "$side"
   # both corners
   step bist_sim make --no-print-directory -j 2 bist-sim
 
+  # CTRL resets and BIST starts written across the clock edges where a
+  # result starts or a count is taken, on the final netlist at both corners
+  step reset_sweep make --no-print-directory -j 2 reset-sweep
+
   # Router's signal wires on Metal1 to Metal5; the pad ring's bond pads lie
   # on TopMetal2, where sign-off's routing check counts them too
   step top_layer python3 scripts/top_layer_check.py "$final/6_final.def"
@@ -64,7 +68,7 @@ step final_layout make --no-print-directory final-report
 # Outcomes of the checks that ran beside sign-off; a missing outcome fails
 wait "$side_pid"
 cat "$side/log"
-side_steps=(scan_shift reset_x bist_sim top_layer)
+side_steps=(scan_shift reset_x bist_sim reset_sweep top_layer)
 for name in "${side_steps[@]}"; do
   outcome=$(grep -E "^(pass|FAIL)  $name\$" "$side/outcomes" 2> /dev/null)
   if [ "${outcome%% *}" = pass ]; then

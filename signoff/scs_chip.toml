@@ -156,14 +156,14 @@ reason = "the pad reset asserts at once and is released through a reset synchron
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core.u_spi.ctrl_core_reset", "u_core.u_spi.ctrl_link_reset", "u_core.u_bist.bist_active"]
+from   = ["u_core.u_spi.ctrl_core_reset", "u_core.u_spi.ctrl_link_reset", "u_core.u_spi.ctrl_queue_reset", "u_core.u_bist.bist_active"]
 modes  = ["func", "bist"]
 reason = "register-driven reset requests, sampled by a two-flop reset synchronizer in each domain they reach, so that they assert and release on that domain's edges"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core.u_queue_reset.core_stopped", "u_core.u_queue_reset.link_judged", "u_core.u_queue_reset.link_lost"]
-reason = "queue reset handshake levels, each held for the rest of the reset and taken by a two-flop synchronizer"
+from   = ["u_core.u_queue_reset.core_stopped", "u_core.u_queue_reset.link_clear", "u_core.u_queue_reset.link_lost"]
+reason = "queue reset handshake levels, each held for the rest of the reset and taken by a two-flop synchronizer; synthesis names the judged flag after the pointer clear that it drives (link_clear)"
 
 [[crossing]]
 scheme = "other"
