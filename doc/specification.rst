@@ -504,7 +504,9 @@ have two rising-edge stages. In the ``lnk_clk`` domain the second stage is on
 the falling edge, so that no result begins later than the second rising edge of
 ``lnk_clk`` after the request. A link reset also forces ``res_valid`` and
 ``res_d`` to 0 as soon as CTRL.link_reset is written, ahead of its
-synchronizer. The resets are listed below.
+synchronizer. The data are masked by the masked ``res_valid``, so that
+``res_valid`` falls first and no beat is taken with part of its data
+cleared. The resets are listed below.
 
 ===============  =========================================  ==========================================
 Reset            Asserted while                             Clears

@@ -60,6 +60,9 @@ release_1_1c         release, sign-off       +0.523      0         +0.046 port  
 ref_764              global route            +0.04       0         +0.080         0         \-     \-                    764ea7e
 spare_a              empty build, sign-off   -0.587      -15.49    +0.028         \-        0      cells 591,320 um2     4e4a546
 release_1_2a         release, stopped        \-          \-        \-             \-        \-     \-                    74e36b5
+r11                  empty build, ECO        \-          \-        \-             \-        0      \-                    764ea7e
+rel_a                release, stopped        \-          \-        \-             \-        \-     \-                    bf9e048
+rel_b                release, sign-off       +0.091      0         +0.027 fast    \-        0      cells 576,469 um2     1fd57e6
 ===================  ======================  ==========  ========  =============  ========  =====  ====================  ========
 
 The area column gives the synthesized logic area for synthesis runs, the die
@@ -131,6 +134,12 @@ estimated parasitics. ``spare_a`` is the first build with spare cells
 sign-off command alone; ``release_1_2a``, the release run of 74e36b5, was
 stopped in its global route once ``spare_a`` had failed on setup. All
 three are recorded in "Spare cells".
+``r11`` rebuilt 764ea7e through its ECO from an empty folder, as the reset
+sweep's release 1.1, and wrote the databases of ``release_1_1c`` byte for
+byte. ``rel_a`` and ``rel_b`` are release runs of the repaired queue resets
+(bf9e048 stopped at the scan stitch, 1fd57e6 gave SIGNOFF FAIL on crossings,
+capacitance, the setup goal and the uncommitted views), recorded in "Queue
+resets laid out again".
 
 2 Records
 =========
@@ -162,6 +171,7 @@ File                        Title
 ``releases.rst``            Releases
 ``spare_cells.rst``         Spare cells
 ``reset_sweep.rst``         Reset writes swept across clock edges
+``queue_reset.rst``         Queue resets laid out again
 ==========================  ===========================================
 
 The layout pictures ``place_first.png`` and ``place_first_small.png`` are

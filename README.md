@@ -19,12 +19,14 @@ east column and the combiner in the spine between them.
 
 ## Targets and results
 
-The RTL is frozen at commit 79b3b4c. The table gives each target of the specification, with the power targets of
+The table gives each target of the specification, with the power targets of
 release 1.1 (specification, section 13), beside the results of release 1.1
 (run `release_1_1c`, commit 764ea7e) and release 1.0.1 (run `release_1_0_1`,
 commit e16eafd). Rows measured by a bench test or a project script name it.
 Figures in this file come from run `release_1_1c` of commit 764ea7e unless a
-row or sentence names another run.
+row or sentence names another run. The RTL of release 1.1 has since been
+repaired in how the queue resets meet traffic (section "Queue reset repair,
+in progress"), and that RTL has no signed-off layout yet.
 
 | Target | Specification | Release 1.1 | Release 1.0.1 | Verdict |
 |---|---|---|---|---|
@@ -75,37 +77,44 @@ and the final report failed on its outline proposal, a listed miss. The scan
 simulations at the corners and the power split were run on the final database
 of `release_1_1c` after its sign-off.
 
-### Release 1.2, in progress
+### Queue reset repair, in progress
 
-Release 1.2 adds 76 spare groups for metal-only changes (specification,
-section 14; run record "Spare cells") and is not released yet. Its first
-build, run `spare_a` (commit 4e4a546 from an empty folder, views committed
-in 74e36b5), gave SIGNOFF FAIL on setup alone: 62 BIST data endpoints of
-`u_acc3` missed by up to 0.587 ns, through 1x buffers added after the
-second ECO round. Every other check passed, with power 56.19 mW, clock
-power 6.49 mW, hold +0.028 ns, utilization 52.25%, DRC and LVS clean and
-a spare reach of 194.0 um. The clock pins of the clock gates saw at most
-151.9 ps at the typical corner, against 275 ps in 1.1 and the bar of
-150 ps, so that target is missed by 1.9 ps in `spare_a`. Commit abe2cb8
-adds a fourth ECO round. Its release run (`release_1_2b`, a clean clone of
-abe2cb8 with an empty build folder, 21:45 to 01:18) built the same routed
-database as `spare_a` and ended with SIGNOFF FAIL: setup +0.156 ns (the
-miss is gone, but the goal of +0.200 ns is not met), one capacitance miss
-(`fanout15437`, 306.9 fF against 300 fF), and `rebuilt`, since the views of
-`spare_a` differ at the `lnk_d[3]` and `lnk_d[6]` setup constraints by up to
-3%. Power was 56.19 mW and hold +0.028 ns. Of the steps of `make signoff`,
-`spare_cells`, scan shift, SRAM power, electromigration, BIST power and
-`top_layer` passed. The four-state check failed on the 152 spare flops,
-which it reads as unknown registers. The BIST simulation failed because
-its delay file could not be matched at the tied spare inputs. The final
-report failed on the outline proposal, which now leaves 171.9 um. These are
-the next work. Release 1.2 is not released, and the release figures above
-are those of 1.1.
+From commit bf9e048 the CTRL reset bits and BIST running reach each domain
+through a synchronizer that takes them as data, so the core, link and queue
+resets assert on that domain's edges. The queue pointers are cleared by a
+handshake once both sides have stopped, and CNT_DROPPED counts a queue
+reset once, from where each result actually is (specification, sections 5
+and 6). A link reset masks `res_valid` and, one gate behind it, `res_d` as
+it is written. The bench runs `dropped_finished` and `dropped_cut` fail on
+the RTL of release 1.1 and pass on the repair, and the reset sweep (`make
+reset-sweep`, run record "Reset writes swept across clock edges") fails on
+the netlist of release 1.1 at both corners.
+
+The layout is built with the flow of release 1.1: no spare groups and
+three ECO rounds, with one more session after the rounds
+(`flow/tcl/eco_capacitance.tcl`). The release run `rel_b` of 1fd57e6 gave
+SIGNOFF FAIL on crossings, two capacitance misses (327.0 and 301.6 fF), the
+setup goal (+0.091 ns against +0.200 ns) and the views, which were not
+committed; hold (+0.027 ns), power (56.31 mW), clock power (6.47 mW), DRC,
+LVS and the netlist simulations passed. The sweep on its netlist found the
+pin mask reaching `res_d` before `res_valid`. Commit 981bfe6 mends all four
+causes (run record "Queue resets laid out again") and has not been laid out
+yet: its release run, its views and the sweep on its netlist are the next
+work.
+
+Spare cells for metal-only changes are deferred (specification, section
+14). Their scripts stay in the tree outside the build and CI:
+`flow/tcl/spare_cells.tcl`, `scripts/spare_sites.py`,
+`flow/tcl/spare_check.tcl`, `flow/tcl/spare_report.tcl`,
+`flow/tcl/probe_spare.tcl` and `flow/tcl/probe_place_guard.tcl`, and
+`signoff/scs_chip_extra_drc.toml`. They run at commit 0002c16 (`make
+spare-check`, `make probe-spare`, `make probe-place-guard`, `make
+spare-picture`), whose flow also has the fourth ECO round of release 1.2.
 
 The kit's extra DRC rule parts ran on the GDS of `release_1_1c` (run
-`extra_drc_1_1c`, `signoff/scs_chip_extra_drc.toml`, 17:33 to 21:42): all
-six parts ended with no marker, parts 0 and 4 after 3 h 49 min and 4 h 0 min,
-and the `drc` check passed (run record "Spare cells", section 9).
+`extra_drc_1_1c`, `signoff/scs_chip_extra_drc.toml`): all six parts ended
+with no marker, and the `drc` check passed (run record "Spare cells",
+section 9).
 
 ## Using the repository
 
@@ -125,7 +134,7 @@ The sign-off of the layout:
 
 It builds everything from the sources, builds the hand-off views and runs
 `signoff run signoff/scs_chip.toml` with scan shift, the four-state reset
-check, the BIST simulation and the top-layer check. Then come SRAM access
+check, the BIST simulation, the reset sweep and the top-layer check. Then come SRAM access
 power, electromigration, BIST power and the final report (`make
 final-report`). It ends with a line `N passed, N failed` and took 2 h 29 min
 from an empty build folder in `release_1_1c`.
@@ -133,7 +142,7 @@ from an empty build folder in `release_1_1c`.
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make groute`, `make route`, `make final`, `make eco-rounds`, `make eco`,
 `make gds`, `make key-STAGE`, `make flow-print-NAME`, `make groute-picture`,
-`make route-picture`, `make scan-sim`, `make bist-sim`, `make xcheck`,
+`make route-picture`, `make scan-sim`, `make bist-sim`, `make reset-sweep`, `make xcheck`,
 `make probe-scan-enable`, `make clock-survey`, `make power-split`,
 `make hold-correlation` and `make clean`. Results go to `build/`, which is
 never committed. A stage is redone when its key changes, and the key holds
@@ -178,7 +187,7 @@ FAIL, on the hold of `res_d[3]` (-0.0127 ns) and `rebuilt`.
 
 ## What is closed and what is open
 
-Closed: specification, interface, reference model, frozen RTL (H = 6),
+Closed: specification, interface, reference model, RTL (H = 6) with the queue reset repair,
 self-checking testbench, constraints of the three modes, the flow to a
 sealed and filled GDS on the frozen outline, the scripted ECO, the hand-off
 views, the pad order and the power-integrity records. In `release_1_1c`
@@ -198,13 +207,15 @@ Open:
   (`extra_rules = false`, as sign-off does above 10,000 cells). They ran
   once on the GDS of `release_1_1c` (run `extra_drc_1_1c`) and passed, with
   no marker in any of the six parts; they were not run on a 1.2 database.
-* Release 1.2 (spare cells) has no release run that ended: `spare_a` failed
-  on setup at 62 BIST data endpoints (-0.587 ns), and `release_1_2b` of
-  abe2cb8, with a fourth ECO round, gave SIGNOFF FAIL (setup +0.156 ns
-  against the goal of +0.200 ns, one capacitance miss, `rebuilt`), and the
-  four-state check and BIST simulation fail on the spare flops and ties. The clock-gate slew
-  target of 1.2 read 151.9 ps at the typical corner in `spare_a`, against
-  150 ps.
+* The queue reset repair has no signed-off layout: `rel_b` of 1fd57e6 gave
+  SIGNOFF FAIL (crossings, capacitance, setup goal, views), and 981bfe6,
+  which mends them, has not been laid out. Until then the committed views
+  are those of release 1.1.
+* The reset sweep leaves out a phase sweep of BIST against `lnk_clk`, the
+  releasing writes, closing cells in flight and link traffic (run record
+  "Reset writes swept across clock edges", section 8).
+* A link reset written within a synchronizer's metastability window may be
+  counted at either of two adjacent edges (specification, section 6.2).
 
 Weak points, failing no check:
 
@@ -216,7 +227,9 @@ Weak points, failing no check:
   have 0.33 to 5.0 ns of hold slack in sign-off's modes (about 0.02 mW). The
   cause was not changed.
 * Two clock gates see up to 275 ps of clock slew at the typical corner,
-  which sign-off's register-pin figure does not show.
+  which sign-off's register-pin figure does not show. The split of long
+  branches that took them to 151.9 ps was part of the deferred spare-cell
+  flow (commit 0002c16).
 * Hold repair cells rose from 789 to 1,029 (0.128 mW, against 0.186 mW saved
   in delay cells), and were not traced path by path.
 * The global-route database differs by 692 bytes between builds from an empty
