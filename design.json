@@ -67,8 +67,8 @@
       "+test=reset_link +seed=8 +then=reset_core +then_seed=9",
       "+test=reset_power +seed=10",
       "+test=reset_bist +seed=12",
-      "+test=dropped_finished +seed=13",
-      "+test=dropped_cut +seed=14"
+      "+test=dropped_finished +seed=13 +then=dropped_queued +then_seed=15",
+      "+test=dropped_cut +seed=14 +then=dropped_isolated +then_seed=16"
     ],
     "timescale": "1ns/1ps"
   },
