@@ -216,6 +216,12 @@ Open:
   "Reset writes swept across clock edges", section 8).
 * A link reset written within a synchronizer's metastability window may be
   counted at either of two adjacent edges (specification, section 6.2).
+* One mutant survives the bench on the RTL of a91957e: the first stage of
+  the core domain's pad-reset synchronizer in the queue reset stuck at 1,
+  which releases the handshake's registers one `clk` cycle early after
+  `rst_n`. The only register that then differs, the core's stopped flag,
+  is back to 0 within three `clk` cycles, before the link side samples it,
+  so no pin shows it.
 
 Weak points, failing no check:
 
