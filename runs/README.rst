@@ -63,6 +63,7 @@ release_1_2a         release, stopped        \-          \-        \-           
 r11                  empty build, ECO        \-          \-        \-             \-        0      \-                    764ea7e
 rel_a                release, stopped        \-          \-        \-             \-        \-     \-                    bf9e048
 rel_b                release, sign-off       +0.091      0         +0.027 fast    \-        0      cells 576,469 um2     1fd57e6
+groute_981           global route            +0.01       0         met            0         \-     \-                    981bfe6
 ===================  ======================  ==========  ========  =============  ========  =====  ====================  ========
 
 The area column gives the synthesized logic area for synthesis runs, the die
@@ -138,8 +139,9 @@ three are recorded in "Spare cells".
 sweep's release 1.1, and wrote the databases of ``release_1_1c`` byte for
 byte. ``rel_a`` and ``rel_b`` are release runs of the repaired queue resets
 (bf9e048 stopped at the scan stitch, 1fd57e6 gave SIGNOFF FAIL on crossings,
-capacitance, the setup goal and the uncommitted views), recorded in "Queue
-resets laid out again".
+capacitance, the setup goal and the uncommitted views), and
+``groute_981`` built 981bfe6 to the global route, with the flow's estimated
+timing; all three are recorded in "Queue resets laid out again".
 
 2 Records
 =========

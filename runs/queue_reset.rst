@@ -87,7 +87,25 @@ slack as +0.358 ns against +0.09 ns before it, with six nets routed again:
        final |       0 |       1 |        0 |      0 |     0 |    +0.0% |    0.358 | ...
    worst slack max 0.36
 
-That reading is the session's own, on the extraction it was given. Commit
-981bfe6, with these fixes, has not been laid out: no release run of it was
-made, so its sign-off, its views and the reset sweep on its netlist are
-still to come.
+That reading is the session's own, on the extraction it was given.
+
+3 Global route of 981bfe6
+=========================
+
+Commit 981bfe6 was built to the global route in the working build folder
+(``make groute NUM_CORES=8``, run ``groute_981``). The route has no
+overflow, and the flow's estimated timing is close to that of the
+reference build of 764ea7e (``ref_764``, run record "Spare cells"):
+
+=====================================  ==============  ==============
+Figure                                 ``ref_764``     ``groute_981``
+=====================================  ==============  ==============
+Routing usage                          10.65%          10.78%
+Overflow                               0               0
+Wire length                            3,299,529 um    3,336,415 um
+Worst setup slack (estimated)          +0.04 ns        +0.01 ns
+=====================================  ==============  ==============
+
+Hold was met by 369 buffers after the route. No release run of 981bfe6 or
+a later commit was made, so its sign-off, its views and the reset sweep on
+its netlist are still to come.

@@ -98,9 +98,10 @@ setup goal (+0.091 ns against +0.200 ns) and the views, which were not
 committed; hold (+0.027 ns), power (56.31 mW), clock power (6.47 mW), DRC,
 LVS and the netlist simulations passed. The sweep on its netlist found the
 pin mask reaching `res_d` before `res_valid`. Commit 981bfe6 mends all four
-causes (run record "Queue resets laid out again") and has not been laid out
-yet: its release run, its views and the sweep on its netlist are the next
-work.
+causes (run record "Queue resets laid out again"). It was built to the
+global route alone (run `groute_981`: no overflow, +0.01 ns of estimated
+setup slack after repair). Its release run, its views and the sweep on its
+netlist are the next work.
 
 Spare cells for metal-only changes are deferred (specification, section
 14). Their scripts stay in the tree outside the build and CI:
