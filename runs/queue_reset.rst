@@ -106,6 +106,16 @@ Wire length                            3,299,529 um    3,336,415 um
 Worst setup slack (estimated)          +0.04 ns        +0.01 ns
 =====================================  ==============  ==============
 
-Hold was met by 369 buffers after the route. No release run of 981bfe6 or
-a later commit was made, so its sign-off, its views and the reset sweep on
-its netlist are still to come.
+Hold was met by 369 buffers after the route.
+
+The scan shift of CI then failed on the placed database of 1ae1ab8 (the
+same RTL): chain 0 lost its data from flop 335 on, 26,683 flop errors. The
+four new falling-edge flops (the falling stages of the link reset
+synchronizers and the flop that takes the beats for the cut) had been
+stitched into the body of chain 0, where a falling-edge flop after a
+rising-edge one lets a bit through in the same cycle. The stitch now puts
+every falling-edge flop at the head of a chain (``flow/tcl/scan_stitch.tcl``),
+and the scan shift of the placed database passes with chains of 460, 460
+and six of 459 flops. The placement of ``groute_981`` predates that fix.
+No release run of the current commit was made, so its sign-off, its views
+and the reset sweep on its netlist are still to come.

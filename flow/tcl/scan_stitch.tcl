@@ -61,10 +61,11 @@ proc scs::centre {inst} {
 # Flops
 # ------------------------------------------------------------------------------
 
-# The falling-edge link capture flops lead their chains: a rising-edge flop
-# ahead of them would lose a bit in shift. Every other flop is ordered along
-# a serpentine of 60 um bands from the north core edge down, with the
-# direction changing from band to band.
+# The falling-edge flops (the link capture flops and the falling stages of
+# the link reset synchronizers, named so by synthesis) lead their chains: a
+# rising-edge flop ahead of them would lose a bit in shift. Every other flop
+# is ordered along a serpentine of 60 um bands from the north core edge
+# down, with the direction changing from band to band.
 set core_clock [[[scs::pad clk] findITerm p2c] getNet]
 set band       [scs::dbu 60.0]
 set core_top   [[$block getCoreArea] yMax]
@@ -72,7 +73,7 @@ set heads      [list]
 set body       [list]
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
-  if {[string match */u_link_rx/fall_* [$inst getName]]} {
+  if {[string match {*$_DFF_N*} [$inst getName]]} {
     lappend heads [$inst getName]
     continue
   }
@@ -81,8 +82,8 @@ foreach inst [$block getInsts] {
   set key [expr {$row % 2 ? -$x : $x}]
   lappend body [list $row $key [$inst getName]]
 }
-if {[llength $heads] != 10} {
-  error "expected 10 falling-edge link flops, found [llength $heads]"
+if {[llength [lsearch -all $heads */u_link_rx/fall_i*]] != $chains} {
+  error "expected $chains falling-edge link data flops, found [llength $heads] falling-edge flops"
 }
 set heads [concat [lsort -dictionary [lsearch -all -inline $heads */fall_i*]] \
              [lsort -dictionary [lsearch -all -inline -not $heads */fall_i*]]]

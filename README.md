@@ -100,8 +100,9 @@ LVS and the netlist simulations passed. The sweep on its netlist found the
 pin mask reaching `res_d` before `res_valid`. Commit 981bfe6 mends all four
 causes (run record "Queue resets laid out again"). It was built to the
 global route alone (run `groute_981`: no overflow, +0.01 ns of estimated
-setup slack after repair). Its release run, its views and the sweep on its
-netlist are the next work.
+setup slack after repair), before the scan stitch was taught to put the
+four new falling-edge flops at the chain heads. The release run of the
+current commit, its views and the sweep on its netlist are the next work.
 
 Spare cells for metal-only changes are deferred (specification, section
 14). Their scripts stay in the tree outside the build and CI:
