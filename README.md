@@ -127,8 +127,9 @@ The test command, which CI runs on every landing:
 It runs the unit tests of the model and scripts, the stage key check,
 `signoff run signoff/scs_chip.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement (`make ci-flow`), `signoff run --early` and
-the scan shift simulation of the placed design. It ends with a line `N passed, N failed` and took 9 minutes
-on a clean clone of 764ea7e (11 passed, 0 failed).
+the scan shift simulation of the placed design. It ends with a line `N
+passed, N failed` and took 11 minutes on a clean clone of 170d268 (11
+passed, 0 failed).
 
 The sign-off of the layout:
 
