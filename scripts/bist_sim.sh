@@ -16,30 +16,17 @@ usage() {
   exit 2
 }
 
-positional=()
-while [ $# -gt 0 ]; do
-  case $1 in
-    --corner) corner=${2:-}; shift 2 || usage ;;
-    --fault)  fault=${2:-}; shift 2 || usage ;;
-    --work)   work_root=${2:-}; shift 2 || usage ;;
-    -*)       usage ;;
-    *)        positional+=("$1"); shift ;;
-  esac
-done
-[ ${#positional[@]} -eq 1 ] || usage
-target=${positional[0]}
-
 fail() {
   echo "bist_sim: FAIL $target ($corner): $*"
   exit 1
 }
 
-case $corner in
-  none) ;;
-  slow) delay_select=max ;;
-  fast) delay_select=min ;;
-  *)    fail "no corner '$corner', give none, slow or fast" ;;
-esac
+source scripts/sim_setup.sh
+declare -A option_variables=([--corner]=corner [--fault]=fault [--work]=work_root)
+parse_options "$@"
+[ ${#positional[@]} -eq 1 ] || usage
+target=${positional[0]}
+select_corner none slow fast
 
 # ============================================================================
 # Fault
@@ -63,72 +50,17 @@ done
 # Tools and kit models
 # ============================================================================
 
-for tool in iverilog vvp yosys python3 timeout awk; do
-  command -v "$tool" > /dev/null || fail "tool $tool not found"
-done
-[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
-
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-liberty=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-macros=(
-  "$kit/sg13g2_io/verilog/sg13g2_io.v"
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v"
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x16_c2_bm_bist.v"
-)
-cells=(
-  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
-  "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
-)
-for file in "$liberty" "${cells[@]}" "${macros[@]}" tests/bist/scs_bist_tb.sv tests/scan/scs_cell_models.v \
-            "$target"; do
-  [ -f "$file" ] || fail "missing $file"
-done
+require_tools iverilog vvp yosys python3 timeout awk
+kit_models
+require_files "$liberty" "${cells[@]}" "${macros[@]}" tests/bist/scs_bist_tb.sv tests/scan/scs_cell_models.v \
+  "$target"
 
 # ============================================================================
 # Netlist, delays and cell models
 # ============================================================================
 
-# As in the scan run, the untimed run takes the cell functions from Liberty,
-# because the kit's flop models race through a clock tree without delays
-name=$(basename "$(dirname "$(realpath "$target")")")
-prepared=$work_root/$name
-work=$prepared/bist_$corner
-rm -rf "$work"
-mkdir -p "$work"
-
-database=
-if [[ $target == *.odb ]]; then
-  database=$target
-elif [ "$corner" != none ]; then
-  database=${target%.v}.odb
-  [ -f "$database" ] || fail "the timed run needs the database $database"
-fi
-
-if [ -n "$database" ]; then
-  scripts/sim_prepare.sh "$database" "$prepared" || fail "netlist and delays not prepared"
-  arranged=$prepared/$([ "$corner" = none ] && echo untimed || echo timed)
-else
-  arranged=$work/untimed
-  python3 scripts/sim_netlist.py "$target" "$arranged" --models "${cells[1]}" "${macros[@]}" \
-    > "$work/arrange.log" 2>&1 || { cat "$work/arrange.log"; fail "netlist not arranged"; }
-fi
-netlist=$arranged/netlist.v
-names=$arranged/names.tsv
-
-if [ "$corner" = none ]; then
-  yosys -q -p "read_liberty -ignore_miss_func $liberty; write_verilog -noattr $work/cells.v" \
-    > "$work/cells.log" 2>&1 || fail "cell models not written, log in $work/cells.log"
-  cell_models=("$work/cells.v" tests/scan/scs_cell_models.v)
-  options=()
-  plusargs=()
-else
-  cell_models=("${cells[@]}")
-  options=(-gspecify "-T$delay_select")
-  plusargs=(+sdf="$arranged/$corner.sdf")
-fi
+make_work "$target" "bist_$corner"
+prepare_netlist "$target"
 
 # ============================================================================
 # Macro monitors and the fault
@@ -186,33 +118,18 @@ awk -F'\t' -v fault_index="$fault_index" -v fault_bit="$fault_bit" -v fault_valu
 # March runs
 # ============================================================================
 
-noise='sorry: ifnone with an edge-sensitive path|Timing checks are not supported'
-
-iverilog -g2012 -DFUNCTIONAL "${options[@]}" -I "$work" -s scs_bist_tb -o "$work/bist.vvp" \
-  tests/bist/scs_bist_tb.sv "$netlist" "${cell_models[@]}" "${macros[@]}" > "$work/compile.log" 2>&1
-compile_status=$?
-if [ "$compile_status" -ne 0 ]; then
-  grep -Ev "$noise" "$work/compile.log" | head -20
-  fail "compile error ($compile_status), log in $work/compile.log"
-fi
+compile_bench scs_bist_tb bist.vvp "${options[@]}" tests/bist/scs_bist_tb.sv "$netlist" "${cell_models[@]}" \
+  "${macros[@]}"
 
 # The clean and the fault run are simulations of their own, run side by side
-pids=()
-for run in clean fault; do
-  timeout "$time_limit" vvp -n "$work/bist.vvp" "${plusargs[@]}" +run="$run" > "$work/$run.log" 2>&1 &
-  pids+=($!)
-done
-statuses=()
-for pid in "${pids[@]}"; do
-  wait "$pid"
-  statuses+=($?)
-done
+runs=(clean fault)
+run_arguments=(+run=clean +run=fault)
+run_side_by_side "$work/bist.vvp"
 
-for index in 0 1; do
-  run=$([ "$index" -eq 0 ] && echo clean || echo fault)
+for index in "${!runs[@]}"; do
+  run=${runs[$index]}
   grep -E '^(bist|BIST|SDF)' "$work/$run.log"
-  [ "${statuses[$index]}" -ne 124 ] || fail "$run run time-out after $time_limit s, log in $work/$run.log"
-  [ "${statuses[$index]}" -eq 0 ] || fail "$run run ended with status ${statuses[$index]}, log in $work/$run.log"
+  check_status "$run run" "${statuses[$index]}" "$work/$run.log"
 done
 
 # ============================================================================
@@ -220,7 +137,7 @@ done
 # ============================================================================
 
 elapsed=$((SECONDS - start))
-for run in clean fault; do
+for run in "${runs[@]}"; do
   grep -q '^SDF' "$work/$run.log" && fail "the delay file was not applied in full in the $run run ($elapsed s)"
   grep -q '^BIST PASS' "$work/$run.log" || fail "the $run run failed, or gave no result ($elapsed s)"
 done

@@ -16,70 +16,36 @@ usage() {
   exit 2
 }
 
-positional=()
-while [ $# -gt 0 ]; do
-  case $1 in
-    --corner) corner=${2:-}; shift 2 || usage ;;
-    --step)   step=${2:-}; shift 2 || usage ;;
-    --work)   work_root=${2:-}; shift 2 || usage ;;
-    -*)       usage ;;
-    *)        positional+=("$1"); shift ;;
-  esac
-done
-[ ${#positional[@]} -eq 1 ] || usage
-database=${positional[0]}
-
 fail() {
   echo "reset_sweep: FAIL $database ($corner): $*"
   exit 1
 }
 
-case $corner in
-  slow) delay_select=max ;;
-  fast) delay_select=min ;;
-  *)    fail "no corner '$corner', give slow or fast" ;;
-esac
+source scripts/sim_setup.sh
+declare -A option_variables=([--corner]=corner [--step]=step [--work]=work_root)
+parse_options "$@"
+[ ${#positional[@]} -eq 1 ] || usage
+database=${positional[0]}
+select_corner slow fast
 [[ $step =~ ^[0-9]+$ ]] && [ "$step" -ge 10 ] && [ "$step" -le 50 ] || fail "step '$step' is not 10 to 50 ps"
 
 # ============================================================================
 # Tools and kit models
 # ============================================================================
 
-for tool in iverilog vvp python3 timeout; do
-  command -v "$tool" > /dev/null || fail "tool $tool not found"
-done
-[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
-
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-models=(
-  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
-  "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
-  "$kit/sg13g2_io/verilog/sg13g2_io.v"
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v"
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x16_c2_bm_bist.v"
-)
+require_tools iverilog vvp python3 timeout
+kit_models
 bench=tests/reset_sweep/scs_reset_sweep_tb.sv
-for file in "${models[@]}" "$bench" scripts/reset_sweep_monitor.py "$database"; do
-  [ -f "$file" ] || fail "missing $file"
-done
+require_files "${models[@]}" "$bench" scripts/reset_sweep_monitor.py "$database"
 [[ $database == *.odb ]] || fail "$database is not a database, the sweep needs its extracted delays"
 
 # ============================================================================
 # Netlist, delays and register checks
 # ============================================================================
 
-name=$(basename "$(dirname "$(realpath "$database")")")
-prepared=$work_root/$name
-work=$prepared/reset_sweep_$corner
-rm -rf "$work"
-mkdir -p "$work"
-
-scripts/sim_prepare.sh "$database" "$prepared" || fail "netlist and delays not prepared"
-arranged=$prepared/timed
-for file in "$arranged/netlist.v" "$arranged/names.tsv" "$arranged/$corner.sdf" "$prepared/sdf/$corner.sdf"; do
+make_work "$database" "reset_sweep_$corner"
+prepare_netlist "$database"
+for file in "$netlist" "$names" "$arranged/$corner.sdf" "$prepared/sdf/$corner.sdf"; do
   [ -s "$file" ] || fail "missing $file"
 done
 
@@ -94,15 +60,7 @@ cat "$work/monitor.log"
 # Sweeps
 # ============================================================================
 
-noise='sorry: ifnone with an edge-sensitive path|Timing checks are not supported'
-
-iverilog -g2012 -DFUNCTIONAL -gspecify "-T$delay_select" -I "$work" -s scs_reset_sweep_tb -o "$work/sweep.vvp" \
-  "$bench" "$arranged/netlist.v" "${models[@]}" > "$work/compile.log" 2>&1
-compile_status=$?
-if [ "$compile_status" -ne 0 ] || grep -Evq "$noise" "$work/compile.log"; then
-  grep -Ev "$noise" "$work/compile.log" | head -20
-  fail "compile error ($compile_status), log in $work/compile.log"
-fi
+compile_bench --no-warnings scs_reset_sweep_tb sweep.vvp "${options[@]}" "$bench" "$netlist" "${models[@]}"
 
 # The fast corner's finer step gives 2.5 times the points, so it runs in
 # three parts side by side. With the slow corner's one part, both corners
@@ -114,24 +72,15 @@ else
   runs=(core link last_beat_bist)
   parts=("+core" "+link" "+last_beat +bist")
 fi
-pids=()
-for index in "${!runs[@]}"; do
-  timeout "$time_limit" vvp -n "$work/sweep.vvp" +sdf="$arranged/$corner.sdf" +step_ps="$step" \
-    ${parts[$index]} > "$work/${runs[$index]}.log" 2>&1 &
-  pids+=($!)
-done
-statuses=()
-for pid in "${pids[@]}"; do
-  wait "$pid"
-  statuses+=($?)
-done
+plusargs+=("+step_ps=$step")
+run_arguments=("${parts[@]}")
+run_side_by_side "$work/sweep.vvp"
 
 for index in "${!runs[@]}"; do
   log=$work/${runs[$index]}.log
   echo "reset_sweep: run ${runs[$index]} (${parts[$index]})"
   grep -E '^reset_sweep: (the |a beat|[0-9]+ (writes|points)|VIOLATION|ERROR|register)|^(SWEEP|SDF)' "$log" | head -80
-  [ "${statuses[$index]}" -ne 124 ] || fail "${runs[$index]} run time-out after $time_limit s, log in $log"
-  [ "${statuses[$index]}" -eq 0 ] || fail "${runs[$index]} run ended with status ${statuses[$index]}, log in $log"
+  check_status "${runs[$index]} run" "${statuses[$index]}" "$log"
 done
 
 # ============================================================================

@@ -19,23 +19,12 @@ fail() {
 # Tools and inputs
 # ============================================================================
 
-for tool in openroad python3 sha1sum flock; do
-  command -v "$tool" > /dev/null || fail "tool $tool not found"
-done
-[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
-
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-models=(
-  "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
-  "$kit/sg13g2_io/verilog/sg13g2_io.v"
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v"
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x16_c2_bm_bist.v"
-)
+source scripts/sim_setup.sh
+require_tools openroad python3 sha1sum flock
+kit_models
+pin_models=("${cells[1]}" "$pads" "${srams[@]}")
 sources=(scripts/netlist_sdf.tcl scripts/sim_netlist.py flow/sdc/scs_chip.sdc)
-for file in "$database" "${models[@]}" "${sources[@]}"; do
-  [ -f "$file" ] || fail "missing $file"
-done
+require_files "$database" "${pin_models[@]}" "${sources[@]}"
 
 # ============================================================================
 # Netlist, extraction and delays, once per database
@@ -66,9 +55,9 @@ done
 grep -E '^(Error|\[ERROR)' "$work/sdf/netlist_sdf.log" && fail "errors in $work/sdf/netlist_sdf.log"
 echo "sim_prepare: extracted and delays written in $((SECONDS - start)) s"
 
-python3 scripts/sim_netlist.py "$work/sdf/netlist.v" "$work/timed" --models "${models[@]}" \
+python3 scripts/sim_netlist.py "$work/sdf/netlist.v" "$work/timed" --models "${pin_models[@]}" \
   --sdf slow="$work/sdf/slow.sdf" --sdf fast="$work/sdf/fast.sdf" || fail "timed netlist not arranged"
-python3 scripts/sim_netlist.py "$work/sdf/netlist.v" "$work/untimed" --models "${models[@]}" \
+python3 scripts/sim_netlist.py "$work/sdf/netlist.v" "$work/untimed" --models "${pin_models[@]}" \
   || fail "untimed netlist not arranged"
 
 echo "$stamp" > "$work/stamp"

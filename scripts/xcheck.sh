@@ -18,25 +18,10 @@ fail() {
 # Tools and kit models
 # ============================================================================
 
-for tool in iverilog vvp timeout awk; do
-  command -v "$tool" > /dev/null || fail "tool $tool not found"
-done
-[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
-
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-models=(
-  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
-  "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
-  "$kit/sg13g2_io/verilog/sg13g2_io.v"
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v"
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x16_c2_bm_bist.v"
-)
-for file in "${models[@]}" tests/xcheck/scs_xcheck_tb.sv; do
-  [ -f "$file" ] || fail "missing $file"
-done
+source scripts/sim_setup.sh
+require_tools iverilog vvp timeout awk
+kit_models
+require_files "${models[@]}" tests/xcheck/scs_xcheck_tb.sv
 
 # ============================================================================
 # Design and its state list
@@ -229,19 +214,12 @@ data_reason() {
 # without timing. Those two messages are left out of the shown errors.
 noise='sorry: (ifnone with an edge-sensitive path|constant selects in always_)'
 
-iverilog -g2012 -DFUNCTIONAL -I "$work" -s scs_xcheck_tb -o "$work/xcheck.vvp" \
-  tests/xcheck/scs_xcheck_tb.sv "${sources[@]}" "${models[@]}" > "$work/compile.log" 2>&1
-compile_status=$?
-if [ "$compile_status" -ne 0 ]; then
-  grep -Ev "$noise" "$work/compile.log" | head -20
-  fail "compile error ($compile_status), log in $work/compile.log"
-fi
+compile_bench scs_xcheck_tb xcheck.vvp tests/xcheck/scs_xcheck_tb.sv "${sources[@]}" "${models[@]}"
 
 start=$SECONDS
 timeout "$time_limit" vvp -n "$work/xcheck.vvp" > "$work/xcheck.log" 2>&1
 run_status=$?
-[ "$run_status" -ne 124 ] || fail "simulation time-out after $time_limit s, log in $work/xcheck.log"
-[ "$run_status" -eq 0 ] || fail "simulation ended with status $run_status, log in $work/xcheck.log"
+check_status simulation "$run_status" "$work/xcheck.log"
 
 # ============================================================================
 # Result
