@@ -161,7 +161,7 @@ compile_bench() {
   local output=$2
   shift 2
 
-  iverilog -g2012 -DFUNCTIONAL -I "$work" -s "$top" -o "$work/$output" "$@" > "$work/compile.log" 2>&1
+  iverilog -g2012 -DFUNCTIONAL -I "$work" -I tests -s "$top" -o "$work/$output" "$@" > "$work/compile.log" 2>&1
   local status=$?
   if [ "$status" -ne 0 ] || { [ "$strict" = 1 ] && grep -Evq "$noise" "$work/compile.log"; }; then
     grep -Ev "$noise" "$work/compile.log" | head -20

@@ -38,41 +38,7 @@ module scs_bist_tb;
   // Chip
   // ==========================================================================
 
-  reg        clk;
-  reg        rst_n;
-  reg        lnk_clk;
-  reg  [7:0] lnk_d;
-  reg        lnk_valid;
-  reg        lnk_frame;
-  reg        spi_sclk;
-  reg        spi_cs_n;
-  reg        spi_mosi;
-  reg        scan_en;
-  reg        test_mode;
-  wire       res_clk;
-  wire       res_valid;
-  wire [7:0] res_d;
-  wire       spi_miso;
-  wire       irq;
-
-  scs_chip dut (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .lnk_clk   (lnk_clk),
-    .lnk_d     (lnk_d),
-    .lnk_valid (lnk_valid),
-    .lnk_frame (lnk_frame),
-    .res_clk   (res_clk),
-    .res_valid (res_valid),
-    .res_d     (res_d),
-    .spi_sclk  (spi_sclk),
-    .spi_cs_n  (spi_cs_n),
-    .spi_mosi  (spi_mosi),
-    .spi_miso  (spi_miso),
-    .scan_en   (scan_en),
-    .test_mode (test_mode),
-    .irq       (irq)
-  );
+  `include "scs_chip_pins.vh"
 
   initial begin
     clk = 1'b0;
@@ -102,21 +68,12 @@ module scs_bist_tb;
   integer active_now;
   integer access_errors;
 
-  // Groups of the specification, in BIST_FAIL bit order: u_fifo,
-  // u_hist0 to u_hist4, u_rec, u_acc0 to u_acc4
-  initial begin
-    group_of[0]  = 0;
-    group_of[1]  = 0;
-    group_of[2]  = 0;
-    group_of[3]  = 1;
-    group_of[4]  = 1;
-    group_of[5]  = 1;
-    group_of[6]  = 2;
-    group_of[7]  = 2;
-    group_of[8]  = 2;
-    group_of[9]  = 3;
-    group_of[10] = 3;
-    group_of[11] = 3;
+  // Groups of the specification, three macros each in BIST_FAIL bit order:
+  // u_fifo, u_hist0 to u_hist4, u_rec, u_acc0 to u_acc4
+  initial begin : group_table
+    integer m;
+    for (m = 0; m < MACROS; m = m + 1)
+      group_of[m] = m / (MACROS / GROUPS);
   end
 
   task clear_accesses;
@@ -187,62 +144,19 @@ module scs_bist_tb;
   // Delays
   // ==========================================================================
 
-  reg [8*512-1:0] sdf_file;
-
-  task annotate;
-    begin
-      if ($value$plusargs("sdf=%s", sdf_file)) begin
-        $sdf_annotate(sdf_file, dut);
-        $display("bist: delays from %0s", sdf_file);
-      end else begin
-        $display("bist: no delays");
-      end
-    end
-  endtask
+  `include "scs_annotate.vh"
 
   // ==========================================================================
   // SPI
   // ==========================================================================
 
-  real write_edge_ns;
-
-  // Mode 0: MOSI changes after falling edges and MISO is read just before
-  // each rising edge, so it holds what the chip launched on the edge before
-  task spi_transfer(input read, input [6:0] address, input [15:0] data, output [15:0] read_data);
-    reg     [7:0]  header;
-    reg     [23:0] frame;
-    integer edges;
-    integer edge_no;
-    begin
-      header    = {read, address};
-      frame     = {header, data};
-      edges     = read ? 32 : 24;
-      read_data = 16'h0000;
-      spi_mosi  = frame[23];
-      spi_cs_n  = 1'b0;
-      #(SPI_HALF_NS);
-      for (edge_no = 1; edge_no <= edges; edge_no = edge_no + 1) begin
-        if (read && edge_no >= 17)
-          read_data[32 - edge_no] = spi_miso;
-        spi_sclk = 1'b1;
-        if (!read && edge_no == 24)
-          write_edge_ns = $realtime;
-        #(SPI_HALF_NS);
-        spi_sclk = 1'b0;
-        #(MOSI_DELAY_NS);
-        spi_mosi = (edge_no < 24 && !read) || edge_no < 8 ? frame[23 - edge_no] : 1'b0;
-        #(SPI_HALF_NS - MOSI_DELAY_NS);
-      end
-      spi_cs_n = 1'b1;
-      spi_mosi = 1'b0;
-      #(2.0 * SPI_HALF_NS);
-    end
-  endtask
+  `include "scs_spi_host.vh"
 
   task reg_write(input [6:0] address, input [15:0] data);
     reg [15:0] unused;
     begin
-      spi_transfer(1'b0, address, data, unused);
+      spi_edges({1'b0, address, data, 8'h00}, 24, unused);
+      spi_finish();
     end
   endtask
 
@@ -251,7 +165,7 @@ module scs_bist_tb;
   task reg_check(input [6:0] address, input [15:0] expected, input [8*40-1:0] where);
     reg [15:0] value;
     begin
-      spi_transfer(1'b1, address, 16'h0000, value);
+      spi_read(address, value);
       if (value !== expected) begin
         errors = errors + 1;
         $display("bist: %0s: register 0x%02h reads 0x%04h, expected 0x%04h", where, address, value, expected);
@@ -277,7 +191,7 @@ module scs_bist_tb;
     begin
       clear_accesses();
       reg_write(REG_BIST_CTRL, command);
-      start_ns = write_edge_ns;
+      start_ns = sclk_rise_ns;
       reg_check(REG_BIST_STATUS, STATUS_BUSY, "busy after the start");
       if (irq !== 1'b0) begin
         errors = errors + 1;
@@ -361,7 +275,7 @@ module scs_bist_tb;
     test_mode = 1'b0;
     errors    = 0;
     active_now = 0;
-    annotate();
+    annotate("bist");
 
     repeat (RESET_CYCLES) @(posedge clk);
     @(negedge clk);

@@ -75,9 +75,9 @@ module scs_reset_sweep_tb;
   // Chip
   // ==========================================================================
 
-  reg        clk;
+  wire       clk;
   reg        rst_n;
-  reg        lnk_clk;
+  wire       lnk_clk;
   reg        spi_sclk;
   reg        spi_cs_n;
   reg        spi_mosi;
@@ -110,14 +110,14 @@ module scs_reset_sweep_tb;
   // Clocks
   // ==========================================================================
 
-  // A clock stops at the end of its low phase and starts again at its
-  // first phase
   reg   clocks_on;
-  reg   clk_running;
-  reg   link_running;
-  event clocks_start;
+  wire  clk_running;
+  wire  link_running;
   real  epoch;
   real  point_epoch;
+
+  scs_sweep_clock #(.FIRST_NS(CLK_FIRST_NS), .PERIOD_NS(CLK_PERIOD_NS)) u_clk (clocks_on, clk, clk_running);
+  scs_sweep_clock #(.FIRST_NS(LINK_FIRST_NS), .PERIOD_NS(LINK_PERIOD_NS)) u_link_clk (clocks_on, lnk_clk, link_running);
 
   task stop_clocks;
     begin
@@ -130,43 +130,8 @@ module scs_reset_sweep_tb;
     begin
       epoch     = $realtime;
       clocks_on = 1'b1;
-      -> clocks_start;
     end
   endtask
-
-  initial begin
-    clk         = 1'b0;
-    clk_running = 1'b0;
-    forever begin
-      @(clocks_start);
-      clk_running = 1'b1;
-      #(CLK_FIRST_NS);
-      while (clocks_on) begin
-        clk = 1'b1;
-        #(CLK_PERIOD_NS / 2.0);
-        clk = 1'b0;
-        #(CLK_PERIOD_NS / 2.0);
-      end
-      clk_running = 1'b0;
-    end
-  end
-
-  initial begin
-    lnk_clk      = 1'b0;
-    link_running = 1'b0;
-    forever begin
-      @(clocks_start);
-      link_running = 1'b1;
-      #(LINK_FIRST_NS);
-      while (clocks_on) begin
-        lnk_clk = 1'b1;
-        #(LINK_PERIOD_NS / 2.0);
-        lnk_clk = 1'b0;
-        #(LINK_PERIOD_NS / 2.0);
-      end
-      link_running = 1'b0;
-    end
-  end
 
   function real clk_edge_at_or_after(input real time_ns);
     integer count;
@@ -192,18 +157,7 @@ module scs_reset_sweep_tb;
   // Delays and register checks
   // ==========================================================================
 
-  reg [8*512-1:0] sdf_file;
-
-  task annotate;
-    begin
-      if ($value$plusargs("sdf=%s", sdf_file)) begin
-        $sdf_annotate(sdf_file, dut);
-        $display("reset_sweep: delays from %0s", sdf_file);
-      end else begin
-        $display("reset_sweep: no delays");
-      end
-    end
-  endtask
+  `include "scs_annotate.vh"
 
   // Limits and state of every register and clock gate, filled in by the
   // generated include files
@@ -431,23 +385,13 @@ module scs_reset_sweep_tb;
 
   real edge_ns;
 
+  `include "scs_spi_host.vh"
+
   // Edges 1 to 23 of a write, leaving SCLK low and the last data bit on MOSI
   task spi_lead(input [6:0] address, input [15:0] data);
-    reg     [23:0] frame;
-    integer edge_no;
+    reg [15:0] unused;
     begin
-      frame    = {1'b0, address, data};
-      spi_mosi = frame[23];
-      spi_cs_n = 1'b0;
-      #(SPI_HALF_NS);
-      for (edge_no = 1; edge_no <= 23; edge_no = edge_no + 1) begin
-        spi_sclk = 1'b1;
-        #(SPI_HALF_NS);
-        spi_sclk = 1'b0;
-        #(MOSI_DELAY_NS);
-        spi_mosi = frame[23 - edge_no];
-        #(SPI_HALF_NS - MOSI_DELAY_NS);
-      end
+      spi_edges({1'b0, address, data, 8'h00}, 23, unused);
     end
   endtask
 
@@ -461,36 +405,7 @@ module scs_reset_sweep_tb;
       #(SPI_HALF_NS);
       spi_sclk = 1'b0;
       #(SPI_HALF_NS);
-      spi_cs_n = 1'b1;
-      spi_mosi = 1'b0;
-      #(2.0 * SPI_HALF_NS);
-    end
-  endtask
-
-  // MOSI changes after falling edges, and MISO is read just before each
-  // rising edge, so it holds what the chip launched on the edge before
-  task spi_read(input [6:0] address, output [15:0] read_data);
-    reg     [7:0] header;
-    integer edge_no;
-    begin
-      header    = {1'b1, address};
-      read_data = 16'h0000;
-      spi_mosi  = header[7];
-      spi_cs_n  = 1'b0;
-      #(SPI_HALF_NS);
-      for (edge_no = 1; edge_no <= 32; edge_no = edge_no + 1) begin
-        if (edge_no >= 17)
-          read_data[32 - edge_no] = spi_miso;
-        spi_sclk = 1'b1;
-        #(SPI_HALF_NS);
-        spi_sclk = 1'b0;
-        #(MOSI_DELAY_NS);
-        spi_mosi = edge_no < 8 ? header[7 - edge_no] : 1'b0;
-        #(SPI_HALF_NS - MOSI_DELAY_NS);
-      end
-      spi_cs_n = 1'b1;
-      spi_mosi = 1'b0;
-      #(2.0 * SPI_HALF_NS);
+      spi_finish();
     end
   endtask
 
@@ -1079,7 +994,7 @@ module scs_reset_sweep_tb;
     if (!$value$plusargs("step_ps=%d", step_ps))
       step_ps = 50;
     step_ns = step_ps / 1000.0;
-    annotate();
+    annotate("reset_sweep");
 
     $display("reset_sweep: %0d registers and clock gates checked, narrowest register window %0.0f ps, step %0d ps",
              WATCHED, NARROWEST_WINDOW_NS * 1000.0, step_ps);
@@ -1127,6 +1042,40 @@ module scs_reset_sweep_tb;
       $display("SWEEP FAIL %0d points, %0d violations at %0d registers, %0d result or count errors (%0d count groups), %0d sweep errors",
                points, total_violations, registers, errors, count_errors, missed);
     $finish;
+  end
+
+endmodule
+
+// ----------------------------------------------------------------------------
+// Stoppable clock
+// ----------------------------------------------------------------------------
+
+// The clock starts at its first phase when on rises, and stops at the end of
+// a low phase once on has fallen
+module scs_sweep_clock #(
+  parameter real FIRST_NS  = 1.0,
+  parameter real PERIOD_NS = 10.0
+) (
+  input  wire on,
+  output reg  clock,
+  output reg  running
+);
+
+  initial begin
+    clock   = 1'b0;
+    running = 1'b0;
+    forever begin
+      @(posedge on);
+      running = 1'b1;
+      #(FIRST_NS);
+      while (on) begin
+        clock = 1'b1;
+        #(PERIOD_NS / 2.0);
+        clock = 1'b0;
+        #(PERIOD_NS / 2.0);
+      end
+      running = 1'b0;
+    end
   end
 
 endmodule

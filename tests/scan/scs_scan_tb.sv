@@ -23,41 +23,7 @@ module scs_scan_tb;
   // Chip
   // ==========================================================================
 
-  reg        clk;
-  reg        rst_n;
-  reg        lnk_clk;
-  reg  [7:0] lnk_d;
-  reg        lnk_valid;
-  reg        lnk_frame;
-  reg        spi_sclk;
-  reg        spi_cs_n;
-  reg        spi_mosi;
-  reg        scan_en;
-  reg        test_mode;
-  wire       res_clk;
-  wire       res_valid;
-  wire [7:0] res_d;
-  wire       spi_miso;
-  wire       irq;
-
-  scs_chip dut (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .lnk_clk   (lnk_clk),
-    .lnk_d     (lnk_d),
-    .lnk_valid (lnk_valid),
-    .lnk_frame (lnk_frame),
-    .res_clk   (res_clk),
-    .res_valid (res_valid),
-    .res_d     (res_d),
-    .spi_sclk  (spi_sclk),
-    .spi_cs_n  (spi_cs_n),
-    .spi_mosi  (spi_mosi),
-    .spi_miso  (spi_miso),
-    .scan_en   (scan_en),
-    .test_mode (test_mode),
-    .irq       (irq)
-  );
+  `include "scs_chip_pins.vh"
 
   // ==========================================================================
   // Chains
@@ -230,18 +196,7 @@ module scs_scan_tb;
   // Delays
   // ==========================================================================
 
-  reg [8*512-1:0] sdf_file;
-
-  task annotate;
-    begin
-      if ($value$plusargs("sdf=%s", sdf_file)) begin
-        $sdf_annotate(sdf_file, dut);
-        $display("scan: delays from %0s", sdf_file);
-      end else begin
-        $display("scan: no delays");
-      end
-    end
-  endtask
+  `include "scs_annotate.vh"
 
   // ==========================================================================
   // Sequence
@@ -270,7 +225,7 @@ module scs_scan_tb;
     valid_errors   = 0;
     unknown_capture = 0;
     phase          = "reset";
-    annotate();
+    annotate("scan");
 
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
