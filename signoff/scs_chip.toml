@@ -154,6 +154,14 @@ from   = ["rst_n"]
 modes  = ["func", "bist"]
 reason = "the pad reset asserts at once and is released through a reset synchronizer in each domain"
 
+# The pin mask of a link reset is taken ahead of the request synchronizers
+[[crossing]]
+scheme = "other"
+from   = ["u_core.u_spi.ctrl_link_reset"]
+to     = ["res_valid", "res_d"]
+modes  = ["func", "bist"]
+reason = "a link reset silences the result port as it is written, res_valid through one kit AND gate and res_d one gate behind it, so that a beat leaves whole or not at all and the correlator discards a single beat; the reset sweep checks the pins at every phase of lnk_clk"
+
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_core.u_spi.ctrl_core_reset", "u_core.u_spi.ctrl_link_reset", "u_core.u_spi.ctrl_queue_reset", "u_core.u_bist.bist_active"]
