@@ -306,7 +306,9 @@ def main():
     if args.run:
         source_text = f"the final database of the run ``{args.run}``"
     else:
-        database = Path(args.db or args.pads).resolve()
+        # The build folder may be a link to a cache: keep the path as given,
+        # so that the document names the database inside the project
+        database = Path(os.path.abspath(args.db or args.pads))
         shown = database.relative_to(PROJECT) if database.is_relative_to(PROJECT) else database
         source_text = f"``{shown}``"
     write_document(args.out, die, placed, source_text, order_name)

@@ -101,6 +101,9 @@ set_max_delay -ignore_clock_latency\
     -from [get_clocks {spi_sclk}]\
     -to [get_clocks {lnk_clk}] 20.0000
 set_max_delay -ignore_clock_latency\
+    -from [get_clocks {spi_sclk}]\
+    -to [get_clocks {res_clk}] 20.0000
+set_max_delay -ignore_clock_latency\
     -from [get_ports {rst_n}] 8.5100
 set_max_delay -ignore_clock_latency\
     -to [get_ports {irq}] 50.0000
@@ -110,7 +113,8 @@ set_false_path -hold\
            [get_clocks {spi_sclk}]]
 set_false_path -hold\
     -from [get_clocks {spi_sclk}]\
-    -to [get_clocks {lnk_clk}]
+    -to [list [get_clocks {lnk_clk}]\
+           [get_clocks {res_clk}]]
 set_false_path -hold\
     -from [list [get_clocks {lnk_clk}]\
            [get_clocks {spi_sclk}]]\
