@@ -63,29 +63,31 @@ IOVSS      0 V                            three, beside the IOVDD pads
 =========  ========  ===================  ========================================
 
 Both supplies must be stable before ``rst_n`` rises. The supply figures of
-release 1.1 (run ``release_1_1c``, section 12) are listed below. Sign-off takes
+release 1.1.1 (run ``rel_d``, section 12) are listed below. Sign-off takes
 the power at the slow corner over the aligned close, in which all 512 cells
 close in one frame. Both power figures include the pad cells.
 
 =======================================  =================  ==============================
 Figure                                   Value              Limit
 =======================================  =================  ==============================
-Power, aligned close, slow corner        56.5 mW, of it     58.0 mW (release 1.1 target)
-                                         16.8 mW in pads
-Clock power, aligned close               6.8 mW             9.0 mW (release 1.1 target)
-Power, BIST in groups of three           44.8 mW, of it     below the aligned close
-                                         5.1 mW in pads
-Static drop, aligned close               0.35% (3.7 mV)     1.6% of 1.08 V (17.3 mV)
-Worst supply wire or via                 32.2% of the LEF   70% at 1.25 times the
-                                         DC limit           aligned-close power
+Power, aligned close, slow corner        56.24 mW, of it    58.0 mW (release 1.1 target)
+                                         16.83 mW in pads
+Clock power, aligned close               6.52 mW            9.0 mW (release 1.1 target)
+Power, BIST in groups of three           44.62 mW, of it    below the aligned close
+                                         5.12 mW in pads
+Static drop on VDD, aligned close        0.34% (3.63 mV)    1.6% of 1.08 V (17.3 mV)
+Static drop on VSS, aligned close        0.31% (3.39 mV)    1.6% of 1.08 V (17.3 mV)
+Worst supply wire or via                 28.6% of the LEF   70% at 1.25 times the
+                                         DC limit (VDD      aligned-close power
+                                         Metal1)
 =======================================  =================  ==============================
 
-Both power figures count each SRAM access: sign-off prices an access from
-the high time of its enable, and the access energy that this leaves out
-(12.5 mW at the aligned close, from a count of the accesses in the
-simulation, ``scripts/sram_power.py``) is added to its power as
-``power.macro_mw``; the BIST figure is counted the same way by
-``scripts/bist_power.sh`` (30.1 mW as sign-off prices it). The drop and
+Both power figures count every SRAM access. Sign-off prices an access from
+the high time of its enable, and the access energy that this leaves out is
+added to its power as ``power.macro_mw``. At the aligned close that is
+12.5 mW, from a count of the accesses in the simulation
+(``scripts/sram_power.py``). ``scripts/bist_power.sh`` counts the BIST figure
+the same way, from 29.9 mW as sign-off prices it. The drop and
 electromigration figures rest on the sign-off power, with each SRAM's
 counted access power inside its outline.
 
@@ -177,21 +179,30 @@ each other, because they are of one type and see one load.
 The port is timed against ``res_clk`` at its pin: the data must be valid 9 ns
 before the capturing rising edge and must not change before the launching one
 (output delay 0 to 9 ns). The figures below come from the sign-off of
-release 1.1 (run ``release_1_1c``, section 12), with extracted parasitics
-and 5% OCV, after the clock uncertainty of section 3 (50 ps for hold). They
-are the worst of the result paths that sign-off's reports list.
+release 1.1.1 (run ``rel_d``, section 12), with extracted parasitics and 5%
+OCV, after the clock uncertainty of section 3 (50 ps for hold). They are the
+worst of the paths from the result port's registers that sign-off's reports
+list.
 
 =========  ==============  ==============  ==========================
 Corner     Setup slack     Hold slack      Worst pin (setup, hold)
 =========  ==============  ==============  ==========================
-slow       8.272 ns        0.770 ns        ``res_d[0]``, ``res_valid``
-typical    9.231 ns        0.281 ns        ``res_d[0]``, ``res_valid``
-fast       9.774 ns        0.0464 ns       ``res_d[7]``, ``res_valid``
+slow       6.737 ns        0.728 ns        ``res_d[7]``, ``res_d[1]``
+typical    8.324 ns        0.252 ns        ``res_d[7]``, ``res_d[1]``
+fast       9.254 ns        0.0208 ns       ``res_d[7]``, ``res_d[1]``
 =========  ==============  ==============  ==========================
+
+At the slow corner the worst setup path runs from the ``res_valid`` register
+to ``res_d[7]`` through the link reset's mask, the kit AND cells that force
+the pins to 0 as soon as CTRL.link_reset is written. The mask's own path from
+CTRL.link_reset, an ``spi_sclk`` register, to ``res_d[7]`` is the worst
+output setup that sign-off lists, 3.057 ns at the slow corner. That path is
+bounded by the constraints' 20 ns maximum delay between ``spi_sclk`` and
+``res_clk``, not by the port budget.
 
 The correlator samples on the rising edge of ``res_clk`` that follows the
 launching one, so at its pins it sees at least 17 ns of setup. The hold margin
-at the fast corner is 46.4 ps above the 50 ps hold uncertainty, the smallest
+at the fast corner is 20.8 ps above the 50 ps hold uncertainty, the smallest
 hold slack of the chip. The ECO puts a buffer or a delay cell ahead of each
 result pad that needs one, in a session that loads the fast corner alone,
 then times each result port a second time on the extracted layout, as
@@ -199,9 +210,10 @@ sign-off does, and puts the next delay cell ahead of a pad whose hold is
 under 20 ps. The board must keep each result net, correlator input included,
 at or below 10 pF and match the lengths of ``res_clk`` and the data.
 
-In release 1.0.1 the same table read 0.0223 ns of hold at ``res_d[1]`` at
-the fast corner; in release 1.0, 0.0046 ns at ``res_d[3]`` on the cached
-database and -0.0127 ns in a build of it from an empty folder (section 12).
+At the fast corner the same table read 0.0464 ns of hold at ``res_valid`` in
+release 1.1 (run ``release_1_1c``) and 0.0223 ns at ``res_d[1]`` in release
+1.0.1. Release 1.0 read 0.0046 ns at ``res_d[3]`` on the cached database and
+-0.0127 ns in a build of it from an empty folder (section 12).
 
 6 SPI and registers
 ===================
@@ -213,15 +225,16 @@ map in section 5 and the outcome of requests that meet in section 6.
 7 Scan and memory BIST
 ======================
 
-Eight scan chains run from ``lnk_d[i]`` to ``res_d[i]``. In the database of the
-run ``eco_first`` seven chains hold 457 flops and one 456, and a simulation of
-the final netlist (``scripts/scan_sim.sh``) shifted 512 bits through each of
-them with no unknown. The tester sets ``test_mode`` and ``scan_en`` high, holds
-``rst_n`` high and ``lnk_clk`` and ``spi_sclk`` low, and shifts on ``clk`` at
-25 MHz with the tester budgets of the Jabiru-SCS Interface Specification,
-section 1. In ``test_mode`` ``res_clk`` carries ``clk`` and ``res_valid`` is 0.
-No test pattern set is delivered, and capture (``scan_en`` low) is not signed
-off as a timing mode of its own.
+Eight scan chains run from ``lnk_d[i]`` to ``res_d[i]``. In the database of
+release 1.1.1 (run ``rel_d``) two chains hold 460 flops and six hold 459. A
+simulation of the final netlist (``scripts/scan_sim.sh``) shifted a walking
+one, a flush of ones and two loads with a capture between them through every
+chain, with no flop or output in error. The tester sets ``test_mode`` and
+``scan_en`` high, holds ``rst_n`` high and ``lnk_clk`` and ``spi_sclk`` low,
+and shifts on ``clk`` at 25 MHz with the tester budgets of the Jabiru-SCS
+Interface Specification, section 1. In ``test_mode`` ``res_clk`` carries
+``clk`` and ``res_valid`` is 0. No test pattern set is delivered, and capture
+(``scan_en`` low) is not signed off as a timing mode of its own.
 
 Memory BIST tests all twelve macros with March C- in four groups of three, on
 ``clk``, in the run time given in the Jabiru-SCS Specification, section 11.2.
@@ -261,75 +274,86 @@ The counters CNT_SHORT, CNT_LONG and CNT_OVERFLOW show which error occurred.
 The chip GDS (``build/gds/scs_chip.gds``) is the flow's stream of the final
 database, finished by ``scripts/gds_finish.py`` with the kit's seal ring on the
 die edge and with front-end and metal fill. The bond pads stand 70 um inside
-the die edge, and in the run ``eco_release`` the pad openings lie 35.73 um from
-the seal ring, against 25 um in rule Pad.dR. The fill is made in three parts:
+the die edge, and in release 1.1.1 (run ``rel_d``) the pad openings lie
+35.73 um from the seal ring, against 25 um in rule Pad.dR. The fill is made in
+four parts:
 
 * metal fill on every layer inside the core, from the flow's fill step,
 * Activ and GatPoly fill outside the cells and macros, from the kit's fill
   rules,
 * Metal1 and Metal2 fill in 5 um squares around the core,
 * Metal3 fill in 2 um squares wherever Metal3 is free over cells that hold
-  none of it, the standard cells included (since release 1.1: with the
-  smaller clock tree, one 800 um window over the spine held 24.935% of
-  Metal3 and its filler without them, against 25%; 25.04% with them in
-  ``release_1_1`` and 25.22% in ``recovery_c``, read by a script that was
-  not kept; ``scripts/density_windows.py`` reads 25.09% in release 1.1).
+  none of it, the standard cells included. It came in with release 1.1,
+  whose smaller clock tree left one 800 um window over the spine with
+  24.935% of Metal3 without it, against 25%.
 
 The fill of the last two parts is in the GDS only, not in the database,
-so the extracted parasitics do not see it; each square stands at least
+so the extracted parasitics do not see it. Each square stands at least
 1 um from any wire of its layer. The densities that the kit's rules
-measured on the GDS of release 1.1 (run ``release_1_1c``,
+measured on the GDS of release 1.1.1 (run ``rel_d``,
 ``scripts/density_check.sh``) are listed below. Every layer lies within
 its limits.
 
 =========  =======  ===============
 Layer      Density  Limits
 =========  =======  ===============
-Activ      38.26%   35% to 55%
+Activ      38.25%   35% to 55%
 GatPoly    16.51%   15% at least
-Metal1     47.38%   35% to 60%
-Metal2     36.91%   35% to 60%
-Metal3     44.85%   35% to 60%
-Metal4     41.86%   35% to 60%
-Metal5     41.70%   35% to 60%
+Metal1     47.20%   35% to 60%
+Metal2     36.95%   35% to 60%
+Metal3     44.93%   35% to 60%
+Metal4     42.04%   35% to 60%
+Metal5     41.57%   35% to 60%
 TopMetal1  43.63%   25% to 70%
 TopMetal2  36.64%   25% to 70%
 =========  =======  ===============
 
+Rule MFil.h also asks for 25% of a metal in any 800 um window. On the GDS of
+run ``rel_c``, whose layout is that of ``rel_d``, the thinnest window that
+``scripts/density_windows.py`` finds holds 25.56% of Metal3 and 29.82% of
+Metal2. In release 1.1 (run ``release_1_1c``) the thinnest Metal3 window
+held 25.09%.
+
 10 Open items
 =============
 
-Release 1.1 is not signed off: its sign-off verdict is SIGNOFF OPEN in the
-run ``release_1_1c`` on the frozen outline of 2,680 by 2,933.28 um, with
-one ``tool:`` row open (section 12). The items below are open.
+Release 1.1.1 is not signed off: its sign-off verdict is SIGNOFF OPEN in the
+run ``rel_d`` on the frozen outline of 2,680 by 2,933.28 um, with one
+``tool:`` row open (section 12). The items below are open.
 
 ===============================  ==================================================
 Item                             Figure and cause
 ===============================  ==================================================
 Top routing layer                the sign-off check counts the 30 pad to bond pad
                                  connections on TopMetal2, which every padded chip
-                                 has; an own check of the router's wires stands in
-                                 and passes
+                                 has, and an own check of the router's wires
+                                 stands in and passes
 Extra DRC rule parts             left out of the release run, as sign-off leaves
-                                 them out at a release of over 10,000 cells; on
-                                 the GDS of ``eco_closure`` four of the six parts
-                                 gave no marker and two had not ended after four
-                                 hours
-Surviving mutants                three, which no behaviour at the pins can show
+                                 them out at a release of over 10,000 cells, and
+                                 not run on the GDS of release 1.1.1. On the GDS
+                                 of ``release_1_1c`` (run ``extra_drc_1_1c``) all
+                                 six parts ended with no marker.
+Surviving mutants                one in the control set, the first stage of the
+                                 core domain's pad-reset synchronizer of the
+                                 queue reset stuck at 1, which no behaviour at the
+                                 pins can show; the full set has 30 of 30 caught
 Outline proposal                 the final report's core for 53% utilization
-                                 would leave 175.7 um under the macro columns,
-                                 against 180 um; the frozen outline is kept, at
-                                 51.9% utilization
+                                 would leave 171.9 um under the macro columns,
+                                 against 180 um, and the frozen outline is kept,
+                                 at 51.8% utilization
 ===============================  ==================================================
 
-Every other item of sign-off passes in ``release_1_1c``: setup and hold in
-every mode at every corner, port skew, clock slew, slew, capacitance and
-fanout, power, drop, DRC with the kit's main and density rules, LVS, the
-views rebuilt from the commit and the power goals of release 1.1; the
-power of the cells that fix hold, the fifth target of release 1.1, is met
-(0.483 mW against 0.572 mW). The figures of the other sections come from
-the run that each names. The pad positions and the committed hand-off
-views are those of the database of ``release_1_1c`` (section 11).
+Every other item of sign-off passes in ``rel_d``: setup and hold in every
+mode at every corner, port skew, clock slew, slew, capacitance and fanout,
+clock-domain crossings, power, drop, DRC with the kit's main and density
+rules, LVS, the views rebuilt from the commit and the power goals of
+release 1.1. The hold goal of release 1.1 (+0.020 ns) is met by 0.8 ps, at
+the output hold of ``res_d[1]`` at the fast corner. The power of the cells
+that fix hold, the fifth target of release 1.1, is met at 0.371 mW against
+the 0.572 mW of release 1.0.1 (``make power-split`` on ``rel_c``). The
+figures of the other sections come from the run that each names. The pad
+positions and the committed hand-off views are those of the database of
+``rel_d`` (section 11).
 
 11 Hand-off views
 =================
@@ -373,6 +397,25 @@ open items.
 12 Releases
 ===========
 
+Release 1.1.1 is release 1.1 with the queue resets repaired. Each CTRL reset
+bit and BIST running reach each domain through a synchronizer that takes
+them as data, the queue pointers are cleared by a handshake once both sides
+have stopped, and CNT_DROPPED counts a queue reset once, from where each
+result is. A link reset masks ``res_valid`` as it is written, and each
+``res_d`` bit behind the masked ``res_valid``, through kit AND cells. The
+design was laid out again on the flow of release 1.1. Release 1.1.1 is
+commit 311be4d, built from nothing but its commit. On a clean clone of it
+with an empty build folder, ``SIGNOFF_RECORD=1 make signoff NUM_CORES=8``
+ran once, whole (run ``rel_d``, 2026-12-24), and ended with SIGNOFF OPEN,
+only the ``routing`` item open on its ``tool:`` row. The views that it built
+equal the committed ones. Its layout equals, byte for byte, that of run
+``rel_c`` of commit fb91191, whose ``make signoff`` took 2 h 8 min from an
+empty folder. Against release 1.1 the power at the aligned close fell from
+56.5 to 56.24 mW and the clock power from 6.8 to 6.52 mW, and the cells that
+fix hold cost 0.371 mW against 0.483 mW. The result port's hold at the fast
+corner fell from 46.4 to 20.8 ps. The views and figures of this document are
+those of this database.
+
 Release 1.1 recovers power at the function, speed, outline and pads of
 release 1.0.1. Release 1.1 is commit 764ea7e, built from nothing but its
 commit. On a clean clone of it with an empty build folder,
@@ -381,32 +424,25 @@ commit. On a clean clone of it with an empty build folder,
 only the ``routing`` item open on its ``tool:`` row.
 The views that it built equal the committed ones. Against release 1.0.1
 its power at the aligned close fell from 64.2 to 56.5 mW and its clock
-power from 14.3 to 6.8 mW; the cells that fix hold cost 0.483 mW against
-0.572 mW; the result port's hold at the fast corner rose from 22.3 to
-46.4 ps. The views and figures of this document are those of this
-database. The first release run of 1.1, of commit a3c2c22 (run
-``release_1_1``), ended with SIGNOFF FAIL on the order of the Liberty
-timing groups alone, which 8c9dfe6 put in one order; the release run of
-083e3db (``rerun_1_1``) then gave SIGNOFF OPEN, but its cells that fix hold
-cost 0.651 mW, and a third attempt at that target followed.
+power from 14.3 to 6.8 mW, and the cells that fix hold cost 0.483 mW against
+0.572 mW. Its netlist fails the reset sweep of the queue resets (run record
+"Reset writes swept across clock edges", run ``sweep_r11``). The earlier
+release runs of 1.1 (``release_1_1`` and ``rerun_1_1``) are recorded in the
+run record "Releases".
 
 Release 1.0.1 is commit e16eafd, built from nothing but its commit. On a
 clean clone of it with an empty build folder, ``SIGNOFF_RECORD=1 make signoff
 NUM_CORES=8`` ran once, whole (run ``release_1_0_1``, 2026-12-22, 2 h 9 min),
 and ended with SIGNOFF OPEN (29 checks passed, ``routing`` open on its
 ``tool:`` row) and with all nine of the project's own checks passing. The
-views that it built equal the committed ones. The chip GDS with seal ring and
-fill, and every view of section 11, are built from that database by ``make
-views``; their checksums at the release are listed in the README.
+views that it built equal the committed ones.
 
 Release 1.0 is the database of the run ``eco_release`` with the views of
 commit 6f43b98. On a clean tree of that commit, ``SIGNOFF_RECORD=1 make
 signoff NUM_CORES=8`` ran once, whole, and ended with SIGNOFF OPEN (29 checks
 passed, ``routing`` open on its ``tool:`` row) and with all nine of the
-project's own checks passing. The chip GDS with seal ring and fill, and every
-view of section 11, are built from that database by ``make views``; their
-checksums at the release are listed in the README. The run is recorded in
-"Release run of the closure changes".
+project's own checks passing. The run is recorded in "Release run of the
+closure changes".
 
 Release 1.0 does not rebuild from its own checkout. Its figures here are
 those of the database that the cache held, whose stages from synthesis to

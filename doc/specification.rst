@@ -738,7 +738,7 @@ utilization must lie in its window, and it also proposes the outline that
 53% would give the logic of the current layout. The proposal fails when it
 would leave less than a 180 um channel under the macro columns, which tells
 that the logic has grown past what the floorplan can take at the next freeze
-of the outline. The proposal of release 1.1 (175.7 um, run ``release_1_1c``) stays
+of the outline. The proposal of release 1.1.1 (171.9 um, run ``rel_d``) stays
 a listed miss: the frozen outline is kept, and no build uses the proposed one.
 
 9.2 Placement

@@ -64,6 +64,9 @@ r11                  empty build, ECO        \-          \-        \-           
 rel_a                release, stopped        \-          \-        \-             \-        \-     \-                    bf9e048
 rel_b                release, sign-off       +0.091      0         +0.027 fast    \-        0      cells 576,469 um2     1fd57e6
 groute_981           global route            +0.01       0         met            0         \-     \-                    981bfe6
+rel_c                release, sign-off       +0.398      0         +0.021 port    \-        0      cells 571,844 um2     fb91191
+rel_c2               sign-off on rel_c       +0.398      0         +0.021 port    \-        0      cells 571,844 um2     311be4d
+rel_d                release, sign-off       +0.398      0         +0.021 port    \-        0      cells 571,844 um2     311be4d
 ===================  ======================  ==========  ========  =============  ========  =====  ====================  ========
 
 The area column gives the synthesized logic area for synthesis runs, the die
@@ -142,6 +145,11 @@ byte. ``rel_a`` and ``rel_b`` are release runs of the repaired queue resets
 capacitance, the setup goal and the uncommitted views), and
 ``groute_981`` built 981bfe6 to the global route, with the flow's estimated
 timing; all three are recorded in "Queue resets laid out again".
+``rel_c`` is the release run of fb91191 (SIGNOFF FAIL on the pin mask's
+crossing entry and the uncommitted views), ``rel_c2`` ran ``make signoff``
+of 311be4d, which commits its views, in the build folder of ``rel_c``, and
+``rel_d``, the release run of 311be4d, is release 1.1.1; all three are in the
+same record.
 
 2 Records
 =========
@@ -205,3 +213,8 @@ from the ``ir`` files of ``release_1_1``.
 ``route_release_11c_drop_vss.png`` were written in the same ways from the
 final database and the ``ir`` files of ``release_1_1c``, the release run of
 release 1.1.
+``route_release_111.png``, ``route_release_111_small.png``,
+``route_release_111_drop_vdd.png`` and ``route_release_111_drop_vss.png``
+were written in the same ways from the final database and the ``ir`` files
+of ``rel_c`` (``make route-picture`` after its sign-off, on 311be4d). That
+database is the one that ``rel_d``, release 1.1.1, rebuilt.

@@ -117,5 +117,114 @@ rising-edge one lets a bit through in the same cycle. The stitch now puts
 every falling-edge flop at the head of a chain (``flow/tcl/scan_stitch.tcl``),
 and the scan shift of the placed database passes with chains of 460, 460
 and six of 459 flops. The placement of ``groute_981`` predates that fix.
-No release run of the current commit was made, so its sign-off, its views
-and the reset sweep on its netlist are still to come.
+
+4 Release run of fb91191
+========================
+
+``rel_c`` (commit fb91191, the RTL of 981bfe6 with the scan stitch of
+170d268, clean clone, empty build, ``SIGNOFF_RECORD=1 make signoff
+NUM_CORES=8``) ran from 20:24 to 22:32 on 2026-12-24. Sign-off gave SIGNOFF
+FAIL, with 26 checks passed:
+
+.. code-block:: text
+
+   SIGNOFF FAIL scs_chip (not signed off): 26 passed; failed: crossings, rebuilt; open: routing; not applicable: lock, frozen, levels, faults, record
+
+The two misses and their causes are listed below.
+
+===========  =====================================================  ==============================================
+Check        Reading                                                Cause and fix
+===========  =====================================================  ==============================================
+crossings    ``u_core.u_spi.ctrl_link_reset`` reaches ``res_d[0]``  the pin mask of a link reset, which is taken
+             to ``res_d[7]`` and ``res_valid``, which are no        ahead of the request synchronizers by design;
+             flip-flops                                             it now has a crossing entry of its own
+                                                                    (scheme ``other``, 1ded2ef), ahead of the
+                                                                    synchroniser entry. The same reading stood in
+                                                                    ``rel_b`` behind its two other crossing faults
+rebuilt      the views differ from those committed                  the views of this layout are committed in
+                                                                    311be4d
+===========  =====================================================  ==============================================
+
+With the new entry, ``signoff run --only crossings`` on this run's database
+passed 16 of 16 items. The figures of the run are given below, against
+release 1.1 (``release_1_1c``).
+
+=========================================  ===================  ===================
+Figure                                     ``release_1_1c``     ``rel_c``
+=========================================  ===================  ===================
+Setup, ``func``, slow corner               +0.523 ns            +0.398 ns
+Hold, every mode and corner                +0.0464 ns           +0.0208 ns
+                                           (``res_valid``)      (``res_d[1]``)
+Power at the aligned close                 56.55 mW             56.24 mW
+Clock power                                6.81 mW              6.52 mW
+Core utilization                           51.9%                51.8%
+Cells, buffers and ties aside              29,554               29,479
+Static drop, VDD and VSS                   0.35%, 0.29%         0.34%, 0.31%
+Registers proved against the RTL           3,722 of 3,728       3,747 of 3,747
+=========================================  ===================  ===================
+
+The worst setup path runs from ``u_history/row[0]`` to the combiner's
+``q_sum[1][2]``. The worst hold is the output hold of ``res_d[1]`` at the
+fast corner, 0.76 ps above the target of +0.020 ns. The session after the
+ECO rounds found no buffer over its capacitance limit. Of the eleven steps
+of ``make signoff``, nine passed: the scan shift (chains of 460, 460 and six
+of 459), the four-state check, the BIST simulation, the reset sweep (run
+record "Reset writes swept across clock edges", section 7), the top-layer
+check, SRAM power, electromigration and BIST power (44.62 mW with the SRAM
+accesses counted). The final report failed on its outline proposal, a
+listed miss (171.9 um under the macro columns, against 180 um), and the
+``signoff`` step on the verdict above.
+
+The worst setup path of ``rel_c`` (``func``, slow corner, sign-off's
+report) starts at a 1x history register and a 1x placement buffer, each
+driving about 260 fF with 1.6 ns of slew; the rest is the combiner's
+adder:
+
+.. code-block:: text
+
+   Startpoint: u_core/u_history/row[0]$_DFF_P_
+   Endpoint: u_core/u_combiner/q_sum[1][2]$_DFF_P_
+        3  261.4228    1.6431    1.4771    3.7631 ^ u_core/u_history/row[0]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+        5  256.1231    1.6166    1.5019    5.2649 ^ u_core/place11694/X (sg13g2_buf_1)
+                                           9.8094   data arrival time
+                                           0.3977   slack (MET)
+
+The worst hold is the output hold of ``res_d[1]`` at the fast corner,
++0.0208 ns from its register to the pin, after the mask's AND cell.
+
+5 Release 1.1.1
+===============
+
+``rel_c2`` ran ``SIGNOFF_RECORD=1 make signoff NUM_CORES=8`` of 311be4d,
+which commits the views of ``rel_c``, in the build folder of ``rel_c``: every
+stage was kept by its key, and the sign-off and the steps ran again. It gave
+SIGNOFF OPEN with the ``routing`` ``tool:`` row alone, and 10 of the 11
+steps passed, the final report failing on its outline proposal:
+
+.. code-block:: text
+
+   SIGNOFF OPEN scs_chip (not signed off): 28 passed; open: routing; not applicable: lock, frozen, levels, faults, record
+
+``lock`` was not applicable in that folder, which had no copy of the
+specification's lock beside it.
+
+``rel_d`` is the release run of 311be4d (clean clone, an empty build folder
+of its own, the specification's lock beside it, ``SIGNOFF_RECORD=1 make
+signoff NUM_CORES=8``), from 22:34 to 00:48. Its databases equal those of
+``rel_c`` byte for byte (``base/4_1_cts.odb`` 58c36f981031,
+``base/5_route.odb`` 1487b09feae0, ``eco/6_final.odb`` a4afc9de53b0), and
+so do all its sign-off figures but the bench's run time:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      7 of 7 items passed, 0 s
+   PASS  crossings    16 of 16 items passed, 34 s
+   SIGNOFF OPEN scs_chip (not signed off): 29 passed; open: routing; not applicable: frozen, levels, faults, record
+   10 passed, 1 failed
+
+The failed step is the final report's outline proposal, a listed miss. The
+reset sweep passed at both corners with the figures of ``sweep_rel_c``.
+``rel_d`` is release 1.1.1 (run record "Releases", section 6), and
+``runs/signoff.csv`` is renewed from it. Every target of release 1.1 is met
+again; the hold target of +0.020 ns by 0.8 ps.

@@ -132,10 +132,12 @@ Run               Database                                                      
 ``sweep_rel_a``   ``6_final.odb`` of the ECO variant of the release run of        1fd57e6
                   1fd57e6 (the repaired queue resets of bf9e048, with the pin
                   mask in kit AND cells), SHA-1 5b8c5c52da02
+``sweep_rel_c``   ``6_final.odb`` of the ECO variant of the release run           fb91191
+                  ``rel_c`` (the pin mask of 981bfe6), SHA-1 a4afc9de53b0
 ================  ==============================================================  =========
 
-Both ran as ``make -j 2 reset-sweep SIM_DB=... SIM_WORK=...`` with the bench of
-this commit. The slow corner runs as one simulation, the fast corner in
+The first two ran as ``make -j 2 reset-sweep SIM_DB=... SIM_WORK=...``, and
+``sweep_rel_c`` as the reset sweep step of that run's ``make signoff``. The slow corner runs as one simulation, the fast corner in
 three side by side (core reset, link reset edges, link reset last beat with
 BIST), so the two corners together take four.
 
@@ -183,7 +185,7 @@ It reads 0 where the last result was dropped (core reset before its start,
 for example ``CNT_DROPPED reads 0 after this point alone, expected 1`` from
 -5.00 to -4.40 ns) and 1 where every result left, because release 1.1 judged
 the queue from the core's lagging read pointer. The BIST window of release
-1.1 passes at both corners (section 8).
+1.1 passes at both corners (section 9).
 
 This run is the bad input on which the sweep is seen to fail.
 
@@ -235,10 +237,42 @@ constraints bound both paths by 20 ns only and order neither. The fix belongs
 to the design and is not made here. Taking the ``res_valid`` mask ahead of
 every ``res_d`` mask by more than a receiver's setup and hold, for example by
 a constraint between the two or by leaving ``res_d`` unmasked while
-``res_valid`` is low, would remove the window. The failing points stay in the
-sweep as listed misses.
+``res_valid`` is low, would remove the window. Commit 981bfe6 masks each
+``res_d`` bit by the masked ``res_valid`` (section 7).
 
-7 Run times
+7 Netlist of the release run
+============================
+
+``sweep_rel_c`` passes at both corners, with no violation of check (a) and
+every result and count as expected:
+
+.. code-block:: text
+
+   reset_sweep: the mask reaches res_valid 7.110 ns after the write, res_d 7.727 to 8.139 ns after it
+   reset_sweep: 12 points took either count, the mask meeting the sampling edge within 480 ps
+   SWEEP PASS 590 points, no violation, every result and count as expected
+   reset_sweep: PASS .../6_final.odb (slow): 590 points at 50 ps steps in 1 runs, no setup or hold violation outside the first synchronizer stages, every result and count as expected (1093 s)
+   reset_sweep: PASS .../6_final.odb (fast): 1464 points at 20 ps steps in 3 runs, no setup or hold violation outside the first synchronizer stages, every result and count as expected (1032 s)
+
+The outcome by corner is given below.
+
+===========================================  ==============================  ==============================
+Figure                                       Slow                            Fast
+===========================================  ==============================  ==============================
+points                                       590                             1,464
+violations of check (a)                      0                               0
+first synchronizer stages excluded           48                              48
+mask at ``res_valid`` after the write        7.110 ns                        2.630 ns
+mask at ``res_d`` after the write            7.727 to 8.139 ns               2.866 to 3.001 ns
+count tolerance, points that took it         480 ps, 12                      413 ps, 22
+result or count errors                       0                               0
+===========================================  ==============================  ==============================
+
+Every ``res_d`` mask now arrives 0.62 ns (slow) and 0.24 ns (fast) or more
+after the ``res_valid`` mask, so no beat is taken with ``res_valid`` high and
+its data part-cleared.
+
+8 Run times
 ===========
 
 The wall times are those of the make runs, with both corners side by side
@@ -252,13 +286,16 @@ Run               Corner  Step        Points     Wall time
 ``sweep_r11``     fast    20 ps       1,548      666 s
 ``sweep_rel_a``   slow    50 ps       590        510 s
 ``sweep_rel_a``   fast    20 ps       1,464      471 s
+``sweep_rel_c``   slow    50 ps       590        1,093 s
+``sweep_rel_c``   fast    20 ps       1,464      1,032 s
 ================  ======  ==========  =========  ======================
 
 ``make -j 2 reset-sweep`` took 11 min 22 s on release 1.1, whose point counts
 include the points run again to find failing counts, and 8 min 30 s on the
-repaired netlist.
+repaired netlist. ``sweep_rel_c`` shared the machine with the sign-off command
+of its run (11 jobs) and the BIST simulation.
 
-8 Not covered
+9 Not covered
 =============
 
 The sweep leaves out the following.
@@ -285,9 +322,9 @@ The sweep leaves out the following.
   scan pins and the SRAM macros' inputs are not checked, and the macros'
   inputs are not among the registers.
 * The receiver is ideal, sampling at the ``res_clk`` edge at the pin with no
-  setup or hold of its own. A real one widens the windows of section 6.
-* The count tolerance at the slow corner (1,004 ps) is set mostly by the
-  late ``res_valid`` mask of section 6, and is not small there.
+  setup or hold of its own. A real one widens the count tolerance of section 7.
+* The count tolerance is 480 ps at the slow corner and 413 ps at the fast
+  one (section 7). Within it either count is accepted.
 * The clocks are stopped while SPI shifts a write's lead and nothing is in
   flight, which a chip in use does not see.
 * Icarus takes D at the clock pin's edge, while the negative hold limits
