@@ -804,7 +804,10 @@ each of the three edges.
 The table below gives the shapes of each rail. VDD and VSS straps of one layer
 alternate, so a strap of the other rail lies half a pitch away. The pitch of
 60.48 um is 126 placement sites and 16 rows, so every TopMetal1 strap meets the
-same rails at the same points.
+same rails at the same points. The two rings lie 5.0 um apart, which is the
+space that the kit's recommended rule TM2.bR asks beside a TopMetal2 line wider
+than 5 um over a run of more than 50 um. The outer ring then ends 29 um outside
+the core, inside the 40 um band.
 
 =============  ==========  ========  ===================  ==========================
 Layer          Direction   Width     Pitch of one rail    Extent
@@ -813,7 +816,7 @@ Metal1         horizontal  0.44 um   7.56 um (two rows)   standard-cell rows
 Metal5         horizontal  2.0 um    24.0 um              over the macros only
 TopMetal1      vertical    4.0 um    60.48 um             whole core, to the ring
 TopMetal2      horizontal  4.0 um    60.48 um             whole core, to the ring
-ring           both        10.0 um   3.0 um apart         4.0 um outside the core
+ring           both        10.0 um   5.0 um apart         4.0 um outside the core
 =============  ==========  ========  ===================  ==========================
 
 10.2 Via stacks

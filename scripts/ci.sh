@@ -15,6 +15,7 @@ step sram_power python3 -m unittest tests/test_sram_power.py
 step power_split python3 -m unittest tests/test_power_split.py
 step hold_correlation python3 -m unittest tests/test_hold_correlation.py
 step liberty_order python3 -m unittest tests/test_liberty_order.py
+step topmetal2_check python3 -m unittest tests/test_topmetal2_check.py
 
 # Stage keys: the thread count enters them, and the caller's environment
 # does not reach the flow

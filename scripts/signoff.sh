@@ -37,6 +37,10 @@ mkdir -p "$side"
   # on TopMetal2, where sign-off's routing check counts them too
   step top_layer python3 scripts/top_layer_check.py "$final/6_final.def"
 
+  # The kit's TopMetal2 rules with the recommended TM2.bR, which sign-off's
+  # DRC leaves out, on the finished GDS
+  step topmetal2 python3 scripts/topmetal2_check.py build/gds/scs_chip.gds
+
   printf '%s\n' "${outcomes[@]}" > "$side/outcomes"
 ) > "$side/log" 2>&1 &
 side_pid=$!
@@ -68,7 +72,7 @@ step final_layout make --no-print-directory final-report
 # Outcomes of the checks that ran beside sign-off; a missing outcome fails
 wait "$side_pid"
 cat "$side/log"
-side_steps=(scan_shift reset_x bist_sim reset_sweep top_layer)
+side_steps=(scan_shift reset_x bist_sim reset_sweep top_layer topmetal2)
 for name in "${side_steps[@]}"; do
   outcome=$(grep -E "^(pass|FAIL)  $name\$" "$side/outcomes" 2> /dev/null)
   if [ "${outcome%% *}" = pass ]; then

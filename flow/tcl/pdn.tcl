@@ -20,9 +20,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ------------------------------------------------------------------------------
 
 # The ring sits in the 40 um between core and pad ring and is strapped to
-# the twelve core supply pads on the east, south and west edges
+# the twelve core supply pads on the east, south and west edges. Its 10 um
+# lines keep 5 um apart, the kit's TM2.bR space beside a line wider than
+# 5 um over a run of more than 50 um.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 \
   -core_offsets 4.0 -connect_to_pads
 
 # TopMetal1 runs north to south and TopMetal2 east to west over the whole
