@@ -4,9 +4,10 @@
 # ------------------------------------------------------------------------------
 """Usage: topmetal2_check.py GDS [RUN_DIR]
 
-Runs the kit's Magic rules in style drc(full) on the drawn TopMetal2 of a GDS
-and fails on any marker. This covers TM2.a, TM2.b and the recommended TM2.bR,
-which sign-off's DRC leaves out. The kit's KLayout form of TM2.bR gives no
+Runs the kit's Magic rules in style drc(full) on the drawn TopMetal2 of a GDS,
+with Passiv and dfpad so that bond pads count as pads, and fails on any
+marker. This covers TM2.a, TM2.b and the recommended TM2.bR, which sign-off's
+DRC leaves out. The kit's KLayout form of TM2.bR gives no
 marker for two 10 um lines 3 um apart (tests/cases/topmetal2), so Magic's is
 the one used. RUN_DIR defaults to build/topmetal2/NAME and is emptied first.
 """
@@ -21,6 +22,7 @@ from pathlib import Path
 import klayout.db as db
 
 TOPMETAL2 = (134, 0)
+PAD_LAYERS = ((9, 0), (41, 0))
 TOP_CELL = "topmetal2"
 TIMEOUT = 1800
 MERGE_DISTANCE = 5.0
@@ -69,20 +71,27 @@ def main():
     flat = db.Layout()
     flat.dbu = layout.dbu
     cell = flat.create_cell(TOP_CELL)
-    target = flat.layer(*TOPMETAL2)
-    shapes = 0
-    shape_iter = tops[0].begin_shapes_rec(index)
-    while not shape_iter.at_end():
-        shape = shape_iter.shape()
-        if shape.is_box() or shape.is_polygon() or shape.is_path():
-            cell.shapes(target).insert(shape.polygon.transformed(shape_iter.trans()))
-            shapes += 1
-        shape_iter.next()
+    counts = {}
+    for layer in (TOPMETAL2,) + PAD_LAYERS:
+        source = layout.find_layer(*layer)
+        counts[layer] = 0
+        if source is None:
+            continue
+        target = flat.layer(*layer)
+        shape_iter = tops[0].begin_shapes_rec(source)
+        while not shape_iter.at_end():
+            shape = shape_iter.shape()
+            if shape.is_box() or shape.is_polygon() or shape.is_path():
+                cell.shapes(target).insert(shape.polygon.transformed(shape_iter.trans()))
+                counts[layer] += 1
+            shape_iter.next()
+    shapes = counts[TOPMETAL2]
     if not shapes:
         fail(f"no TopMetal2 shape in {gds}")
-    extent = cell.dbbox()
+    extent = cell.dbbox_per_layer(flat.find_layer(*TOPMETAL2))
     flat.write(str(run_dir / f"{TOP_CELL}.gds"))
-    print(f"topmetal2_check: {shapes} TopMetal2 shapes of {tops[0].name}", flush=True)
+    print(f"topmetal2_check: {shapes} TopMetal2 shapes of {tops[0].name}, "
+          f"{counts[PAD_LAYERS[0]]} Passiv and {counts[PAD_LAYERS[1]]} dfpad", flush=True)
 
     # Kit rules in Magic
 
@@ -118,7 +127,7 @@ quit -noprompt
     if f"DRC style is now \"drc(full)\"" not in result.stdout:
         fail("Magic did not take the drc(full) style")
 
-    # Magic works in microns here, as its extent shows
+    # Magic works in microns here, as the extent of its TopMetal2 shows
     found = [line for line in lines if line.startswith("EXTENT ")]
     if len(found) != 1:
         fail("no extent line from Magic")

@@ -17,15 +17,18 @@ CASES = ROOT / "tests" / "cases" / "topmetal2"
 
 
 def write_gds(case, path, layer=(134, 0)):
-    """A GDS whose cell holds the boxes of a case, in um, on one layer."""
+    """A GDS whose cell holds the boxes of a case, in um, on the given layer
+    or on the layer that a fifth column names."""
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("chip")
     child = layout.create_cell("ring")
-    index = layout.layer(*layer)
     for line in (CASES / case).read_text().splitlines():
         if line.strip() and not line.startswith("#"):
-            child.shapes(index).insert(db.DBox(*[float(word) for word in line.split()]))
+            words = line.split()
+            target = tuple(int(part) for part in words[4].split("/")) if len(words) > 4 else layer
+            box = db.DBox(*[float(word) for word in words[:4]])
+            child.shapes(layout.layer(*target)).insert(box)
     top.insert(db.CellInstArray(child.cell_index(), db.Trans()))
     layout.write(str(path))
 
@@ -74,6 +77,16 @@ class CaseTest(unittest.TestCase):
         code, output = self.check("tight.txt")
         self.assertEqual(code, 1, output)
         self.assertIn("(TM2.b): 1 places", output)
+
+    def test_bond_pad_with_opening_passes(self):
+        code, output = self.check("pad.txt")
+        self.assertEqual(code, 0, output)
+        self.assertIn("1 TopMetal2 shapes of chip, 1 Passiv and 1 dfpad", output)
+
+    def test_wide_metal_without_opening_fails(self):
+        code, output = self.check("pad_unopened.txt")
+        self.assertEqual(code, 1, output)
+        self.assertIn("(Slt.c): 1 places", output)
 
     def test_layout_without_topmetal2_fails(self):
         code, output = self.check("ring.txt", layer=(126, 0))
