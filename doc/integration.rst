@@ -341,6 +341,15 @@ Outline proposal                 the final report's core for 53% utilization
                                  would leave 171.9 um under the macro columns,
                                  against 180 um, and the frozen outline is kept,
                                  at 51.8% utilization
+TM2.bR in release 1.1.1          the two TopMetal2 lines of the core ring lie
+                                 3 um apart on the south and north edges, against
+                                 5 um, at (1339.92, 347.38) and (1339.92,
+                                 2585.90). Sign-off's DRC does not mark it. The
+                                 tree lays them 5 um apart from a9f1977.
+Hold goal on the layout of the   +0.0021 ns against +0.020 ns in run ``rel_e``,
+tree                             at the input hold of ``u_acc2``'s SRAM pin
+                                 ``A_ADDR[6]`` at the fast corner; hold itself
+                                 is met, and no release is cut from this layout
 ===============================  ==================================================
 
 Every other item of sign-off passes in ``rel_d``: setup and hold in every
@@ -396,6 +405,12 @@ open items.
 
 12 Releases
 ===========
+
+No release follows 1.1.1 yet. The layout of the tree, with the core ring 5 um
+apart (run ``rel_e`` of a9f1977, views in 2d1da89), gave SIGNOFF FAIL on the
+hold goal of release 1.1 and on the views that a9f1977 still held (run record
+"Core ring spacing"). Every release below breaks the kit's recommended rule
+TM2.bR along the core ring.
 
 Release 1.1.1 is release 1.1 with the queue resets repaired. Each CTRL reset
 bit and BIST running reach each domain through a synchronizer that takes

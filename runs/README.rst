@@ -67,6 +67,7 @@ groute_981           global route            +0.01       0         met          
 rel_c                release, sign-off       +0.398      0         +0.021 port    \-        0      cells 571,844 um2     fb91191
 rel_c2               sign-off on rel_c       +0.398      0         +0.021 port    \-        0      cells 571,844 um2     311be4d
 rel_d                release, sign-off       +0.398      0         +0.021 port    \-        0      cells 571,844 um2     311be4d
+rel_e                release, sign-off       +0.331      0         +0.002 macro   \-        0      cells 576,030 um2     a9f1977
 ===================  ======================  ==========  ========  =============  ========  =====  ====================  ========
 
 The area column gives the synthesized logic area for synthesis runs, the die
@@ -150,6 +151,9 @@ crossing entry and the uncommitted views), ``rel_c2`` ran ``make signoff``
 of 311be4d, which commits its views, in the build folder of ``rel_c``, and
 ``rel_d``, the release run of 311be4d, is release 1.1.1; all three are in the
 same record.
+``rel_e`` is ``make signoff`` of a9f1977, with the core ring 5 um apart,
+on a clean clone with an empty build folder; it gave SIGNOFF FAIL on the
+hold goal and the uncommitted views, and is recorded in "Core ring spacing".
 
 2 Records
 =========
@@ -182,6 +186,7 @@ File                        Title
 ``spare_cells.rst``         Spare cells
 ``reset_sweep.rst``         Reset writes swept across clock edges
 ``queue_reset.rst``         Queue resets laid out again
+``ring_spacing.rst``        Core ring spacing
 ==========================  ===========================================
 
 The layout pictures ``place_first.png`` and ``place_first_small.png`` are

@@ -26,7 +26,8 @@ release 1.1 (specification, section 13), beside the results of release 1.1.1
 (section "Queue reset repair" below), laid out again on the flow of 1.1.
 Rows measured by a bench test or a project script name it. Figures in this
 file come from run `rel_d` of commit 311be4d unless a row or sentence names
-another run.
+another run. The layout of the tree since a9f1977 (run `rel_e`) is not that
+of release 1.1.1, and its figures are given under "Sign-off state".
 
 | Target | Specification | Release 1.1.1 | Release 1.1 | Verdict |
 |---|---|---|---|---|
@@ -52,7 +53,7 @@ another run.
 | Size | about 30,000 cells | 29,479 | 29,554 | met |
 | Core utilization | 53% (51% to 55%) | 51.8% | 51.9% | met |
 | Outline | 2,680 um x 2,933.28 um | applied, but the final report's core for 53% leaves 171.9 um under the macros (180 um needed) | applied, 175.7 um | met, final report a listed miss |
-| DRC and LVS | clean | no counted marker, LVS 27 of 27 | same; extra rule parts clean (`extra_drc_1_1c`) | met |
+| DRC and LVS | clean | no counted marker, LVS 27 of 27; TM2.bR broken in 2 places (not in sign-off's deck, see "Known issues") | same; extra rule parts clean (`extra_drc_1_1c`) | met but TM2.bR, a known issue |
 | Density with fill | the kit's rules | thinnest 800 um window Metal2 29.82%, Metal3 25.56% (`scripts/density_windows.py`, `rel_c`) | Metal2 36.91%, Metal3 25.09% in the thinnest window | met |
 | Scan shift, eight chains | every bit through | pass at slow and fast corners (`rel_c`) | pass at slow and fast corners | met |
 | Memory BIST, final netlist | twelve macros pass, a fault flags its macro | pass at slow and fast corners, a stuck bit flags `u_acc2` alone | same | met |
@@ -61,6 +62,31 @@ another run.
 | Netlist against RTL (`rtl`) | proved equal | 3,747 of 3,747 proved | 3,722 of 3,728 proved, 6 by random simulation | met |
 
 ## Sign-off state
+
+The layout of the tree is **not signed off** and is no release. From commit
+a9f1977 the core ring's two lines lie 5 um apart instead of 3 um, because
+release 1.1.1 breaks the kit's recommended rule TM2.bR along the south and
+north ring (see "Known issues"). Run `rel_e`, `SIGNOFF_RECORD=1 make signoff
+NUM_CORES=8` on a clean clone of a9f1977 with an empty build folder and the
+specification's lock beside it, gave:
+
+    SIGNOFF FAIL scs_chip (not signed off): 27 passed; failed: rebuilt, goals; open: routing; not applicable: frozen, levels, faults, record
+
+`rebuilt` failed on the Liberty views of 1.1.1 that a9f1977 still held; the
+views of `rel_e` are committed in 2d1da89, where `signoff run --only
+rebuilt,lock` on the build folder of `rel_e` passed. `goals` failed on the hold
+goal of release 1.1: +0.0021 ns (at least +0.020 ns), at the input hold of
+`u_acc2`'s SRAM address pin `A_ADDR[6]` at the fast corner, a listed miss.
+Setup is +0.331 ns, power 56.19 mW and clock power 6.41 mW, and DRC (the
+kit's main rules), LVS (27 of 27), drop and every other check pass. Of the
+twelve steps of `make signoff`, nine passed. The final report failed on the
+outline proposal (175.7 um against 180 um) and on the clock pins of the
+SRAMs of `u_acc2`, `u_acc3` and `u_acc4`, which lag their registers by
+0.055, 0.067 and 0.003 ns instead of leading them. The `topmetal2` step ran
+the first form of the check (below).
+`runs/signoff.csv` is renewed from `rel_e`. The run and its figures are in
+the run record "Core ring spacing". The whole `make signoff` was not run
+again on 2d1da89.
 
 Release 1.1.1 is **not signed off**. Run `rel_d`, `SIGNOFF_RECORD=1 make
 signoff NUM_CORES=8` on a clean clone of commit 311be4d with an empty build
@@ -138,10 +164,12 @@ The sign-off of the layout:
 
 It builds everything from the sources, builds the hand-off views and runs
 `signoff run signoff/scs_chip.toml` with scan shift, the four-state reset
-check, the BIST simulation, the reset sweep and the top-layer check beside
-it. Then come SRAM access power, electromigration, BIST power and the final
-report (`make final-report`). It ends with a line `N passed, N failed` over
-its eleven steps and took 2 h 14 min from an empty build folder in `rel_d`.
+check, the BIST simulation, the reset sweep, the top-layer check and the
+TopMetal2 rule check (`scripts/topmetal2_check.py`) beside it. Then come
+SRAM access power, electromigration, BIST power and the final report (`make
+final-report`). It ends with a line `N passed, N failed` over its twelve
+steps. It took 2 h 14 min from an empty build folder in `rel_d` (eleven
+steps) and 5 h 19 min in `rel_e` on a slower machine.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make groute`, `make route`, `make final`, `make eco-rounds`, `make eco`,
@@ -166,7 +194,7 @@ A release is built from nothing but its commit:
 Tools the project needs: the machine's `signoff` command (only SIGNOFF PASS
 is signed off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys
 with `read_slang`, Verilator 5, Icarus Verilog, KLayout, Python 3, make, rsync,
-gawk and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
+gawk, Magic and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 
 ## Releases
 
@@ -196,6 +224,24 @@ stages taken from a cache. It does not rebuild: from an empty folder on a clean 
 its records commit (run `rebuild_1_0`), it gave another database and SIGNOFF
 FAIL, on the hold of `res_d[3]` (-0.0127 ns) and `rebuilt`.
 
+## Known issues
+
+* `scs_chip:drc:rule/TM2.bR` in release 1.1.1 (311be4d) and every earlier
+  release: 2 places of "Min. space beside a line wider than 5.0 um, over a
+  run of more than 50.0 um, is 5.0 um", at (1339.92, 347.38) and (1339.92,
+  2585.90), the 3 um gap between the 10 um TopMetal2 lines of the core ring
+  on the south and north edges. Sign-off's DRC does not mark it: the kit's
+  KLayout form of TM2.bR gives no marker for this geometry even with the
+  recommended rules on. The tree lays the ring 5 um apart from a9f1977, and
+  `scripts/topmetal2_check.py` (the kit's Magic TopMetal2 rules, a step of
+  `make signoff`) passes on the GDS of `rel_e`; its tests fail on the ring of
+  1.1.1 at those two places.
+* The layout of the tree (`rel_e`) misses the hold goal of release 1.1:
+  +0.0021 ns against +0.020 ns, at `u_acc2`'s SRAM input `A_ADDR[6]` at the
+  fast corner. Hold itself is met. In the same layout the clock pins of the
+  SRAMs of `u_acc2`, `u_acc3` and `u_acc4` lag their registers by up to
+  0.067 ns (final report), where the floorplan targets a lead.
+
 ## What is closed and what is open
 
 Closed: specification, interface, reference model, RTL (H = 6) with the
@@ -204,9 +250,18 @@ the flow to a sealed and filled GDS on the frozen outline, the scripted ECO,
 the hand-off views, the pad order and the power-integrity records. In `rel_d`
 every timing, clock, electrical, power, drop, crossing, DRC and LVS item of
 sign-off passes, and so do the five targets of release 1.1 and the project's
-own checks but the final report's outline proposal.
+own checks but the final report's outline proposal. The core ring keeps
+TM2.bR's 5 um from a9f1977 (`rel_e`).
 
 Open:
+
+* The hold goal of release 1.1 on the layout of the tree: +0.0021 ns in
+  `rel_e` against +0.020 ns (section "Known issues"). No repair was run for
+  it, so the tree has no release after 1.1.1.
+* The ring spacing has not been through a whole `make signoff` at 2d1da89;
+  `rel_e` ran a9f1977, and its `topmetal2` step ran the first form of the
+  check, which failed on the 48 bond pads for want of the pad layers. The
+  second form passed on the GDS of `rel_e`, run by hand.
 
 * `routing:top_layer` (`tool:`), tried again with `signoff` 1.6d in `rel_b`,
   `rel_c` and `rel_d`, in `release_1_1c`, `release_1_1`, `rerun_1_1` and
