@@ -155,8 +155,8 @@ It runs the unit tests of the model and scripts, the stage key check,
 `signoff run signoff/scs_chip.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement (`make ci-flow`), `signoff run --early` and
 the scan shift simulation of the placed design. It ends with a line `N
-passed, N failed` and took 13 minutes on a clean clone of 311be4d (11
-passed, 0 failed).
+passed, N failed`. On a clean clone of 2d1da89 with an empty home folder it
+gave 12 passed, 0 failed in 23 minutes, beside the end of run `rel_e`.
 
 The sign-off of the layout:
 
