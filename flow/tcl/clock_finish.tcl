@@ -352,6 +352,17 @@ foreach inst [$block getInsts] {
 # then place it where its own paths ask. The tap buffer itself always drives
 # the macro pins, whose load would stretch a delay cell far beyond its
 # nominal delay.
+#
+# The trunk buffer drives one 16x feed buffer for each tap, placed beside
+# it, and each feed drives the wire to its tap alone. A trunk that drove its
+# taps over one shared net carried 0.71 pF and about 4.4 mm of routed wire,
+# most of it around the macros (run record "Core ring spacing"): at the fast
+# corner the trunk took 0.45 ns and the wire 0.36 ns more to the u_acc2 tap,
+# a delay of the wire that shrinks far less from the slow corner to the fast
+# one than the cell delays of the register tree do. Taps aimed 1.0 ns ahead
+# at the slow corner on placement estimates then lagged their registers at
+# the fast corner on the routed layout, and the input hold of the macro with
+# them.
 proc scs::top_net {name} {
   set net [[ord::get_db_block] findNet $name]
   foreach iterm [$net getITerms] {
@@ -407,12 +418,23 @@ dict for {key members} $trunks {
   foreach member $members {
     lassign $member name net_name pins location
     set suffix [lindex [split $net_name /] end]
+    set feed_net $source
+    if {[llength $members] > 1} {
+      set feed_name "sram_trunk_feed_[string map {/ _ . _} $name]_$suffix"
+      set feed [odb::dbInst_create $block $trunk_buffer $feed_name]
+      set feed_net [odb::dbNet_create $block $feed_name]
+      $feed_net setSigType CLOCK
+      [$feed findITerm A] connect $source
+      [$feed findITerm X] connect $feed_net
+      $feed setLocation {*}$centre
+      $feed setPlacementStatus PLACED
+    }
     set cell [odb::dbInst_create $block $tap_buffer "${name}_${suffix}_tap"]
     $cell setLocation {*}$location
     $cell setPlacementStatus PLACED
     set net [odb::dbNet_create $block "${name}_${suffix}_tap"]
     $net setSigType CLOCK
-    [$cell findITerm A] connect $source
+    [$cell findITerm A] connect $feed_net
     [$cell findITerm X] connect $net
     foreach pin $pins {
       [[$block findInst $name] findITerm $pin] connect $net
