@@ -346,23 +346,23 @@ foreach inst [$block getInsts] {
 
 # Each SRAM clock pin is driven by a buffer of its own just outside the halo,
 # on the channel side of its pins. These buffers hang on a trunk of their
-# own, one 16x buffer for each macro column fed from the top of its clock
-# domain, so that they load no net of the register tree. A tap starts at the
-# earliest arrival that the trunk gives, and delay cells ahead of its buffer
-# then place it where its own paths ask. The tap buffer itself always drives
-# the macro pins, whose load would stretch a delay cell far beyond its
-# nominal delay.
+# own, fed from the top of their clock domain, so that they load no net of
+# the register tree. A tap starts at the earliest arrival that the trunk
+# gives, and delay cells ahead of its buffer then place it where its own
+# paths ask. The tap buffer itself always drives the macro pins, whose load
+# would stretch a delay cell far beyond its nominal delay.
 #
-# The trunk buffer drives one 16x feed buffer for each tap, placed beside
-# it, and each feed drives the wire to its tap alone. A trunk that drove its
-# taps over one shared net carried 0.71 pF and about 4.4 mm of routed wire,
-# most of it around the macros (run record "Core ring spacing"): at the fast
-# corner the trunk took 0.45 ns and the wire 0.36 ns more to the u_acc2 tap,
-# a delay of the wire that shrinks far less from the slow corner to the fast
-# one than the cell delays of the register tree do. Taps aimed 1.0 ns ahead
-# at the slow corner on placement estimates then lagged their registers at
-# the fast corner on the routed layout, and the input hold of the macro with
-# them.
+# The trunk is a chain of 16x buffers up the middle of the core, the spine
+# between the macro columns, with one buffer at the height of each channel
+# that holds taps. Beside each such buffer, one 16x feed buffer for each tap
+# of that channel drives the wire across the channel to its tap alone. Each
+# wire of the trunk then runs through open rows and is a few hundred um
+# long, so that the taps' arrivals are made of cell delays, which scale from
+# the slow corner to the fast one as the register tree's do, and which the
+# placement estimates of this stage read as the routed layout has them. Long
+# shared wires around the macros, whose delay shrinks far less at the fast
+# corner, made taps that this stage saw well ahead lag their registers at
+# the fast corner on the routed layout (run record "SRAM clock trunk").
 proc scs::top_net {name} {
   set net [[ord::get_db_block] findNet $name]
   foreach iterm [$net getITerms] {
@@ -394,52 +394,98 @@ dict for {key pins} $groups {
   set side  [expr {[lindex $point 1] < ([$box yMin] + [$box yMax]) / 2 ? -1 : 1}]
   set edge  [expr {$side < 0 ? [$box yMin] : [$box yMax]}]
   set location [list [lindex $point 0] [expr {$edge + $side * [scs::dbu 14.0]}]]
-  set column [expr {[lindex $point 0] < $core_middle ? "west" : "east"}]
-  dict lappend trunks [list $net_name $column] [list $name $net_name $pins $location]
+  dict lappend trunks $net_name [list $name $net_name $pins $location]
 }
 
-dict for {key members} $trunks {
-  lassign $key net_name column
-  set source [scs::top_net $net_name]
-  if {[llength $members] > 1} {
-    set xs [lmap member $members {lindex $member 3 0}]
-    set ys [lmap member $members {lindex $member 3 1}]
-    set centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-                     [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-    set trunk [odb::dbInst_create $block $trunk_buffer "sram_trunk_${column}_[string map {/ _} $net_name]"]
-    set trunk_net [odb::dbNet_create $block [$trunk getName]]
-    $trunk_net setSigType CLOCK
-    [$trunk findITerm A] connect $source
-    [$trunk findITerm X] connect $trunk_net
-    $trunk setLocation {*}$centre
-    $trunk setPlacementStatus PLACED
-    set source $trunk_net
+proc scs::new_trunk_buffer {master name input location} {
+  set block [ord::get_db_block]
+  set cell  [odb::dbInst_create $block $master $name]
+  set net   [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$cell findITerm A] connect $input
+  [$cell findITerm X] connect $net
+  $cell setLocation {*}$location
+  $cell setPlacementStatus PLACED
+  return $net
+}
+
+proc scs::new_tap {master member input} {
+  set block [ord::get_db_block]
+  lassign $member name net_name pins location
+  set suffix [lindex [split $net_name /] end]
+  set cell [odb::dbInst_create $block $master "${name}_${suffix}_tap"]
+  $cell setLocation {*}$location
+  $cell setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "${name}_${suffix}_tap"]
+  $net setSigType CLOCK
+  [$cell findITerm A] connect $input
+  [$cell findITerm X] connect $net
+  foreach pin $pins {
+    [[$block findInst $name] findITerm $pin] connect $net
   }
-  foreach member $members {
-    lassign $member name net_name pins location
-    set suffix [lindex [split $net_name /] end]
-    set feed_net $source
-    if {[llength $members] > 1} {
-      set feed_name "sram_trunk_feed_[string map {/ _ . _} $name]_$suffix"
-      set feed [odb::dbInst_create $block $trunk_buffer $feed_name]
-      set feed_net [odb::dbNet_create $block $feed_name]
-      $feed_net setSigType CLOCK
-      [$feed findITerm A] connect $source
-      [$feed findITerm X] connect $feed_net
-      $feed setLocation {*}$centre
-      $feed setPlacementStatus PLACED
+  return [list $name $net_name [lindex $pins 0] $pins $cell]
+}
+
+# Taps whose heights lie within 100 um of the first of them share a trunk
+# buffer. The chains run north and south from the height of the cell that
+# drives the domain's top net.
+set level_span [scs::dbu 100.0]
+dict for {net_name members} $trunks {
+  set source [scs::top_net $net_name]
+  if {[llength $members] == 1} {
+    lappend taps [scs::new_tap $tap_buffer [lindex $members 0] $source]
+    continue
+  }
+  set origin {}
+  foreach iterm [$source getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set origin [[$iterm getInst] getLocation]
     }
-    set cell [odb::dbInst_create $block $tap_buffer "${name}_${suffix}_tap"]
-    $cell setLocation {*}$location
-    $cell setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "${name}_${suffix}_tap"]
-    $net setSigType CLOCK
-    [$cell findITerm A] connect $feed_net
-    [$cell findITerm X] connect $net
-    foreach pin $pins {
-      [[$block findInst $name] findITerm $pin] connect $net
+  }
+  if {$origin eq {}} {
+    error "clock_finish: no cell drives $net_name, the top of an SRAM trunk"
+  }
+  set label  [string map {/ _} $net_name]
+  set node_index 0
+  foreach direction {1 -1} {
+    set chain [list]
+    foreach member $members {
+      set distance [expr {$direction * ([lindex $member 3 1] - [lindex $origin 1])}]
+      if {$distance > 0 || ($direction > 0 && $distance == 0)} {
+        lappend chain [list $distance $member]
+      }
     }
-    lappend taps [list $name $net_name [lindex $pins 0] $pins $cell]
+    set levels [list]
+    set level  [list]
+    set first  {}
+    foreach entry [lsort -integer -index 0 $chain] {
+      lassign $entry distance member
+      if {$first ne {} && $distance - $first > $level_span} {
+        lappend levels $level
+        set level [list]
+        set first {}
+      }
+      if {$first eq {}} {
+        set first $distance
+      }
+      lappend level $member
+    }
+    if {[llength $level]} {
+      lappend levels $level
+    }
+    set input $source
+    foreach level $levels {
+      set ys [lmap member $level {lindex $member 3 1}]
+      set point [list $core_middle [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+      set node_name "sram_trunk_[expr {$direction > 0 ? "n" : "s"}][incr node_index]_$label"
+      set input [scs::new_trunk_buffer $trunk_buffer $node_name $input $point]
+      foreach member $level {
+        lassign $member name member_net
+        set feed [scs::new_trunk_buffer $trunk_buffer \
+          "sram_trunk_feed_[string map {/ _ . _} $name]_[lindex [split $member_net /] end]" $input $point]
+        lappend taps [scs::new_tap $tap_buffer $member $feed]
+      }
+    }
   }
 }
 global_connect
