@@ -283,10 +283,30 @@ foreach line [split $violators \n] {
 }
 puts "eco: $cap_buffers drivers over their capacitance limit buffered"
 
+# The setup repair leaves the nets into the SRAM inputs as they are. When it
+# buffered one (u_rec A_ADDR[8], on the layout of the chained SRAM clock
+# trunk of commit eb1b02f), it stopped with GRT-0703: the incremental global
+# route has no segment at the macro pin, which lies off the routing grid.
+# The cells that drive those nets may still be resized, and the hold repair
+# below buffers them as before.
+set macro_cells [list]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_cells [get_cells [$inst getName]]
+  }
+}
+set macro_input_nets [get_nets -of_objects [get_pins -of_objects $macro_cells \
+  -filter "direction == input"]]
+if {[llength $macro_cells] != 12 || ![llength $macro_input_nets]} {
+  error "eco: [llength $macro_cells] SRAM macros and [llength $macro_input_nets] nets into their inputs found"
+}
+puts "eco: [llength $macro_input_nets] nets into the inputs of [llength $macro_cells] SRAM macros kept out of setup repair"
+
 # The parasitics are extracted and scaled as sign-off's. Setup aims 0.22 ns
 # above zero, 20 ps over the release's floor of +0.200 ns, for the nets that
 # this round routes anew, which it times on estimates; the next round times
 # them extracted.
+set_dont_touch $macro_input_nets
 repair_timing -setup -setup_margin 0.22 -repair_tns 100 -verbose
 
 # Power recovery in the first round: the resizer takes cells down a size
@@ -303,6 +323,7 @@ if {[regexp {5_4_eco_1\.odb$} $::env(ECO_OUTPUT)]} {
   repair_timing -setup -setup_margin 0.22 -repair_tns 100 -verbose
   report_worst_slack -max
 }
+unset_dont_touch $macro_input_nets
 
 # The forwarded res_clk brings its slow latency into the fast hold check
 # while both corners are loaded, so the result port keeps out of this repair.
