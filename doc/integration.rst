@@ -346,10 +346,12 @@ TM2.bR in release 1.1.1          the two TopMetal2 lines of the core ring lie
                                  5 um, at (1339.92, 347.38) and (1339.92,
                                  2585.90). Sign-off's DRC does not mark it. The
                                  tree lays them 5 um apart from a9f1977.
-Hold goal on the layout of the   +0.0021 ns against +0.020 ns in run ``rel_e``,
-tree                             at the input hold of ``u_acc2``'s SRAM pin
-                                 ``A_ADDR[6]`` at the fast corner; hold itself
-                                 is met, and no release is cut from this layout
+Layout of the tree               not signed off: the SRAM clock trunk is
+                                 built anew from eb1b02f, after the layout of
+                                 a9f1977 (run ``rel_e``) missed the hold goal
+                                 at a macro input (+0.0021 ns against
+                                 +0.020 ns), and no sign-off run of the new
+                                 layout has ended
 ===============================  ==================================================
 
 Every other item of sign-off passes in ``rel_d``: setup and hold in every
@@ -361,8 +363,9 @@ the output hold of ``res_d[1]`` at the fast corner. The power of the cells
 that fix hold, the fifth target of release 1.1, is met at 0.371 mW against
 the 0.572 mW of release 1.0.1 (``make power-split`` on ``rel_c``). The
 figures of the other sections come from the run that each names. The pad
-positions and the committed hand-off views are those of the database of
-``rel_d`` (section 11).
+positions and the committed LEF and SDC views are those of the database of
+``rel_d``, and the committed Liberty views those of ``rel_e``, whose LEF,
+SDC and pad order equal those of ``rel_d`` (section 11).
 
 11 Hand-off views
 =================
@@ -406,11 +409,12 @@ open items.
 12 Releases
 ===========
 
-No release follows 1.1.1 yet. The layout of the tree, with the core ring 5 um
-apart (run ``rel_e`` of a9f1977, views in 2d1da89), gave SIGNOFF FAIL on the
-hold goal of release 1.1 and on the views that a9f1977 still held (run record
-"Core ring spacing"). Every release below breaks the kit's recommended rule
-TM2.bR along the core ring.
+No release follows 1.1.1 yet. The tree lays the core ring 5 um apart (run
+record "Core ring spacing") and builds the SRAM clock trunk as a chain up
+the spine (run record "SRAM clock trunk"); its layout is not signed off, and
+the views in ``views/`` are those of run ``rel_e`` of a9f1977, which missed
+the hold goal of release 1.1. Every release below breaks the kit's
+recommended rule TM2.bR along the core ring.
 
 Release 1.1.1 is release 1.1 with the queue resets repaired. Each CTRL reset
 bit and BIST running reach each domain through a synchronizer that takes

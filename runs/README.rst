@@ -68,6 +68,9 @@ rel_c                release, sign-off       +0.398      0         +0.021 port  
 rel_c2               sign-off on rel_c       +0.398      0         +0.021 port    \-        0      cells 571,844 um2     311be4d
 rel_d                release, sign-off       +0.398      0         +0.021 port    \-        0      cells 571,844 um2     311be4d
 rel_e                release, sign-off       +0.331      0         +0.002 macro   \-        0      cells 576,030 um2     a9f1977
+trunk_a              detailed route          \-          \-        -0.024 macro   \-        0      \-                    0fd1885
+rel_f                release, stopped        \-          \-        \-             \-        \-     \-                    0fd1885
+trunk_b              ECO, sign-off running   +0.229      0         +0.055 macro   \-        0      cells 577,077 um2     75604be
 ===================  ======================  ==========  ========  =============  ========  =====  ====================  ========
 
 The area column gives the synthesized logic area for synthesis runs, the die
@@ -154,6 +157,15 @@ same record.
 ``rel_e`` is ``make signoff`` of a9f1977, with the core ring 5 um apart,
 on a clean clone with an empty build folder; it gave SIGNOFF FAIL on the
 hold goal and the uncommitted views, and is recorded in "Core ring spacing".
+``trunk_a`` and ``trunk_b`` built two forms of the SRAM clock trunk from the
+placement of ``rel_e`` in its build folder: feed buffers beside one trunk
+per macro column (0fd1885, to the routed database) and the chain up the
+spine (eb1b02f, then 75604be for the ECO, ``make signoff``). Their hold
+figures are the worst macro input hold at the fast corner on the routed
+database before the ECO, extracted as the ECO extracts it, and the setup
+figure of ``trunk_b`` is the ECO's first round's own reading. ``rel_f``, the
+release run of 0fd1885, was stopped in its first ECO round. All three are
+recorded in "SRAM clock trunk".
 
 2 Records
 =========
@@ -187,6 +199,7 @@ File                        Title
 ``reset_sweep.rst``         Reset writes swept across clock edges
 ``queue_reset.rst``         Queue resets laid out again
 ``ring_spacing.rst``        Core ring spacing
+``sram_clock_trunk.rst``    SRAM clock trunk
 ==========================  ===========================================
 
 The layout pictures ``place_first.png`` and ``place_first_small.png`` are

@@ -135,7 +135,7 @@ DRC (kit main rules), LVS      pass, 27 of 27   pass, 27 of 27
 The final report (``final_layout``) failed on four targets of the project's
 own. The outline proposal leaves 175.7 um under the macro columns against
 180 um, as in every run on the frozen outline. The clock pins of three
-accumulator SRAMs no longer lead their registers at the slow corner::
+accumulator SRAMs no longer lead their registers at the fast corner::
 
     FAIL  u_acc2 A_CLK leads its registers by -0.055 ns, less than 0.000
     FAIL  u_acc3 A_CLK leads its registers by -0.067 ns, less than 0.000

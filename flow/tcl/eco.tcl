@@ -283,12 +283,12 @@ foreach line [split $violators \n] {
 }
 puts "eco: $cap_buffers drivers over their capacitance limit buffered"
 
-# The setup repair leaves the nets into the SRAM inputs as they are. When it
-# buffered one (u_rec A_ADDR[8], on the layout of the chained SRAM clock
-# trunk of commit eb1b02f), it stopped with GRT-0703: the incremental global
-# route has no segment at the macro pin, which lies off the routing grid.
-# The cells that drive those nets may still be resized, and the hold repair
-# below buffers them as before.
+# The setup repair leaves the nets into the SRAM inputs as they are: when it
+# buffered one (u_rec A_ADDR[8]), it stopped with GRT-0703, since the
+# incremental global route has no segment at the macro pin, which lies off
+# the routing grid (run record "SRAM clock trunk"). The cells that drive
+# those nets may still be resized, and the hold repair below buffers them as
+# before.
 set macro_cells [list]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -26,8 +26,8 @@ release 1.1 (specification, section 13), beside the results of release 1.1.1
 (section "Queue reset repair" below), laid out again on the flow of 1.1.
 Rows measured by a bench test or a project script name it. Figures in this
 file come from run `rel_d` of commit 311be4d unless a row or sentence names
-another run. The layout of the tree since a9f1977 (run `rel_e`) is not that
-of release 1.1.1, and its figures are given under "Sign-off state".
+another run. The layout of the tree is not that of release 1.1.1, and what
+has been measured of it is given under "Sign-off state".
 
 | Target | Specification | Release 1.1.1 | Release 1.1 | Verdict |
 |---|---|---|---|---|
@@ -63,35 +63,44 @@ of release 1.1.1, and its figures are given under "Sign-off state".
 
 ## Sign-off state
 
-The layout of the tree is **not signed off** and is no release. From commit
-a9f1977 the core ring's two lines lie 5 um apart instead of 3 um, because
-release 1.1.1 breaks the kit's recommended rule TM2.bR along the south and
-north ring (see "Known issues"). Run `rel_e`, `SIGNOFF_RECORD=1 make signoff
-NUM_CORES=8` on a clean clone of a9f1977 with an empty build folder and the
-specification's lock beside it, gave:
+The layout of the tree is **not signed off** and is no release. It differs
+from release 1.1.1 in three changes to the flow:
 
-    SIGNOFF FAIL scs_chip (not signed off): 27 passed; failed: rebuilt, goals; open: routing; not applicable: frozen, levels, faults, record
+* From a9f1977 the core ring's two lines lie 5 um apart instead of 3 um,
+  because release 1.1.1 breaks the kit's recommended rule TM2.bR along the
+  south and north ring (see "Known issues", run record "Core ring spacing").
+* From eb1b02f the SRAM clock trunk is a chain of 16x buffers up the spine
+  between the macro columns, one at each channel that holds taps, with a
+  feed buffer for each tap (run record "SRAM clock trunk"). The layout of
+  a9f1977 (run `rel_e`) had three taps behind their registers at the fast
+  corner and missed the hold goal of release 1.1 at a macro input (+0.0021
+  ns against +0.020 ns), because the old trunk's long shared wires shrink far
+  less from the slow corner to the fast one than the register tree's cells.
+* From 75604be the ECO's setup repair leaves the nets into the SRAM inputs
+  unbuffered, since buffering one stopped the repair with GRT-0703 on the new
+  layout.
 
-`rebuilt` failed on the Liberty views of 1.1.1 that a9f1977 still held; the
-views of `rel_e` are committed in 2d1da89, where `signoff run --only
-rebuilt,lock` on the build folder of `rel_e` passed. `goals` failed on the hold
-goal of release 1.1: +0.0021 ns (at least +0.020 ns), at the input hold of
-`u_acc2`'s SRAM address pin `A_ADDR[6]` at the fast corner, a listed miss.
-Setup is +0.331 ns, power 56.19 mW and clock power 6.41 mW, and DRC (the
-kit's main rules), LVS (27 of 27), drop and every other check pass. Of the
-twelve steps of `make signoff`, nine passed. The final report failed on the
-outline proposal (175.7 um against 180 um) and on the clock pins of the
-SRAMs of `u_acc2`, `u_acc3` and `u_acc4`, which lag their registers by
-0.055, 0.067 and 0.003 ns instead of leading them. The `topmetal2` step ran
-the first form of the check (below).
-`runs/signoff.csv` is renewed from `rel_e`. The run and its figures are in
-the run record "Core ring spacing". The whole `make signoff` was not run
-again on 2d1da89.
+Run `trunk_b` built the new layout from the placement of `rel_e`, whose
+stages up to placement are unchanged, with `make signoff` of 75604be in the
+build folder of `rel_e`. Its final database, extracted as the ECO extracts
+it and timed with the flow's SDC one corner and mode a session, reads
++0.414 ns of setup (slow, `func` and `bist`) and +0.031 ns of hold (fast,
+`res_d[2]` and `res_valid`; +0.052 ns in `shift`), and the final report's
+clock script (`flow/tcl/final_clock.tcl`) on that extraction finds every
+SRAM clock tap ahead of its registers, by 0.188 ns at least at the fast
+corner, and every macro input meeting hold by +0.057 ns or more (run record
+"SRAM clock trunk", section 6). These are the flow's readings: the sign-off
+of that database had not ended when this was written, so no sign-off figure
+of the new layout is given here, and no `make signoff` of one commit on a
+clean clone with an empty build folder has been run on it. The views in
+`views/` are those built from that database.
 
 Release 1.1.1 is **not signed off**. Run `rel_d`, `SIGNOFF_RECORD=1 make
 signoff NUM_CORES=8` on a clean clone of commit 311be4d with an empty build
-folder and the specification's lock beside it, gave the verdict below, and
-`runs/signoff.csv` is renewed from it:
+folder and the specification's lock beside it, gave the verdict below
+(`runs/signoff.csv` now holds the figures of `rel_e`, the layout of
+a9f1977, which gave SIGNOFF FAIL on the hold goal; run record "Core ring
+spacing"):
 
     SIGNOFF OPEN scs_chip (not signed off): 29 passed; open: routing; not applicable: frozen, levels, faults, record
     ...
@@ -236,11 +245,6 @@ FAIL, on the hold of `res_d[3]` (-0.0127 ns) and `rebuilt`.
   `scripts/topmetal2_check.py` (the kit's Magic TopMetal2 rules, a step of
   `make signoff`) passes on the GDS of `rel_e`; its tests fail on the ring of
   1.1.1 at those two places.
-* The layout of the tree (`rel_e`) misses the hold goal of release 1.1:
-  +0.0021 ns against +0.020 ns, at `u_acc2`'s SRAM input `A_ADDR[6]` at the
-  fast corner. Hold itself is met. In the same layout the clock pins of the
-  SRAMs of `u_acc2`, `u_acc3` and `u_acc4` lag their registers by up to
-  0.067 ns (final report), where the floorplan targets a lead.
 
 ## What is closed and what is open
 
@@ -255,15 +259,16 @@ TM2.bR's 5 um from a9f1977 (`rel_e`).
 
 Open:
 
-* The hold goal of release 1.1 on the layout of the tree: +0.0021 ns in
-  `rel_e` against +0.020 ns (section "Known issues"). No repair was run for
-  it, so the tree has no release after 1.1.1.
-* The ring spacing has not been through a whole `make signoff` at 2d1da89;
-  `rel_e` ran a9f1977, and its `topmetal2` step ran the first form of the
-  check, which failed on the 48 bond pads for want of the pad layers. The
-  second form passed on the GDS of `rel_e`, run by hand.
-
-* `routing:top_layer` (`tool:`), tried again with `signoff` 1.6d in `rel_b`,
+* The new layout is not signed off (section "Sign-off state"): the hold
+  goal of release 1.1, the SRAM clock taps' lead in the final report and
+  every other target are open on it until `make signoff` has run on a clean
+  clone of one commit with an empty build folder, and its views are to be
+  committed from that layout. The core ring's 5 um and the TopMetal2 check
+  have been through no whole `make signoff` at one commit: `rel_e` ran the
+  check's first form, and the second form passed on the GDS of `rel_e`, run
+  by hand.
+* `routing:top_layer` (`tool:`), tried again with `signoff` 1.6d with
+  `--only routing` on the build folder of `rel_e`, in `rel_b`,
   `rel_c` and `rel_d`, in `release_1_1c`, `release_1_1`, `rerun_1_1` and
   `release_1_0_1`, and with `--only routing` on `rebuild_d`, where the other
   five routing items pass.
