@@ -92,8 +92,8 @@ corner, and every macro input meeting hold by +0.057 ns or more (run record
 "SRAM clock trunk", section 6). These are the flow's readings: the sign-off
 of that database had not ended when this was written, so no sign-off figure
 of the new layout is given here, and no `make signoff` of one commit on a
-clean clone with an empty build folder has been run on it. The views in
-`views/` are those built from that database.
+clean clone with an empty build folder has been run on it. The Liberty
+views in `views/` are still those of `rel_e`, the layout of a9f1977.
 
 Release 1.1.1 is **not signed off**. Run `rel_d`, `SIGNOFF_RECORD=1 make
 signoff NUM_CORES=8` on a clean clone of commit 311be4d with an empty build
