@@ -364,8 +364,8 @@ that fix hold, the fifth target of release 1.1, is met at 0.371 mW against
 the 0.572 mW of release 1.0.1 (``make power-split`` on ``rel_c``). The
 figures of the other sections come from the run that each names. The pad
 positions and the committed LEF and SDC views are those of the database of
-``rel_d``, and the committed Liberty views those of ``rel_e``, whose LEF,
-SDC and pad order equal those of ``rel_d`` (section 11).
+``rel_d``, and the committed Liberty views those of run ``trunk_b`` of
+75604be, whose LEF, SDC and pad order equal those of ``rel_d`` (section 11).
 
 11 Hand-off views
 =================
@@ -412,9 +412,9 @@ open items.
 No release follows 1.1.1 yet. The tree lays the core ring 5 um apart (run
 record "Core ring spacing") and builds the SRAM clock trunk as a chain up
 the spine (run record "SRAM clock trunk"); its layout is not signed off, and
-the views in ``views/`` are those of run ``rel_e`` of a9f1977, which missed
-the hold goal of release 1.1. Every release below breaks the kit's
-recommended rule TM2.bR along the core ring.
+the Liberty views in ``views/`` are those built from it in run ``trunk_b``
+of 75604be, whose sign-off had not ended when they were committed. Every
+release below breaks the kit's recommended rule TM2.bR along the core ring.
 
 Release 1.1.1 is release 1.1 with the queue resets repaired. Each CTRL reset
 bit and BIST running reach each domain through a synchronizer that takes

@@ -93,7 +93,8 @@ corner, and every macro input meeting hold by +0.057 ns or more (run record
 of that database had not ended when this was written, so no sign-off figure
 of the new layout is given here, and no `make signoff` of one commit on a
 clean clone with an empty build folder has been run on it. The Liberty
-views in `views/` are still those of `rel_e`, the layout of a9f1977.
+views in `views/` are those that this run built from that database (LEF,
+SDC and pad order unchanged).
 
 Release 1.1.1 is **not signed off**. Run `rel_d`, `SIGNOFF_RECORD=1 make
 signoff NUM_CORES=8` on a clean clone of commit 311be4d with an empty build
